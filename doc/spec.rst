@@ -1,0 +1,362 @@
+Echo-path canceller specification
+=================================
+
+The echo-path canceller removes the modem's own transmit signal from the receive path of a paired-carrier
+satellite link. The transmit reference arrives from the coarse satellite-hop delay line. A cubic
+fractional-delay interpolator places it in a window of 4,096 complex samples. Tap clusters, each a 16-tap
+complex FIR with a proportionate NLMS update at its own offset in the window, build the echo estimate, and
+the residual combiner subtracts it from every receive sample. A correlation search writes a 4,096-lag
+energy map that shows where the echo paths lie, a placer proposes cluster offsets from the map, and a
+delay-tracking loop steers the interpolator phase to follow satellite drift.
+
+The block is one flat level, ``echo_canceller``, in sky130hd. The core runs at 110.592 MHz, 16 cycles per
+complex sample (6.912 MS/s). It holds ``NUM_CLUSTERS`` tap clusters and twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (eight window banks and four map banks). Ports and registers
+are specified in the Interface specification, whose rules are binding for verification.
+
+Number formats
+--------------
+
+A complex sample is a 24-bit word with the in-phase part in bits 23:12 and the quadrature part in bits
+11:0, both 12-bit two's complement. This holds for ``ref_data``, ``rx_data``, ``res_data`` and the window.
+In the formulas below every operation acts on the I and Q parts separately unless a complex product is
+written. ``asr(v, n)`` is an arithmetic shift right (floor division by 2^n). ``satN(v)`` clamps to the
+N-bit two's complement range. Products and sums are exact before the stated shift. ``conj`` negates Q.
+
+Units
+-----
+
+=====================  ===============  =============================================================
+Module                 Instances        Function
+=====================  ===============  =============================================================
+``tap_cluster``        NUM_CLUSTERS     16 taps, 18-entry delay line, NLMS update lane and MAC lane
+``correlator``         8                16 lags of the search, one 16-register hop of the lag ring
+``search_ctrl``        1                start, lag blocks, integration count, final drain, gate enable
+``map_ctrl``           1                port 0 of the map banks for drain writes, APB and placer reads
+``cluster_placer``     1                strongest separated peaks of the map and proposed offsets
+``window_ctrl``        1                frame counter, window writes, port-0 schedule, cluster feeds
+``frac_interp``        1                reference FIFO, cubic Farrow interpolator, integer steps
+``delay_tracker``      1                second-order loop on the main cluster's early and late energy
+``power_est``          1                short-term input power, its maximum over the span, NLMS gain
+``residual_combiner``  1                echo sum, residual, error broadcast
+``apb_regs``           1                APB3 slave and the bridge to the core registers
+``core_regs``          1                register file and status in the core domain
+``cdc_handshake``      2                request and response crossings
+``sync_2ff``           several          two-flop synchronizers
+``reset_sync``         2                reset synchronizers
+``sram_512x32``        12               wrapper of the SRAM macro
+``clock_gate``         1                wrapper of ``sky130_fd_sc_hd__sdlclkp`` for the search datapath
+=====================  ===============  =============================================================
+
+``NUM_CLUSTERS`` is the sizing parameter (2 to 6). Its value is set from the first synthesis and recorded
+in the run records.
+
+Sample frame
+------------
+
+The frame counter holds a slot number from 0 to 15. It is idle after a core reset. The cycle in which the
+registered receive strobe (``rx_valid`` one cycle after the port) is 1 is slot 0 of a new frame. Otherwise
+the slot advances by one each cycle, and after slot 15 a new frame starts by itself. Frames are numbered
+from 0, the frame of the first receive sample after reset. A frame that starts with a receive sample has
+that sample (y[f]). A frame that starts by itself is a gap frame and has none.
+
+A receive sample whose slot 0 falls where the counter would show slot s, with s from 1 to 15, cuts the
+running frame to s cycles and realigns the frame. Its frame n is a realignment frame, and frame n-1 is a
+cut frame. If the cut frame had a receive sample this is an overrun, otherwise a restart after a gap. A
+receive sample that arrives exactly where a new frame would start by itself is not a realignment.
+
+Every frame f writes one window sample x[f] at slot 0. In slot 0 the residual of sample y[f] is formed, and
+``res_data`` with ``res_valid`` leave from their output register in slot 1, two cycles after ``rx_valid``
+at the port. Each receive sample gives exactly one residual, in order, whatever the frame lengths.
+
+Window
+------
+
+The window holds the last 4,096 samples x[f]. Sample x[f] is written at slot 0 of frame f into bank
+f mod 8 at address (f div 8) mod 512, bits 23:0 (bits 31:24 are zero). A read of x[g] with g < 0 returns
+zero, so the contents of a memory after power-up are never seen.
+
+Port 0 of each window bank follows a fixed schedule in each frame f:
+
+=========  ================================================================================
+Slot       Port-0 access
+=========  ================================================================================
+0          write x[f] into bank f mod 8
+1 to 6     slot c+1 reads the feed sample of cluster c (the oldest sample that it still needs)
+7 to 12    slot c+7 reads a second sample for cluster c when it is one sample behind
+13 to 15   unused
+=========  ================================================================================
+
+Port 1 of window bank j serves correlator j, which reads it in slots 2 to 17 of each frame (slots 16 and 17
+are slots 0 and 1 of the next frame). The lag that correlator j handles in slot 2+t of frame n is
+l = 128 B + 8 (15 - t) + ((n - j) mod 8) for the running lag block B, and it reads x[n-l] at address
+((n - l) div 8) mod 512. Lag 4,095 is read in slot 2, so the sample that x[n+1] replaces is read before
+that write. No port reads an address in the cycle in which the other port writes it.
+
+Cluster offsets o lie from 3 to 4,078. The lower bound keeps the feed sample x[f+2-o] written at least one
+frame before its read in frame f. The upper bound keeps the cluster's lags o to o+15 inside the map with
+two samples of margin for a repeated read after a realignment.
+
+Interpolator
+------------
+
+Reference samples enter a FIFO of 8 entries (the Interface specification gives the handshake). The
+interpolator keeps a history h0 to h3 (h3 newest, all zero after reset). At slot 0 of frame f it takes c_f
+samples from the FIFO, one by one, shifting each into h3. c_f is 1, or 2 after an upward phase wrap, or 0
+after a downward wrap. A sample taken from an empty FIFO leaves the history unchanged and sets
+REF_UNDERFLOW. The history and the phase mu = P[23:16] of frame f then give the next window sample:
+
+::
+
+    a3 = -h0 + 3 h1 - 3 h2 + h3
+    a2 = 2 h0 - 5 h1 + 4 h2 - h3
+    a1 = h2 - h0
+    a0 = 2 h1
+    t3 = asr(a3 mu, 8)
+    t2 = asr((t3 + a2) mu, 8)
+    t1 = asr((t2 + a1) mu, 8)
+    x[f+1] = sat12(asr(t1 + a0 + 1, 1))
+
+This is the Catmull-Rom cubic between h1 (mu = 0) and h2. The result is registered in slot 10 of frame f. If
+frame f is cut before slot 10, x[f+1] = x[f]. x[0] is zero. Frames before frame 0 take no samples.
+
+Tap clusters
+------------
+
+Cluster c holds 16 taps W_k (k = 0 to 15), each 24-bit complex with the value W / 2^20, and an 18-entry
+delay line. The MAC uses Wm_k = asr(W_k, 8), a 16-bit value of Wm / 2^12.
+
+Each frame m runs one pass in each cluster. Pass m starts in slot 4 of frame m and issues one tap per
+cycle, tap 15 first and tap 0 last. In the issue cycle of tap k, the update lane updates W_k with the error
+e[m] and x[m-o-k], and the MAC lane multiplies the new Wm_k with x[m+2-o-k]. The pass therefore reads 18
+samples, x[m+2-o] down to x[m-o-15]. Its sum gives the cluster's estimate of sample m+2. The taps after
+pass m are W^(m).
+
+Update lane, for an updating pass:
+
+::
+
+    mag  = max(|WmI|, |WmQ|) + min(|WmI|, |WmQ|) div 2        (old tap)
+    s    = 2 if mag >= 2 T, else 1 if mag >= T, else 0        (T = PNLMS_THRESHOLD)
+    u    = e[m] conj(x[m-o-k])                                (complex)
+    u16  = sat16(asr(u, 8))
+    W_k  = sat24(W_k + asr(u16 G[m-1] 2^s, 8))
+
+MAC lane and estimate:
+
+::
+
+    yc[m+2] = sat16(asr(sum over k of Wm_k x[m+2-o-k], 12))   (complex, new taps)
+    yhat[n] = sum over enabled clusters of yc[n]
+    r[n]    = sat12(y[n] - yhat[n])
+    e[n]    = r[n]
+
+The error of sample n first changes the estimate of sample n+2. The LMS delay D (the first changed
+estimate's index, less the error's index, less one) is therefore 1.
+
+A pass m is an updating pass when frame m has a receive sample, m is not a restart sample (below), frame m
+reaches slot 4 while no earlier pass is still issuing, and the cluster is enabled and loaded. Otherwise
+the taps keep their values. In a gap frame the pass still runs, so the delay line advances and the estimate
+of the next sample is formed, but the update is zero. A sample that returns on a frame boundary after a
+gap is therefore cancelled at once.
+
+A cluster is reconfigured when its enable or offset changes. The change takes effect at the first pass
+that starts after it reaches the core. An enabled cluster then clears its taps and loads its delay line
+for 18 passes, in which it contributes zero and does not update. A disabled cluster contributes zero and
+keeps its taps. Offsets outside 3 to 4,078 are clamped when written (Interface specification).
+
+Restart after a realignment
+---------------------------
+
+A realignment in frame n makes samples n, n+1 and n+2 restart samples: their estimate is zero, so their
+residual is sat12(y), they make no tap update and no search product. A pass that was issuing when the
+frame was cut completes all 16 tap updates. The pass of frame n is skipped when the previous pass is
+still issuing at its slot 4. The residual of every receive sample is still given two cycles after it.
+
+Feed reads that the cut frame missed are made up in frame n. A cluster that is one sample behind reads the
+missed sample in its slot c+1 and the current feed sample in slot c+7. If frame n is also cut before a
+cluster's slot c+7, that cluster reloads its delay line for 18 passes as after a reconfiguration, but
+keeps its taps. Estimates from sample n+3 on are then exact for every cluster that needed no reload.
+
+Normalization gain
+------------------
+
+For every window sample, p[f] = min(65535, (xI^2 + xQ^2) div 128). The short-term energy is
+S[f] = p[f] + p[f-1] + ... + p[f-15] (samples before frame 0 count as zero). Frames are grouped into
+blocks of 128 (block b holds frames 128 b to 128 b + 127). The running maximum R[f] is the largest S in
+the current block up to frame f, and M[b] is the largest S of completed block b. The power bound is
+
+::
+
+    Pmax[f] = max(R[f], M[b-1], M[b-2], ..., M[b-32])     (b = f div 128; missing blocks are zero)
+
+so it covers at least the 4,096 samples before x[f], and x[f] itself. The gain follows from
+Dn = max(1, Pmax[f] + EPSILON):
+
+::
+
+    ex     = floor(log2 Dn)
+    frac   = (Dn * 16 div 2^ex) mod 16
+    recip  = 65536 div (16 + frac)
+    G[f]   = min(65535, (STEP * recip * 2) div 2^ex)
+
+Pass m uses G[m-1], which includes the newest sample x[m-1] that any cluster reads in pass m. A rise in
+level therefore lowers the gain before the loud sample reaches a cluster, and a drop raises it only when
+the loud samples have left the span of every offset. With STEP = 65536 mu the effective step of a tap with
+s = 0 is about mu times the NLMS step on 16 taps.
+
+Correlation search
+------------------
+
+A search measures, for each lag l from 0 to 4,095, the energy of the correlation of the residual with the
+window. The integration length is N = 2^L search samples (L = SEARCH_LENGTH, 3 to 10). A search sample is a
+receive sample that is not a restart sample. The 32 lag blocks B = 0 to 31 (lags 128 B to 128 B + 127) are
+integrated one after the other, each over the next N search samples, and every lag of a block is updated in
+every frame by the correlator that reads its bank:
+
+::
+
+    pI   = asr(rI xI + rQ xQ, 9)           (r = r[n], x = x[n-l])
+    pQ   = asr(rQ xI - rI xQ, 9)
+    acc  = sum of p over the block's N samples        (26-bit signed, cannot overflow)
+    a    = asr(acc, L)
+    E[l] = min(65535, (aI^2 + aQ^2) div 8192)
+
+A product is at most 2^14 in magnitude and N at most 2^10, so the accumulator needs 25 bits and has 26.
+Energies of a block are written to the map while the next block integrates, and after block 31 in a final
+drain. Only then does the search report done and close the clock gate. The first block starts with the
+first search sample of a frame that begins at least two frames after the start command reaches the core.
+Gap frames and restart samples add nothing and are not counted.
+
+A realignment during the integration of a block (also of its last sample, before its frame has completed)
+discards that block. Its accumulators and count are cleared and it is integrated again from sample n+3.
+This keeps the lag ring in phase with the banks (each hop is exactly 16 registers, so a cut frame turns
+the ring by fewer places than a frame normally does).
+
+The map holds lag l in bank l div 1024 at address (l div 2) mod 512, bits 15:0 for even l and 31:16 for odd
+l. Port 0 of the map banks serves, in this priority, drain writes, APB reads and placer reads. Port 1 is
+unused.
+
+Cluster placer
+--------------
+
+On a start command the placer reads the whole map NUM_CLUSTERS times. Pass q finds the lag l_q of the
+largest energy, excluding lags within 15 of an earlier peak (|l - l_p| < 16), with ties to the lowest lag.
+If that energy is below PLACER_THRESHOLD, result q and all later results are invalid. Otherwise result q
+holds offset clamp(l_q - 7, 3, 4078), so that the peak lies at tap 7, and the energy. Firmware copies
+results into the cluster configuration.
+
+Delay tracking
+--------------
+
+The loop reads the taps W^(f-2) of the main cluster (TRACK_CONTROL) in frame f:
+
+::
+
+    early = sum over k = 0..7  of |WmI_k| + |WmQ_k|
+    late  = sum over k = 8..15 of |WmI_k| + |WmQ_k|
+    err   = sat16(late - early)
+    F     = sat24(F + asr(err, KI))
+    step  = sat24(F + asr(err * 256, KP))
+    Pn    = P - step                      (P is the 24-bit unsigned phase)
+
+The update is committed at slot 0 of frame f and sets the number of samples c_f taken in that frame. If
+Pn >= 2^24 the phase wraps upward: P = Pn - 2^24, c_f = 2 and WINDOW_BASE decreases by one. If Pn < 0 it
+wraps downward: P = Pn + 2^24, c_f = 0 and WINDOW_BASE increases by one. Otherwise P = Pn and c_f = 1. A
+larger phase places the echo at later taps, so a late-heavy cluster lowers the phase.
+
+The loop is updated in frame f only when tracking is enabled, the main cluster's pass f-2 was an updating
+pass, and neither frame f-1 nor frame f-2 was cut. Otherwise P, F and WINDOW_BASE hold and c_f = 1. The
+loop therefore stops in gaps and after realignments. A correction reaches the main cluster after its
+offset in frames, and KP and KI must be chosen for that delay.
+
+The window base is only the count of integer steps. The reference source must follow ``ref_ready``
+(Integration notes), because each upward wrap takes one extra sample and each downward wrap one fewer.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========================  ==========================  ============
+Clock           Period                       Uncertainty (setup, hold)   Source
+==============  ===========================  ==========================  ============
+``core_clk``    9.042 ns func, 40 ns scan    270 ps, 40 ps               west edge
+``apb_clk``     20 ns func, 40 ns scan       600 ps, 40 ps               west edge
+==============  ===========================  ==========================  ============
+
+The clocks are asynchronous. The crossings are the two reset synchronizers, the register request from APB
+to the core and the response back, and the synchronized core-reset state seen by the APB slave. Both
+handshakes are four-phase with the payload held stable while the request or acknowledge is high. The
+configuration has a single copy, in the core register file, so APB readback always shows what the core
+uses, after either reset alone.
+
+Each reset is asserted asynchronously and released through its own two-flop synchronizer. In
+``scan_shift`` (``test_mode`` = 1) the synchronizers are bypassed so that the reset ports control the flops
+directly. ``scan_en`` = 1 opens the search clock gate. The search datapath, the correlators and port 1 of
+the window banks run on the gated clock. The start, busy state and gate enable are on the free-running
+clock.
+
+Memories
+--------
+
+All twelve macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind ``sram_512x32``. The macro registers
+its inputs on the rising edge and gives read data after the falling edge, so read data is captured by the
+next rising edge in a register next to the macro's pins (about 3.35 ns at the slow corner). The Liberty
+view is typical only, so every timing figure that rests on it is an estimate and carries a 10% derate.
+
+Timing budget
+-------------
+
+Of the 9.042 ns period, 0.27 ns is uncertainty and about 0.4 ns the 5% derates at the slow corner (ss,
+1.60 V, 100 C). A scan flop pair takes about 1.1 ns (clock-to-output 0.74 to 0.81 ns, setup with the scan
+multiplexer 0.24 to 0.26 ns). That leaves about 7.3 ns per stage, or five adder levels at 1.2 ns, four
+where a stage also crosses a channel. Every multiplier has at least two pipeline stages, and no stage adds
+a carry chain to a partial-product tree. Wires across the die (interpolator to window writes, cluster
+feeds, error and gain broadcast, ring crossings) are registered in every channel they pass.
+
+Floorplan
+---------
+
+The core is about 4,770 x 1,193 um (aspect 4.0), long edge east-west, and the die adds 10 um on each side
+(about 5.81 mm2, within 7 mm2). The macros stand in two rows along the length.
+
+==========================  ==========  ============================================================
+Region, south to north      Height      Contents
+==========================  ==========  ============================================================
+South band                  35 um       receive and residual port registers, port-0 registers of W4 to W7
+South macro row             416.54 um   M2, M3, W7, W6, W5, W4 from west to east
+Center                      290 um      correlators, clusters, interpolator, combiner, tracker, search
+North macro row             416.54 um   M0, M1, W0, W1, W2, W3 from west to east
+North band                  35 um       reference port registers, port-0 registers of W0 to W3
+==========================  ==========  ============================================================
+
+Wn is window bank n and Mk map bank k. Window banks face port 1 to the center (R0 in the south row, MX in
+the north row) and map banks face port 0 to the center (MX in the south row, R0 in the north row). A west
+zone of 250 um holds the APB slave, the crossings, the reset synchronizers, the clock entry and part of
+the west clusters. An east zone of about 120 um carries the ring link from correlator 3 to correlator 4.
+Macros stand 60 um apart, and the channels carry soft blockages.
+
+The height is 2 x 416.54 um of macros, 290 um of center and 2 x 35 um of bands, 1,193 um in all. The
+width is six macros and five channels (4,399 um), the west zone and the east zone. Utilization is the
+standard-cell area over the placeable area, the center and the two end zones. The bands and the channels
+between macros hold only port and pipeline registers and are not counted. About 0.9 mm2 of cells over
+about 1.65 mm2 gives the starting utilization of 55%. Counted over the whole core, 55% would need more
+than 7 mm2. The figures of the placed design are in the run records.
+
+Pins: ``ref_*`` on the north edge over the channel between W1 and W2, ``rx_*`` and ``res_*`` on the south
+edge under the channel between M3 and W7, everything else on the west edge. Signals use met1 to met4.
+
+Power
+-----
+
+met1 carries the rails, met4 vertical straps over the logic that stop at the macros, and met5 horizontal
+straps over the whole block that join the macros' met4 supply pins and form the block's supply pins. The
+static IR drop stays within 2% per rail. Sign-off charges 8 mW to every SRAM, which overstates each map
+bank by 5 mW.
+
+Scan
+----
+
+Full scan uses mux-D flops, swapped after the floorplan and stitched by location after global placement.
+Chains 0 to 7 hold the ``core_clk`` flops, including those behind the search clock gate, and chain 8 the
+``apb_clk`` flops. Chains are balanced within each domain, and none ends on a synchronizer's first stage.
+The SRAMs are not in chains.
