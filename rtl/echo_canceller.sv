@@ -1,0 +1,209 @@
+module echo_canceller #(
+  parameter int NUM_CLUSTERS = 4
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+
+  input  logic [23:0] ref_data,
+  input  logic        ref_valid,
+  output logic        ref_ready,
+
+  input  logic [23:0] rx_data,
+  input  logic        rx_valid,
+  output logic [23:0] res_data,
+  output logic        res_valid,
+
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [8:0]  scan_in,
+  output logic [8:0]  scan_out
+);
+
+  localparam int CLUSTER_INDEX_BITS = 3;
+
+  // scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  // resets
+  logic core_reset_n;
+  logic apb_reset_n;
+
+  reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  reset_sync u_apb_reset_sync (
+    .clk       (apb_clk),
+    .rst_n_in  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_reset_n)
+  );
+
+  // configuration and commands
+  logic                          cfg_cluster_enable [NUM_CLUSTERS];
+  logic [11:0]                   cfg_cluster_offset [NUM_CLUSTERS];
+  logic [15:0]                   cfg_step;
+  logic [15:0]                   cfg_epsilon;
+  logic [15:0]                   cfg_pnlms_threshold;
+  logic                          cfg_track_enable;
+  logic [CLUSTER_INDEX_BITS-1:0] cfg_track_main;
+  logic [3:0]                    cfg_track_kp;
+  logic [3:0]                    cfg_track_ki;
+  logic [3:0]                    cfg_search_length;
+  logic [15:0]                   cfg_placer_threshold;
+  logic                          cmd_search_start;
+  logic                          cmd_placer_start;
+
+  // status
+  logic        search_busy;
+  logic        search_done;
+  logic        placer_busy;
+  logic        placer_done;
+  logic [11:0] placer_result_offset [NUM_CLUSTERS];
+  logic        placer_result_valid  [NUM_CLUSTERS];
+  logic [15:0] placer_result_energy [NUM_CLUSTERS];
+  logic        ref_underflow_event;
+  logic [31:0] window_base;
+  logic [23:0] phase;
+
+  // register reads of the map and the taps
+  logic                          map_read_request;
+  logic [10:0]                   map_read_index;
+  logic                          map_read_valid;
+  logic [31:0]                   map_read_data;
+  logic                          tap_read_request;
+  logic [CLUSTER_INDEX_BITS-1:0] tap_read_cluster;
+  logic [4:0]                    tap_read_index;
+  logic                          tap_read_valid;
+  logic [23:0]                   tap_read_data;
+
+  // frame bus
+  logic        frame_run;
+  logic        frame_first;
+  logic [3:0]  frame_slot;
+  logic [31:0] frame_number;
+  logic        frame_has_sample;
+  logic        frame_realign;
+  logic        frame_restart;
+  logic        frame_restart_event;
+  logic        frame_overrun_event;
+
+  // window writes and cluster feeds
+  logic                          window_write_valid;
+  logic [23:0]                   window_write_data;
+  logic                          feed_valid;
+  logic [CLUSTER_INDEX_BITS-1:0] feed_cluster;
+  logic [23:0]                   feed_data;
+  logic                          feed_load_start;
+  logic                          cluster_active   [NUM_CLUSTERS];
+  logic                          cluster_clear    [NUM_CLUSTERS];
+
+  // error broadcast
+  logic        error_valid;
+  logic [23:0] error_data;
+  logic        error_update;
+
+  // main cluster taps for the tracking loop
+  logic        tap_stream_valid    [NUM_CLUSTERS];
+  logic        tap_stream_last     [NUM_CLUSTERS];
+  logic        tap_stream_updating [NUM_CLUSTERS];
+  logic [31:0] tap_stream_data     [NUM_CLUSTERS];
+
+  // window port 1, read by the correlators on the gated clock
+  logic        search_clk;
+  logic        window_port1_csb  [8];
+  logic [8:0]  window_port1_addr [8];
+  logic [31:0] window_port1_dout [8];
+
+  // registers
+  apb_regs #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_apb_regs (
+    .clk         (apb_clk),
+    .rst_n       (apb_reset_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+    // register section: crossing and core register ports
+  );
+
+  core_regs #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_core_regs (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .cfg_cluster_enable   (cfg_cluster_enable),
+    .cfg_cluster_offset   (cfg_cluster_offset),
+    .cfg_step             (cfg_step),
+    .cfg_epsilon          (cfg_epsilon),
+    .cfg_pnlms_threshold  (cfg_pnlms_threshold),
+    .cfg_track_enable     (cfg_track_enable),
+    .cfg_track_main       (cfg_track_main),
+    .cfg_track_kp         (cfg_track_kp),
+    .cfg_track_ki         (cfg_track_ki),
+    .cfg_search_length    (cfg_search_length),
+    .cfg_placer_threshold (cfg_placer_threshold),
+    .cmd_search_start     (cmd_search_start),
+    .cmd_placer_start     (cmd_placer_start),
+    .search_busy          (search_busy),
+    .search_done          (search_done),
+    .placer_busy          (placer_busy),
+    .placer_done          (placer_done),
+    .placer_result_offset (placer_result_offset),
+    .placer_result_valid  (placer_result_valid),
+    .placer_result_energy (placer_result_energy),
+    .frame_run            (frame_run),
+    .frame_number         (frame_number),
+    .frame_restart_event  (frame_restart_event),
+    .frame_overrun_event  (frame_overrun_event),
+    .ref_underflow_event  (ref_underflow_event),
+    .window_base          (window_base),
+    .phase                (phase),
+    .map_read_request     (map_read_request),
+    .map_read_index       (map_read_index),
+    .map_read_valid       (map_read_valid),
+    .map_read_data        (map_read_data),
+    .tap_read_request     (tap_read_request),
+    .tap_read_cluster     (tap_read_cluster),
+    .tap_read_index       (tap_read_index),
+    .tap_read_valid       (tap_read_valid),
+    .tap_read_data        (tap_read_data)
+    // register section: crossing ports
+  );
+
+  // reference and interpolator
+
+  // window
+
+  // delay tracking
+
+  // tap clusters
+
+  // residual and error
+
+  // input power
+
+  // search engine
+
+  // energy map
+
+endmodule
