@@ -137,7 +137,7 @@ Drain write or APB read and placer read       the placer waits; its result is th
 APB map read during a search                  order free: the word read is the old or the new energy
 Window write and correlator or cluster read   never on one address in one cycle (fixed slot schedule)
 Tap read over APB during an updating pass     order free: the old or the new value of that tap
-Configuration write mid-frame                 takes effect at the first pass that starts after it arrives
+Configuration write mid-frame                 takes effect in the first frame that starts after it arrives
 Configuration write during a search           order free for STEP, EPSILON and the threshold
 SEARCH_LENGTH written during a search         takes effect at the next start
 SEARCH_START while a search runs              ignored, START_IGNORED set

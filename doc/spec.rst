@@ -160,8 +160,8 @@ the taps keep their values. In a gap frame the pass still runs, so the delay lin
 of the next sample is formed, but the update is zero. A sample that returns on a frame boundary after a
 gap is therefore cancelled at once.
 
-A cluster is reconfigured when its enable or offset changes. The change takes effect at the first pass
-that starts after it reaches the core. An enabled cluster then clears its taps and loads its delay line
+A cluster is reconfigured when its enable or offset changes. The change takes effect in the first frame
+that starts after it reaches the core, from that frame's feed reads and pass on. An enabled cluster then clears its taps and loads its delay line
 for 18 passes, in which it contributes zero and does not update. A disabled cluster contributes zero and
 keeps its taps. Offsets outside 3 to 4,078 are clamped when written (Interface specification).
 
