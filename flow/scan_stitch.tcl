@@ -1,0 +1,227 @@
+set block [ord::get_db_block]
+if {![info exists scan_chain_file]} {
+    set scan_chain_file [file join [expr {[info exists build_dir] ? $build_dir : "build/echo_canceller"}] scan_chains.txt]
+}
+
+proc scan_port {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} { error "scan_stitch: the design has no port $name" }
+    return $port
+}
+
+proc is_buffer {inst} {
+    return [string match *__buf_* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc scan_flops {clock edge} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach cell [all_registers -${edge}_clock $clock -cells -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [regexp {__se?df} [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+    return $flops
+}
+
+# chains 0 to 7 on core_clk, chain 8 on apb_clk
+set domains {core_clk {0 1 2 3 4 5 6 7} apb_clk {8}}
+set all_flops {}
+dict for {clock chains} $domains {
+    if {[get_clocks -quiet $clock] eq ""} { error "scan_stitch: no clock $clock, so the constraints must be read first" }
+    set falling [scan_flops $clock fall]
+    if {[llength $falling]} { error "scan_stitch: [llength $falling] $clock flops take the falling edge, such as [[lindex $falling 0] getName]" }
+    dict set domain_flops $clock [scan_flops $clock rise]
+    lappend all_flops {*}[dict get $domain_flops $clock]
+}
+
+# every flop is a scan flop of exactly one domain
+set counted [dict create]
+foreach inst $all_flops { dict incr counted [$inst getName] }
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {__e?df[a-z]+_[0-9]+$} $master_name]} { error "scan_stitch: [$inst getName] ($master_name) was not swapped for a scan flop" }
+    if {![regexp {__se?df} $master_name]} continue
+    set seen [expr {[dict exists $counted [$inst getName]] ? [dict get $counted [$inst getName]] : 0}]
+    if {$seen != 1} { error "scan_stitch: [$inst getName] is clocked by $seen of the chain clocks" }
+}
+
+# synchronizer stages stay in order, so that a first stage drives its second stage alone
+set synchronizer_flops [dict create]
+foreach inst $all_flops {
+    set name [$inst getName]
+    if {[string match *sync_stage*_reg* $name] || [string match *reset_sync* $name]} { dict set synchronizer_flops $name $inst }
+}
+set next_stage [dict create]
+set has_previous [dict create]
+dict for {name inst} $synchronizer_flops {
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        set follower [[$load getInst] getName]
+        if {[[$load getMTerm] getName] eq "D" && [dict exists $synchronizer_flops $follower]} {
+            dict set next_stage $name $follower
+            dict set has_previous $follower 1
+        }
+    }
+    if {[string match *sync_stage1_reg* $name] && ![dict exists $next_stage $name]} {
+        error "scan_stitch: synchronizer stage $name drives no second stage"
+    }
+}
+
+# bands across the long axis, split at the macro rows
+set core [$block getCoreArea]
+set along [expr {[$core dx] >= [$core dy] ? 0 : 1}]
+set macro_spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_spans [expr {$along ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+}
+set band_edges {}
+foreach span [lsort -integer -index 0 $macro_spans] {
+    lassign $span low high
+    if {[llength $band_edges] && $low <= [lindex $band_edges end]} {
+        lset band_edges end [expr {max($high, [lindex $band_edges end])}]
+    } else {
+        lappend band_edges $low $high
+    }
+}
+
+dict for {clock chains} $domains {
+    set flop_count [llength [dict get $domain_flops $clock]]
+    if {!$flop_count} { error "scan_stitch: no $clock flop to stitch" }
+
+    # segments by band, at the place of their first flop
+    set bands [dict create]
+    foreach inst [dict get $domain_flops $clock] {
+        set name [$inst getName]
+        if {[dict exists $has_previous $name]} continue
+        set segment [list $inst]
+        while {[dict exists $next_stage $name]} {
+            set name [dict get $next_stage $name]
+            lappend segment [dict get $synchronizer_flops $name]
+            if {[llength $segment] > 8} { error "scan_stitch: the synchronizer through $name does not end" }
+        }
+        set box [$inst getBBox]
+        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set position_along [lindex $center $along]
+        set position_across [lindex $center [expr {1 - $along}]]
+        set band 0
+        foreach edge $band_edges { if {$position_across >= $edge} { incr band } }
+        dict lappend bands $band [list $position_along $position_across $segment]
+    }
+
+    # a serpentine in each band, whose columns run across the long axis and whose direction alternates
+    # from band to band, so that the path turns at the ends of the core and crosses no macro row
+    set keyed {}
+    dict for {band entries} $bands {
+        set along_values [lmap entry $entries { lindex $entry 0 }]
+        set across_values [lmap entry $entries { lindex $entry 1 }]
+        set low_along [tcl::mathfunc::min {*}$along_values]
+        set spread [expr {max(1.0, double([tcl::mathfunc::max {*}$along_values] - $low_along + 1) * \
+            ([tcl::mathfunc::max {*}$across_values] - [tcl::mathfunc::min {*}$across_values] + 1))}]
+
+        # width that gives the shortest serpentine through evenly spread flops
+        set column_width [expr {max(1.0, sqrt(3.0 * $spread / [llength $entries]))}]
+        foreach entry $entries {
+            lassign $entry position_along position_across segment
+            set column [expr {int(($position_along - $low_along) / $column_width)}]
+            if {$band % 2} { set column [expr {-$column}] }
+            set across_key [expr {abs($column) % 2 ? -$position_across : $position_across}]
+            lappend keyed [list $band $column $across_key $segment]
+        }
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+
+    # balanced chains, cut between segments
+    set chain_count [llength $chains]
+    set slot 0
+    set placed 0
+    foreach chain $chains {
+        dict set chain_members $chain {}
+        dict set chain_clock $chain $clock
+    }
+    foreach entry $ordered {
+        set boundary [expr {round(double($flop_count) * ($slot + 1) / $chain_count)}]
+        if {$placed >= $boundary && $slot < $chain_count - 1} { incr slot }
+        set segment [lindex $entry 3]
+        dict lappend chain_members [lindex $chains $slot] {*}$segment
+        incr placed [llength $segment]
+    }
+}
+
+# scan_in, through any port buffer, to the first flop and on from each Q
+dict for {chain members} $chain_members {
+    if {![llength $members]} { error "scan_stitch: chain $chain is empty" }
+    set input [[scan_port "scan_in\[$chain\]"] getNet]
+    while {[llength [$input getITerms]] == 1 && [is_buffer [[lindex [$input getITerms] 0] getInst]]} {
+        set input [[[[lindex [$input getITerms] 0] getInst] findITerm X] getNet]
+    }
+    set previous $input
+    foreach inst $members {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+
+    # scan_out is tied off until now, behind port buffers at most
+    set output_port [scan_port "scan_out\[$chain\]"]
+    set net [$output_port getNet]
+    set buffer_input NULL
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set buffer_input [[$driver getInst] findITerm A]
+        set net [$buffer_input getNet]
+        set driver [driver_of $net]
+    }
+    if {$driver ne "NULL" && ![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        error "scan_stitch: scan_out\[$chain\] is driven by [[$driver getInst] getName], not by a tie cell"
+    }
+    if {$buffer_input ne "NULL"} {
+        $buffer_input disconnect
+        $buffer_input connect $previous
+    } else {
+        $output_port disconnect
+        $output_port connect $previous
+    }
+
+    # tie cells and nets that nothing reads any more
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        if {$driver ne "NULL"} {
+            set tie [$driver getInst]
+            $driver disconnect
+            set in_use 0
+            foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set in_use 1 } }
+            if {!$in_use} { odb::dbInst_destroy $tie }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# chain list, in DEF names, for the scan shift simulation and the floorplan check
+file mkdir [file dirname $scan_chain_file]
+set listing [open $scan_chain_file w]
+puts $listing "chain\tposition\tclock\tinstance"
+dict for {chain members} $chain_members {
+    set position 0
+    set length 0
+    set previous_box NULL
+    foreach inst $members {
+        puts $listing "$chain\t$position\t[dict get $chain_clock $chain]\t[$inst getName]"
+        set box [$inst getBBox]
+        if {$previous_box ne "NULL"} {
+            incr length [expr {abs([$box xMin] - [$previous_box xMin]) + abs([$box yMin] - [$previous_box yMin])}]
+        }
+        set previous_box $box
+        incr position
+    }
+    puts [format "scan_stitch: chain %d on %s, %d flops, %.0f um between flops" $chain [dict get $chain_clock $chain] \
+        [llength $members] [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+close $listing
