@@ -129,21 +129,46 @@ module echo_canceller #(
   logic [8:0]  window_port1_addr [8];
   logic [31:0] window_port1_dout [8];
 
+  // register crossings
+  logic        access_start;
+  logic        access_cancel;
+  logic        access_busy;
+  logic [27:0] apb_access_payload;
+  logic        access_valid;
+  logic        access_pending;
+  logic        access_ack;
+  logic [27:0] core_access_payload;
+  logic        response_start;
+  logic        response_cancel;
+  logic        response_busy;
+  logic        response_done;
+  logic [32:0] core_response_payload;
+  logic        response_valid;
+  logic        response_ack;
+  logic [32:0] apb_response_payload;
+
   // registers
   apb_regs #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_apb_regs (
-    .clk         (apb_clk),
-    .rst_n       (apb_reset_n),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr)
-    // register section: crossing and core register ports
+    .clk              (apb_clk),
+    .rst_n            (apb_reset_n),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .core_reset_n     (core_reset_n),
+    .access_start     (access_start),
+    .access_cancel    (access_cancel),
+    .access_payload   (apb_access_payload),
+    .access_busy      (access_busy),
+    .response_valid   (response_valid),
+    .response_payload (apb_response_payload),
+    .response_ack     (response_ack)
   );
 
   core_regs #(
@@ -186,8 +211,53 @@ module echo_canceller #(
     .tap_read_cluster     (tap_read_cluster),
     .tap_read_index       (tap_read_index),
     .tap_read_valid       (tap_read_valid),
-    .tap_read_data        (tap_read_data)
-    // register section: crossing ports
+    .tap_read_data        (tap_read_data),
+    .access_valid         (access_valid),
+    .access_payload       (core_access_payload),
+    .access_pending       (access_pending),
+    .access_ack           (access_ack),
+    .response_start       (response_start),
+    .response_cancel      (response_cancel),
+    .response_payload     (core_response_payload),
+    .response_busy        (response_busy),
+    .response_done        (response_done)
+  );
+
+  // crossings
+  cdc_handshake #(
+    .WIDTH (28)
+  ) u_access_cdc (
+    .src_clk     (apb_clk),
+    .src_rst_n   (apb_reset_n),
+    .src_start   (access_start),
+    .src_payload (apb_access_payload),
+    .src_cancel  (access_cancel),
+    .src_busy    (access_busy),
+    .src_done    (),
+    .dst_clk     (core_clk),
+    .dst_rst_n   (core_reset_n),
+    .dst_valid   (access_valid),
+    .dst_payload (core_access_payload),
+    .dst_pending (access_pending),
+    .dst_ack     (access_ack)
+  );
+
+  cdc_handshake #(
+    .WIDTH (33)
+  ) u_response_cdc (
+    .src_clk     (core_clk),
+    .src_rst_n   (core_reset_n),
+    .src_start   (response_start),
+    .src_payload (core_response_payload),
+    .src_cancel  (response_cancel),
+    .src_busy    (response_busy),
+    .src_done    (response_done),
+    .dst_clk     (apb_clk),
+    .dst_rst_n   (apb_reset_n),
+    .dst_valid   (response_valid),
+    .dst_payload (apb_response_payload),
+    .dst_pending (),
+    .dst_ack     (response_ack)
   );
 
   // reference and interpolator
