@@ -261,10 +261,104 @@ module echo_canceller #(
   );
 
   // reference and interpolator
+  logic [1:0]  take_count;
+  logic [23:0] interp_sample;
+
+  frac_interp u_frac_interp (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .ref_data            (ref_data),
+    .ref_valid           (ref_valid),
+    .ref_ready           (ref_ready),
+    .frame_first         (frame_first),
+    .frame_slot          (frame_slot),
+    .take_count          (take_count),
+    .mu                  (phase[23:16]),
+    .interp_sample       (interp_sample),
+    .ref_underflow_event (ref_underflow_event)
+  );
 
   // window
+  logic        window_port0_csb  [8];
+  logic        window_port0_web  [8];
+  logic [8:0]  window_port0_addr [8];
+  logic [23:0] window_port0_din  [8];
+  logic [23:0] window_port0_dout [8];
+
+  window_ctrl #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_window_ctrl (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .rx_valid            (rx_valid),
+    .interp_sample       (interp_sample),
+    .cfg_cluster_enable  (cfg_cluster_enable),
+    .cfg_cluster_offset  (cfg_cluster_offset),
+    .frame_run           (frame_run),
+    .frame_first         (frame_first),
+    .frame_slot          (frame_slot),
+    .frame_number        (frame_number),
+    .frame_has_sample    (frame_has_sample),
+    .frame_realign       (frame_realign),
+    .frame_restart       (frame_restart),
+    .frame_restart_event (frame_restart_event),
+    .frame_overrun_event (frame_overrun_event),
+    .window_write_valid  (window_write_valid),
+    .window_write_data   (window_write_data),
+    .feed_valid          (feed_valid),
+    .feed_cluster        (feed_cluster),
+    .feed_data           (feed_data),
+    .feed_load_start     (feed_load_start),
+    .cluster_active      (cluster_active),
+    .cluster_clear       (cluster_clear),
+    .window_port0_csb    (window_port0_csb),
+    .window_port0_web    (window_port0_web),
+    .window_port0_addr   (window_port0_addr),
+    .window_port0_din    (window_port0_din),
+    .window_port0_dout   (window_port0_dout)
+  );
+
+  for (genvar j = 0; j < 8; j++) begin : gen_window
+    logic [31:0] port0_dout;
+
+    sram_512x32 u_window_bank (
+      .clk0   (core_clk),
+      .csb0   (window_port0_csb[j]),
+      .web0   (window_port0_web[j]),
+      .wmask0 (4'b1111),
+      .addr0  (window_port0_addr[j]),
+      .din0   ({8'd0, window_port0_din[j]}),
+      .dout0  (port0_dout),
+      .clk1   (search_clk),
+      .csb1   (window_port1_csb[j]),
+      .addr1  (window_port1_addr[j]),
+      .dout1  (window_port1_dout[j])
+    );
+
+    assign window_port0_dout[j] = port0_dout[23:0];
+  end
 
   // delay tracking
+  delay_tracker #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_delay_tracker (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .frame_first         (frame_first),
+    .frame_slot          (frame_slot),
+    .frame_restart       (frame_restart),
+    .tap_stream_valid    (tap_stream_valid),
+    .tap_stream_last     (tap_stream_last),
+    .tap_stream_updating (tap_stream_updating),
+    .tap_stream_data     (tap_stream_data),
+    .cfg_track_enable    (cfg_track_enable),
+    .cfg_track_main      (cfg_track_main),
+    .cfg_track_kp        (cfg_track_kp),
+    .cfg_track_ki        (cfg_track_ki),
+    .take_count          (take_count),
+    .phase               (phase),
+    .window_base         (window_base)
+  );
 
   // tap clusters
 

@@ -1,0 +1,282 @@
+module delay_tracker #(
+  parameter int NUM_CLUSTERS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        frame_first,
+  input  logic [3:0]  frame_slot,
+  input  logic        frame_restart,
+
+  input  logic        tap_stream_valid    [NUM_CLUSTERS],
+  input  logic        tap_stream_last     [NUM_CLUSTERS],
+  input  logic        tap_stream_updating [NUM_CLUSTERS],
+  input  logic [31:0] tap_stream_data     [NUM_CLUSTERS],
+
+  input  logic        cfg_track_enable,
+  input  logic [2:0]  cfg_track_main,
+  input  logic [3:0]  cfg_track_kp,
+  input  logic [3:0]  cfg_track_ki,
+
+  output logic [1:0]  take_count,
+  output logic [23:0] phase,
+  output logic [31:0] window_base
+);
+
+  // main cluster
+  logic        main_present;
+  logic        main_valid;
+  logic        main_last;
+  logic        main_updating;
+  logic [31:0] main_data;
+
+  always_comb begin
+    main_present  = 1'b0;
+    main_valid    = 1'b0;
+    main_last     = 1'b0;
+    main_updating = 1'b0;
+    main_data     = 32'd0;
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      if (cfg_track_main == 3'(c)) begin
+        main_present  = 1'b1;
+        main_valid    = tap_stream_valid[c];
+        main_last     = tap_stream_last[c];
+        main_updating = tap_stream_updating[c];
+        main_data     = tap_stream_data[c];
+      end
+    end
+  end
+
+  logic        beat_valid;
+  logic        beat_last;
+  logic        beat_updating;
+  logic [31:0] beat_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid    <= 1'b0;
+      beat_last     <= 1'b0;
+      beat_updating <= 1'b0;
+      beat_data     <= 32'd0;
+    end else begin
+      beat_valid    <= main_valid;
+      beat_last     <= main_last;
+      beat_updating <= main_updating;
+      beat_data     <= main_data;
+    end
+  end
+
+  // tap magnitude
+  //
+  // Taps arrive from tap 15 down to tap 0, so the first eight beats of a pass
+  // are the late taps.
+  logic [3:0]         beat_index;
+  logic signed [16:0] tap_i;
+  logic signed [16:0] tap_q;
+  logic [16:0]        magnitude_i;
+  logic [16:0]        magnitude_q;
+
+  assign tap_i       = 17'(signed'(beat_data[31:16]));
+  assign tap_q       = 17'(signed'(beat_data[15:0]));
+  assign magnitude_i = tap_i < 0 ? 17'(-tap_i) : 17'(tap_i);
+  assign magnitude_q = tap_q < 0 ? 17'(-tap_q) : 17'(tap_q);
+
+  logic        magnitude_valid;
+  logic        magnitude_last;
+  logic        magnitude_updating;
+  logic        magnitude_late;
+  logic        magnitude_first;
+  logic [17:0] magnitude;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index         <= 4'd0;
+      magnitude_valid    <= 1'b0;
+      magnitude_last     <= 1'b0;
+      magnitude_updating <= 1'b0;
+      magnitude_late     <= 1'b0;
+      magnitude_first    <= 1'b0;
+      magnitude          <= 18'd0;
+    end else begin
+      if (beat_valid) begin
+        beat_index <= beat_last ? 4'd0 : beat_index + 4'd1;
+      end
+      magnitude_valid    <= beat_valid;
+      magnitude_last     <= beat_last;
+      magnitude_updating <= beat_updating;
+      magnitude_late     <= !beat_index[3];
+      magnitude_first    <= beat_index == 4'd0;
+      magnitude          <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
+    end
+  end
+
+  // late minus early
+  logic signed [20:0] balance;
+  logic signed [20:0] balance_base;
+  logic signed [20:0] balance_term;
+  logic               balance_done;
+
+  assign balance_base = magnitude_first ? 21'sd0 : balance;
+  assign balance_term = magnitude_late ? 21'(magnitude) : -21'(magnitude);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      balance      <= 21'sd0;
+      balance_done <= 1'b0;
+    end else begin
+      if (magnitude_valid) begin
+        balance <= balance_base + balance_term;
+      end
+      balance_done <= magnitude_valid && magnitude_last && magnitude_updating;
+    end
+  end
+
+  // loop error
+  logic signed [15:0] error;
+  logic               error_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error       <= 16'sd0;
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= balance_done;
+      if (balance > 21'sd32767) begin
+        error <= 16'sh7fff;
+      end else if (balance < -21'sd32768) begin
+        error <= 16'sh8000;
+      end else begin
+        error <= 16'(balance);
+      end
+    end
+  end
+
+  // integrator and proportional term
+  logic signed [23:0] integrator;
+  logic signed [24:0] integrator_sum;
+  logic signed [23:0] integrator_next;
+  logic signed [23:0] proportional_next;
+
+  assign integrator_sum    = 25'(integrator) + 25'(error >>> cfg_track_ki);
+  assign proportional_next = signed'({error, 8'd0}) >>> cfg_track_kp;
+
+  always_comb begin
+    if (integrator_sum > 25'sh7fffff) begin
+      integrator_next = 24'sh7fffff;
+    end else if (integrator_sum < -25'sh800000) begin
+      integrator_next = 24'sh800000;
+    end else begin
+      integrator_next = 24'(integrator_sum);
+    end
+  end
+
+  logic signed [23:0] integrator_stage;
+  logic signed [23:0] proportional;
+  logic               integrator_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_stage <= 24'sd0;
+      proportional     <= 24'sd0;
+      integrator_valid <= 1'b0;
+    end else begin
+      integrator_stage <= integrator_next;
+      proportional     <= proportional_next;
+      integrator_valid <= error_valid;
+    end
+  end
+
+  // phase step
+  logic signed [24:0] step_sum;
+  logic signed [23:0] step_next;
+
+  assign step_sum = 25'(integrator_stage) + 25'(proportional);
+
+  always_comb begin
+    if (step_sum > 25'sh7fffff) begin
+      step_next = 24'sh7fffff;
+    end else if (step_sum < -25'sh800000) begin
+      step_next = 24'sh800000;
+    end else begin
+      step_next = 24'(step_sum);
+    end
+  end
+
+  logic signed [23:0] step;
+  logic signed [23:0] step_integrator;
+  logic               step_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step            <= 24'sd0;
+      step_integrator <= 24'sd0;
+      step_valid      <= 1'b0;
+    end else begin
+      step            <= step_next;
+      step_integrator <= integrator_stage;
+      step_valid      <= integrator_valid;
+    end
+  end
+
+  // new phase and wrap
+  logic signed [25:0] phase_next;
+
+  assign phase_next = 26'({2'b00, phase}) - 26'(step);
+
+  logic [23:0]        candidate_phase;
+  logic signed [23:0] candidate_integrator;
+  logic               candidate_up;
+  logic               candidate_down;
+  logic               candidate_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_phase      <= 24'd0;
+      candidate_integrator <= 24'sd0;
+      candidate_up         <= 1'b0;
+      candidate_down       <= 1'b0;
+      candidate_ready      <= 1'b0;
+    end else begin
+      if (step_valid) begin
+        candidate_phase      <= phase_next[23:0];
+        candidate_integrator <= step_integrator;
+        candidate_up         <= !phase_next[25] && phase_next[24];
+        candidate_down       <= phase_next[25];
+      end
+      candidate_ready <= !frame_first && (candidate_ready || step_valid);
+    end
+  end
+
+  // commit at the boundary into slot 0
+  //
+  // A frame that reaches slot 15 is never cut, so the update of frame f is
+  // committed at the end of slot 15 of frame f-1. An updating pass f-2 means
+  // that frame f-1 holds no restart sample, and that excludes a late stream
+  // of pass f-3 behind a cut frame.
+  logic commit;
+
+  assign commit = frame_slot == 4'd15 && !frame_restart && candidate_ready && cfg_track_enable && main_present;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator  <= 24'sd0;
+      phase       <= 24'd0;
+      window_base <= 32'd0;
+      take_count  <= 2'd1;
+    end else begin
+      take_count <= 2'd1;
+      if (commit) begin
+        integrator <= candidate_integrator;
+        phase      <= candidate_phase;
+        if (candidate_up) begin
+          window_base <= window_base - 32'd1;
+          take_count  <= 2'd2;
+        end else if (candidate_down) begin
+          window_base <= window_base + 32'd1;
+          take_count  <= 2'd0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,363 @@
+module window_ctrl #(
+  parameter int NUM_CLUSTERS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rx_valid,
+  input  logic [23:0] interp_sample,
+
+  input  logic        cfg_cluster_enable [NUM_CLUSTERS],
+  input  logic [11:0] cfg_cluster_offset [NUM_CLUSTERS],
+
+  output logic        frame_run,
+  output logic        frame_first,
+  output logic [3:0]  frame_slot,
+  output logic [31:0] frame_number,
+  output logic        frame_has_sample,
+  output logic        frame_realign,
+  output logic        frame_restart,
+  output logic        frame_restart_event,
+  output logic        frame_overrun_event,
+
+  output logic        window_write_valid,
+  output logic [23:0] window_write_data,
+
+  output logic        feed_valid,
+  output logic [2:0]  feed_cluster,
+  output logic [23:0] feed_data,
+  output logic        feed_load_start,
+  output logic        cluster_active [NUM_CLUSTERS],
+  output logic        cluster_clear  [NUM_CLUSTERS],
+
+  output logic        window_port0_csb  [8],
+  output logic        window_port0_web  [8],
+  output logic [8:0]  window_port0_addr [8],
+  output logic [23:0] window_port0_din  [8],
+  input  logic [23:0] window_port0_dout [8]
+);
+
+  // frame counter
+  //
+  // The frame registers load straight from the rx_valid port, so that the
+  // cycle after the strobe already shows slot 0 on registered outputs.
+  logic frame_end;
+  logic frame_start;
+  logic frame_cut;
+  logic realign_previous;
+
+  assign frame_end   = frame_run && frame_slot == 4'd15;
+  assign frame_start = rx_valid || frame_end;
+  assign frame_cut   = rx_valid && frame_run && frame_slot != 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_run           <= 1'b0;
+      frame_first         <= 1'b0;
+      frame_slot          <= 4'd0;
+      frame_number        <= 32'd0;
+      frame_has_sample    <= 1'b0;
+      frame_realign       <= 1'b0;
+      realign_previous    <= 1'b0;
+      frame_restart       <= 1'b0;
+      frame_restart_event <= 1'b0;
+      frame_overrun_event <= 1'b0;
+    end else begin
+      frame_run           <= frame_run || rx_valid;
+      frame_first         <= frame_start;
+      frame_restart_event <= frame_cut && !frame_has_sample;
+      frame_overrun_event <= frame_cut && frame_has_sample;
+      if (frame_start) begin
+        frame_slot       <= 4'd0;
+        frame_number     <= frame_run ? frame_number + 32'd1 : 32'd0;
+        frame_has_sample <= rx_valid;
+        frame_realign    <= frame_cut;
+        realign_previous <= frame_realign;
+        frame_restart    <= frame_cut || frame_realign || realign_previous;
+      end else if (frame_run) begin
+        frame_slot <= frame_slot + 4'd1;
+      end
+    end
+  end
+
+  // samples below index 0 were never written
+  //
+  // The flag is sticky so that frame numbers that wrap past 2^32 still count
+  // as a full window.
+  logic window_filled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_filled <= 1'b0;
+    end else if (frame_number[12]) begin
+      window_filled <= 1'b1;
+    end
+  end
+
+  // cluster configuration in force
+  logic [11:0] cluster_offset [NUM_CLUSTERS];
+  logic        reconfigure    [NUM_CLUSTERS];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      reconfigure[c] = cfg_cluster_enable[c] != cluster_active[c] || cfg_cluster_offset[c] != cluster_offset[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        cluster_active[c] <= 1'b0;
+        cluster_offset[c] <= 12'd3;
+        cluster_clear[c]  <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        cluster_clear[c] <= frame_start && reconfigure[c] && cfg_cluster_enable[c];
+        if (frame_start) begin
+          cluster_active[c] <= cfg_cluster_enable[c];
+          cluster_offset[c] <= cfg_cluster_offset[c];
+        end
+      end
+    end
+  end
+
+  // read request for the next slot
+  //
+  // The request is prepared one cycle ahead and issued only if the frame goes
+  // on, because a strobe can turn the next cycle into slot 0 of a new frame.
+  logic        second_read;
+  logic [3:0]  request_slot;
+  logic        request_slot_used;
+  logic        cluster_present;
+  logic [11:0] selected_offset;
+  logic        selected_loading;
+  logic        selected_repairing;
+  logic        sample_behind;
+  logic [12:0] sample_index;
+  logic        loading   [NUM_CLUSTERS];
+  logic        repairing [NUM_CLUSTERS];
+  logic        fed       [NUM_CLUSTERS];
+
+  assign second_read       = frame_slot >= 4'd6;
+  assign request_slot      = second_read ? frame_slot - 4'd6 : frame_slot;
+  assign request_slot_used = frame_run && frame_slot <= 4'd11;
+
+  always_comb begin
+    cluster_present    = 1'b0;
+    selected_offset    = 12'd0;
+    selected_loading   = 1'b0;
+    selected_repairing = 1'b0;
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      if (request_slot == 4'(c)) begin
+        cluster_present    = 1'b1;
+        selected_offset    = cluster_offset[c];
+        selected_loading   = loading[c];
+        selected_repairing = repairing[c];
+      end
+    end
+  end
+
+  assign sample_behind = !second_read && selected_repairing;
+  assign sample_index  = {1'b0, frame_number[11:0]} + 13'd2 - {12'd0, sample_behind} - {1'b0, selected_offset};
+
+  logic        request_valid;
+  logic        request_second;
+  logic [2:0]  request_cluster;
+  logic        request_load_start;
+  logic        request_zero;
+  logic [2:0]  request_bank;
+  logic [8:0]  request_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid      <= 1'b0;
+      request_second     <= 1'b0;
+      request_cluster    <= 3'd0;
+      request_load_start <= 1'b0;
+      request_zero       <= 1'b0;
+      request_bank       <= 3'd0;
+      request_address    <= 9'd0;
+    end else begin
+      request_valid      <= request_slot_used && cluster_present && (!second_read || selected_repairing);
+      request_second     <= second_read;
+      request_cluster    <= request_slot[2:0];
+      request_load_start <= !second_read && selected_loading;
+      request_zero       <= !window_filled && !frame_number[12] && sample_index[12];
+      request_bank       <= sample_index[2:0];
+      request_address    <= sample_index[11:3];
+    end
+  end
+
+  logic read_issue;
+
+  assign read_issue = request_valid && !frame_first;
+
+  // feed state of each cluster
+  //
+  // A cluster that missed its read in a cut frame is repaired with two reads
+  // in the next frame. One that misses again, or whose configuration changed,
+  // starts a fresh load.
+  logic loading_after_read   [NUM_CLUSTERS];
+  logic repairing_after_read [NUM_CLUSTERS];
+  logic fed_after_read       [NUM_CLUSTERS];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      loading_after_read[c]   = loading[c];
+      repairing_after_read[c] = repairing[c];
+      fed_after_read[c]       = fed[c];
+      if (read_issue && request_cluster == 3'(c)) begin
+        if (request_second) begin
+          repairing_after_read[c] = 1'b0;
+          fed_after_read[c]       = 1'b1;
+        end else if (loading[c]) begin
+          loading_after_read[c] = 1'b0;
+          fed_after_read[c]     = 1'b1;
+        end else if (!repairing[c]) begin
+          fed_after_read[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        loading[c]   <= 1'b1;
+        repairing[c] <= 1'b0;
+        fed[c]       <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        if (frame_start) begin
+          fed[c] <= 1'b0;
+          if (reconfigure[c] || loading_after_read[c]) begin
+            loading[c]   <= 1'b1;
+            repairing[c] <= 1'b0;
+          end else if (fed_after_read[c]) begin
+            loading[c]   <= 1'b0;
+            repairing[c] <= 1'b0;
+          end else begin
+            loading[c]   <= repairing_after_read[c];
+            repairing[c] <= !repairing_after_read[c];
+          end
+        end else begin
+          loading[c]   <= loading_after_read[c];
+          repairing[c] <= repairing_after_read[c];
+          fed[c]       <= fed_after_read[c];
+        end
+      end
+    end
+  end
+
+  // port 0 of the window banks
+  //
+  // The bank registers sit next to each macro. Slot 0 writes x[f], and every
+  // other slot issues the read prepared in the cycle before.
+  logic       write_issue;
+  logic       access_valid;
+  logic [2:0] access_bank;
+  logic [8:0] access_address;
+
+  assign write_issue    = frame_first;
+  assign access_valid   = write_issue || (read_issue && !request_zero);
+  assign access_bank    = write_issue ? frame_number[2:0] : request_bank;
+  assign access_address = write_issue ? frame_number[11:3] : request_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 8; j++) begin
+        window_port0_csb[j]  <= 1'b1;
+        window_port0_web[j]  <= 1'b1;
+        window_port0_addr[j] <= 9'd0;
+        window_port0_din[j]  <= 24'd0;
+      end
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        window_port0_csb[j]  <= !(access_valid && access_bank == 3'(j));
+        window_port0_web[j]  <= !write_issue;
+        window_port0_addr[j] <= access_address;
+        window_port0_din[j]  <= interp_sample;
+      end
+    end
+  end
+
+  // read data captured next to each macro
+  logic [23:0] bank_read_data [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 8; j++) begin
+        bank_read_data[j] <= 24'd0;
+      end
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        bank_read_data[j] <= window_port0_dout[j];
+      end
+    end
+  end
+
+  // feed tags, aligned with the captured read data
+  logic       tag_valid      [3];
+  logic [2:0] tag_cluster    [3];
+  logic       tag_load_start [3];
+  logic       tag_zero       [3];
+  logic [2:0] tag_bank       [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        tag_valid[s]      <= 1'b0;
+        tag_cluster[s]    <= 3'd0;
+        tag_load_start[s] <= 1'b0;
+        tag_zero[s]       <= 1'b0;
+        tag_bank[s]       <= 3'd0;
+      end
+    end else begin
+      tag_valid[0]      <= read_issue;
+      tag_cluster[0]    <= request_cluster;
+      tag_load_start[0] <= request_load_start;
+      tag_zero[0]       <= request_zero;
+      tag_bank[0]       <= request_bank;
+      for (int s = 1; s < 3; s++) begin
+        tag_valid[s]      <= tag_valid[s-1];
+        tag_cluster[s]    <= tag_cluster[s-1];
+        tag_load_start[s] <= tag_load_start[s-1];
+        tag_zero[s]       <= tag_zero[s-1];
+        tag_bank[s]       <= tag_bank[s-1];
+      end
+    end
+  end
+
+  // cluster feed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_valid      <= 1'b0;
+      feed_cluster    <= 3'd0;
+      feed_data       <= 24'd0;
+      feed_load_start <= 1'b0;
+    end else begin
+      feed_valid      <= tag_valid[2];
+      feed_load_start <= tag_valid[2] && tag_load_start[2];
+      if (tag_valid[2]) begin
+        feed_cluster <= tag_cluster[2];
+        feed_data    <= tag_zero[2] ? 24'd0 : bank_read_data[tag_bank[2]];
+      end
+    end
+  end
+
+  // window sample for the power estimate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_write_valid <= 1'b0;
+      window_write_data  <= 24'd0;
+    end else begin
+      window_write_valid <= write_issue;
+      if (write_issue) begin
+        window_write_data <= interp_sample;
+      end
+    end
+  end
+
+endmodule
