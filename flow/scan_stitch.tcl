@@ -21,11 +21,10 @@ proc driver_of {net} {
 }
 
 proc scan_flops {clock edge} {
-    set block [ord::get_db_block]
     set flops {}
     foreach cell [all_registers -${edge}_clock $clock -cells -edge_triggered] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL" && [regexp {__se?df} [[$inst getMaster] getName]]} { lappend flops $inst }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[regexp {__se?df} [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     return $flops
 }

@@ -50,21 +50,21 @@ module scan_shift_tb;
     forever #20 apb_clk = ~apb_clk;
   end
 
-  // chain lengths from the chain list, given when the testbench is built
-  localparam int LENGTH [CHAINS] = `CHAIN_LENGTHS;
-
   // one flat array holds the bits of every chain, because Verilator 5.046 loses pushes onto a queue
   // that is an element of an array
+  int length [CHAINS];
   int longest = 0;
   bit sent [];
   int sent_count [CHAINS];
   int checked [CHAINS];
   int mismatches [CHAINS];
 
+  // chain lengths from the chain list, given when the testbench is built
   initial begin
+    length = '{`CHAIN_LENGTHS};
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (LENGTH[chain] < 1) $fatal(1, "scan shift: chain %0d has no flops", chain);
-      longest = LENGTH[chain] > longest ? LENGTH[chain] : longest;
+      if (length[chain] < 1) $fatal(1, "scan shift: chain %0d has no flops", chain);
+      longest = length[chain] > longest ? length[chain] : longest;
     end
     sent = new[CHAINS * (longest + EXTRA_CYCLES + 4)];
   end
@@ -74,8 +74,8 @@ module scan_shift_tb;
     int count = sent_count[chain];
     int first = chain * (longest + EXTRA_CYCLES + 4);
     bit expected;
-    if (count >= LENGTH[chain]) begin
-      expected = sent[first + count - LENGTH[chain]];
+    if (count >= length[chain]) begin
+      expected = sent[first + count - length[chain]];
       checked[chain]++;
       if (scan_out[chain] !== expected) begin
         mismatches[chain]++;
@@ -95,13 +95,14 @@ module scan_shift_tb;
 
   always @(negedge apb_clk) shift(8);
 
+  int failed = 0;
+
   initial begin
-    int failed = 0;
     #1;
     repeat (longest + 2 * EXTRA_CYCLES) @(negedge core_clk);
     @(negedge apb_clk);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan shift: chain %0d, %0d flops, %0d bits checked, %0d wrong", chain, LENGTH[chain], checked[chain], mismatches[chain]);
+      $display("scan shift: chain %0d, %0d flops, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || checked[chain] < EXTRA_CYCLES) failed++;
     end
     $display("%0d passed, %0d failed", CHAINS - failed, failed);
