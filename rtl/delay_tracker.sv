@@ -131,34 +131,40 @@ module delay_tracker #(
     end
   end
 
-  // loop error
+  // loop error and its two scaled terms
   logic signed [15:0] error;
+  logic signed [15:0] error_integral;
+  logic signed [23:0] error_proportional;
   logic               error_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error       <= 16'sd0;
-      error_valid <= 1'b0;
+  always_comb begin
+    if (balance > 21'sd32767) begin
+      error = 16'sh7fff;
+    end else if (balance < -21'sd32768) begin
+      error = 16'sh8000;
     end else begin
-      error_valid <= balance_done;
-      if (balance > 21'sd32767) begin
-        error <= 16'sh7fff;
-      end else if (balance < -21'sd32768) begin
-        error <= 16'sh8000;
-      end else begin
-        error <= 16'(balance);
-      end
+      error = 16'(balance);
     end
   end
 
-  // integrator and proportional term
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_integral     <= 16'sd0;
+      error_proportional <= 24'sd0;
+      error_valid        <= 1'b0;
+    end else begin
+      error_integral     <= error >>> cfg_track_ki;
+      error_proportional <= signed'({error, 8'd0}) >>> cfg_track_kp;
+      error_valid        <= balance_done;
+    end
+  end
+
+  // integrator
   logic signed [23:0] integrator;
   logic signed [24:0] integrator_sum;
   logic signed [23:0] integrator_next;
-  logic signed [23:0] proportional_next;
 
-  assign integrator_sum    = 25'(integrator) + 25'(error >>> cfg_track_ki);
-  assign proportional_next = signed'({error, 8'd0}) >>> cfg_track_kp;
+  assign integrator_sum = 25'(integrator) + 25'(error_integral);
 
   always_comb begin
     if (integrator_sum > 25'sh7fffff) begin
@@ -181,7 +187,7 @@ module delay_tracker #(
       integrator_valid <= 1'b0;
     end else begin
       integrator_stage <= integrator_next;
-      proportional     <= proportional_next;
+      proportional     <= error_proportional;
       integrator_valid <= error_valid;
     end
   end

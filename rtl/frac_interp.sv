@@ -137,127 +137,78 @@ module frac_interp (
     end
   end
 
-  // farrow coefficients
+  // farrow pipeline
   //
-  // One pipeline serves both parts: the in-phase part enters in odd slots and
-  // the quadrature part in even slots.
+  // One product tree and one carry stage serve the three steps of both
+  // parts. The in-phase part uses them in odd slots and the quadrature part
+  // in even slots, from slot 1 to slot 8. The step decodes are registered a
+  // slot ahead, which is safe because a cut frame never loads its result.
+  logic inphase;
+  logic load_coefficients;
+  logic add_difference;
+  logic hold_inphase;
+  logic hold_quadrature;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inphase           <= 1'b0;
+      load_coefficients <= 1'b0;
+      add_difference    <= 1'b0;
+      hold_inphase      <= 1'b0;
+      hold_quadrature   <= 1'b0;
+    end else begin
+      inphase           <= !frame_slot[0];
+      load_coefficients <= frame_slot <= 4'd1;
+      add_difference    <= frame_slot == 4'd2 || frame_slot == 4'd3;
+      hold_inphase      <= frame_slot == 4'd6;
+      hold_quadrature   <= frame_slot == 4'd7;
+    end
+  end
+
+  // coefficients of the part in turn
   logic signed [15:0] h0;
   logic signed [15:0] h1;
   logic signed [15:0] h2;
   logic signed [15:0] h3;
   logic signed [15:0] h1_minus_h2;
-
-  assign h0 = 16'(signed'(frame_slot[0] ? history[0][23:12] : history[0][11:0]));
-  assign h1 = 16'(signed'(frame_slot[0] ? history[1][23:12] : history[1][11:0]));
-  assign h2 = 16'(signed'(frame_slot[0] ? history[2][23:12] : history[2][11:0]));
-  assign h3 = 16'(signed'(frame_slot[0] ? history[3][23:12] : history[3][11:0]));
-  assign h1_minus_h2 = h1 - h2;
-
   logic signed [15:0] a3;
   logic signed [15:0] a2;
   logic signed [12:0] a1;
-  logic signed [11:0] a0_half;
+
+  assign h0          = 16'(signed'(inphase ? history[0][23:12] : history[0][11:0]));
+  assign h1          = 16'(signed'(inphase ? history[1][23:12] : history[1][11:0]));
+  assign h2          = 16'(signed'(inphase ? history[2][23:12] : history[2][11:0]));
+  assign h3          = 16'(signed'(inphase ? history[3][23:12] : history[3][11:0]));
+  assign h1_minus_h2 = h1 - h2;
+  assign a3          = h3 - h0 + (h1_minus_h2 <<< 1) + h1_minus_h2;
+  assign a2          = (h0 <<< 1) - (h1 <<< 2) - h1 + (h2 <<< 2) - h3;
+  assign a1          = 13'(h2 - h0);
+
+  // product tree
+  //
+  // t3 + a2 = asr(a3 mu + a2 2^8, 8), so each addend joins the tree of its
+  // product. The rounding half of asr(t1 + a0 + 1, 1) enters as bit 8.
+  logic [16:0] multiplicand;
+  logic [24:0] addend;
+  logic [24:0] tree_sum;
+  logic [24:0] tree_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a3      <= 16'sd0;
-      a2      <= 16'sd0;
-      a1      <= 13'sd0;
-      a0_half <= 12'sd0;
+      tree_sum   <= 25'd0;
+      tree_carry <= 25'd0;
     end else begin
-      a3      <= h3 - h0 + (h1_minus_h2 <<< 1) + h1_minus_h2;
-      a2      <= (h0 <<< 1) - (h1 <<< 2) - h1 + (h2 <<< 2) - h3;
-      a1      <= 13'(h2 - h0);
-      a0_half <= 12'(h1);
+      {tree_sum, tree_carry} <= product_tree(multiplicand, mu, addend);
     end
   end
 
-  // t3 + a2 = asr(a3 mu + a2 2^8, 8), so each addend joins its product tree
-  logic [24:0]        tree1_sum;
-  logic [24:0]        tree1_carry;
-  logic signed [12:0] tree1_a1;
-  logic signed [11:0] tree1_a0_half;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tree1_sum     <= 25'd0;
-      tree1_carry   <= 25'd0;
-      tree1_a1      <= 13'sd0;
-      tree1_a0_half <= 12'sd0;
-    end else begin
-      {tree1_sum, tree1_carry} <= product_tree(17'(a3), mu, {a2[15], a2, 8'd0});
-      tree1_a1                 <= a1;
-      tree1_a0_half            <= a0_half;
-    end
-  end
-
-  logic [16:0]        sum1;
-  logic signed [16:0] u2;
-  logic signed [12:0] u2_a1;
-  logic signed [11:0] u2_a0_half;
-
-  assign sum1 = 17'((tree1_sum + tree1_carry) >> 8);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      u2         <= 17'sd0;
-      u2_a1      <= 13'sd0;
-      u2_a0_half <= 12'sd0;
-    end else begin
-      u2         <= sum1;
-      u2_a1      <= tree1_a1;
-      u2_a0_half <= tree1_a0_half;
-    end
-  end
-
-  logic [24:0]        tree2_sum;
-  logic [24:0]        tree2_carry;
-  logic signed [11:0] tree2_a0_half;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tree2_sum     <= 25'd0;
-      tree2_carry   <= 25'd0;
-      tree2_a0_half <= 12'sd0;
-    end else begin
-      {tree2_sum, tree2_carry} <= product_tree(u2, mu, {{4{u2_a1[12]}}, u2_a1, 8'd0});
-      tree2_a0_half            <= u2_a0_half;
-    end
-  end
-
-  logic [16:0]        sum2;
-  logic signed [16:0] u1;
-  logic signed [11:0] u1_a0_half;
-
-  assign sum2 = 17'((tree2_sum + tree2_carry) >> 8);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      u1         <= 17'sd0;
-      u1_a0_half <= 12'sd0;
-    end else begin
-      u1         <= sum2;
-      u1_a0_half <= tree2_a0_half;
-    end
-  end
-
-  // the rounding half of asr(t1 + a0 + 1, 1) enters as bit 8 of the addend
-  logic [24:0] tree3_sum;
-  logic [24:0] tree3_carry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tree3_sum   <= 25'd0;
-      tree3_carry <= 25'd0;
-    end else begin
-      {tree3_sum, tree3_carry} <= product_tree(u1, mu, {{4{u1_a0_half[11]}}, u1_a0_half, 1'b1, 8'd0});
-    end
-  end
-
+  // carry stage
+  logic [16:0]        product_high;
   logic signed [15:0] scaled;
   logic [11:0]        saturated;
 
-  assign scaled = 16'((tree3_sum + tree3_carry) >> 9);
+  assign product_high = 17'((tree_sum + tree_carry) >> 8);
+  assign scaled       = product_high[16:1];
 
   always_comb begin
     if (scaled > 16'sd2047) begin
@@ -269,25 +220,40 @@ module frac_interp (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand <= 17'd0;
+      addend       <= 25'd0;
+    end else if (load_coefficients) begin
+      multiplicand <= 17'(a3);
+      addend       <= {a2[15], a2, 8'd0};
+    end else if (add_difference) begin
+      multiplicand <= product_high;
+      addend       <= {{4{a1[12]}}, a1, 8'd0};
+    end else begin
+      multiplicand <= product_high;
+      addend       <= {{4{h1[11]}}, h1[11:0], 1'b1, 8'd0};
+    end
+  end
+
   // output, loaded in slot 10
-  //
-  // The result register holds the in-phase part that entered in slot 3, and
-  // the quadrature part from slot 2 waits one cycle in its own register.
-  logic [11:0] result;
+  logic [11:0] inphase_result;
   logic [11:0] quadrature_result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result            <= 12'd0;
+      inphase_result    <= 12'd0;
       quadrature_result <= 12'd0;
       interp_sample     <= 24'd0;
     end else begin
-      result <= saturated;
-      if (frame_slot == 4'd9) begin
-        quadrature_result <= result;
+      if (hold_inphase) begin
+        inphase_result <= saturated;
+      end
+      if (hold_quadrature) begin
+        quadrature_result <= saturated;
       end
       if (frame_slot == 4'd10) begin
-        interp_sample <= {result, quadrature_result};
+        interp_sample <= {inphase_result, quadrature_result};
       end
     end
   end
