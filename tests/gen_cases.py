@@ -870,17 +870,20 @@ def case_restart(num_clusters, faults):
     traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
 
     # realignments during the search, one of them on the last sample of a block
-    traffic.samples(23)
-    traffic.overrun(7)
-    traffic.samples(30)
-    traffic.restart_after(traffic.last + 2 * FRAME, 9)
-    traffic.samples(40)
-    traffic.overrun(1)
-    traffic.samples(33)
-    traffic.overrun(12)
-    traffic.samples(60)
-    traffic.restart_after(traffic.last + FRAME, 3)
-    traffic.samples(120)
+    if "restart" in faults:
+        traffic.samples(320)
+    else:
+        traffic.samples(23)
+        traffic.overrun(7)
+        traffic.samples(30)
+        traffic.restart_after(traffic.last + 2 * FRAME, 9)
+        traffic.samples(40)
+        traffic.overrun(1)
+        traffic.samples(33)
+        traffic.overrun(12)
+        traffic.samples(60)
+        traffic.restart_after(traffic.last + FRAME, 3)
+        traffic.samples(120)
 
     script.at(traffic.last + 6 * FRAME + em.SEARCH_DRAIN_FRAMES * FRAME + 256)
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
@@ -928,7 +931,10 @@ def case_restart(num_clusters, faults):
     # covers the end of the reload
     for first_cut, second_cut in ((2, 4), (2, 9), (1, 12)):
         traffic.restart_after(traffic.last + 2 * FRAME, first_cut)
-        traffic.overrun(second_cut)
+        if "restart" in faults:
+            traffic.samples(1)
+        else:
+            traffic.overrun(second_cut)
         traffic.samples(12)
         traffic.resume_after(traffic.last + 30 * FRAME)
         traffic.samples(30)
@@ -940,18 +946,22 @@ def case_restart(num_clusters, faults):
 
     frames = reference_length(traffic, script)
     reference = reference_words(qpsk(rng, 900) for _ in range(frames))
+    # the path at lag 333 lies outside every cluster, so the map shows it
     paths = [(offset + 7 + c % 3, polar(0.5 - 0.1 * c, 60 * c)) for c, offset in enumerate(offsets)]
+    paths.append((333, polar(0.3, -150)))
     link = WhiteLink(reference, paths, 3, 62)
     case = Case("restart", traffic, script, reference, link, valid_pattern=5)
 
     def events(case):
         model = case.model
+        carried = sum(1 for energy in model.search.energy_map if energy)
+        require(carried > 1000, "restart: the map carries too little energy to compare")
         require(model.search.discards_on_last, "restart: no realignment fell on the last sample of a block")
         require(model.search.discards, "restart: no realignment discarded a running block")
         require(len(model.search.completed_blocks) == em.LAG_BLOCKS, "restart: the search did not complete")
         report(case, f"{len(model.search.discards)} blocks discarded, "
                      f"{len(model.search.discards_on_last)} of them on their last sample, "
-                     f"{sum(model.reloads)} cluster reloads")
+                     f"{sum(model.reloads)} cluster reloads, {carried} lags with energy")
         require(sum(model.reloads) >= 3, "restart: no cluster reloaded")
 
     case.checks.append(events)
@@ -1057,7 +1067,7 @@ def case_misc(num_clusters, faults):
 
     last_frame = frame_indices(traffic.cycles)[underflow_from]
     reference = reference_words(qpsk(rng, 1000) for _ in range(last_frame))
-    link = WhiteLink(reference, [(107, polar(0.4, 10))], 3, 72)
+    link = WhiteLink(reference, [(107, polar(0.4, 10)), (1, polar(0.3, 100))], 3, 72)
     case = Case("misc", traffic, script, reference, link)
 
     def underflow(case):
@@ -1082,6 +1092,7 @@ BREAKS = {
     "drift": ("drift", CheckFailed),
     "level": ("level", CheckFailed),
     "level-rise": ("level", CheckFailed),
+    "restart": ("restart", CheckFailed),
     "gap": ("workload", StimulusError),
     "timing": ("workload", StimulusError),
 }
