@@ -54,7 +54,9 @@ Firmware sequence
    PLACER_RESULT offset into CLUSTER_CONFIG with ENABLE set.
 5. Select the main cluster, set KP and KI for its offset, and enable tracking in TRACK_CONTROL.
 
-Configuration changes take effect at the next frame boundary after they reach the core. A reconfigured
+Because the LMS delay is one sample, the adaptation is less stable than plain NLMS: with an oversampled
+reference a STEP of 0.5 (32,768) can diverge, and 0.25 is a safe start. Configuration changes take effect at
+the next frame boundary after they reach the core. A reconfigured
 cluster clears its taps and contributes nothing for 18 frames.
 
 Test

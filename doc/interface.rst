@@ -100,7 +100,9 @@ Offset   Name                 Access  Fields
 0x060+4q PLACER_RESULT[q]     RO      31:16 energy, 15 VALID, 11:0 offset, reset 0
 =======  ===================  ======  ============================================================
 
-CLUSTER_CONFIG[c] and PLACER_RESULT[q] exist for c and q from 0 to 7. Entries at or above NUM_CLUSTERS
+Writes to read-only registers are ignored and end without error. FRAME_COUNT reads the number of the
+running frame. An invalid PLACER_RESULT reads 0 in every field. CLUSTER_CONFIG[c] and PLACER_RESULT[q]
+exist for c and q from 0 to 7. Entries at or above NUM_CLUSTERS
 read 0 and ignore writes. An OFFSET written outside 3 to 4,078 is stored clamped and sets
 OFFSET_CLAMPED. A MAIN_CLUSTER at or above NUM_CLUSTERS leaves tracking idle.
 
