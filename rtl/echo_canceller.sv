@@ -367,7 +367,182 @@ module echo_canceller #(
   // input power
 
   // search engine
+  logic        search_gate_enable;
+  logic        schedule_start;
+  logic [12:0] schedule_base;
+  logic        schedule_early;
+  logic        schedule_add;
+  logic        schedule_first;
+  logic        schedule_last;
+  logic [23:0] schedule_residual;
+  logic [2:0]  energy_shift;
+  logic        drain_start;
+  logic [4:0]  drain_block;
+  logic        drain_complete;
+  logic [51:0] ring_link [8];
+  logic [51:0] ring_tail [8];
+  logic [51:0] ring_head [8];
+  logic        drain_valid [8];
+  logic [31:0] drain_data  [8];
+
+  search_ctrl u_search_ctrl (
+    .clk                (core_clk),
+    .search_clk         (search_clk),
+    .rst_n              (core_reset_n),
+    .cmd_search_start   (cmd_search_start),
+    .cfg_search_length  (cfg_search_length),
+    .frame_first        (frame_first),
+    .frame_number       (frame_number[12:0]),
+    .frame_has_sample   (frame_has_sample),
+    .frame_realign      (frame_realign),
+    .frame_restart      (frame_restart),
+    .error_valid        (error_valid),
+    .error_data         (error_data),
+    .drain_complete     (drain_complete),
+    .search_busy        (search_busy),
+    .search_done        (search_done),
+    .search_gate_enable (search_gate_enable),
+    .schedule_start     (schedule_start),
+    .schedule_base      (schedule_base),
+    .schedule_early     (schedule_early),
+    .schedule_add       (schedule_add),
+    .schedule_first     (schedule_first),
+    .schedule_last      (schedule_last),
+    .schedule_residual  (schedule_residual),
+    .energy_shift       (energy_shift),
+    .drain_start        (drain_start),
+    .drain_block        (drain_block)
+  );
+
+  clock_gate u_search_clock_gate (
+    .clk         (core_clk),
+    .enable      (search_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  // The lag ring runs C0 to C3 along the north row and C4 to C7 back along the
+  // south row. Drain words move toward the map end of each row, so C0 and C7
+  // are the chain heads.
+  for (genvar j = 0; j < 8; j++) begin : gen_correlator
+    localparam int POSITION = j < 4 ? 3 - j : j - 4;
+
+    logic        drain_in_valid;
+    logic [31:0] drain_in_data;
+
+    if (j == 3 || j == 4) begin : gen_chain_end
+      assign drain_in_valid = 1'b0;
+      assign drain_in_data  = 32'd0;
+    end else begin : gen_chain_link
+      assign drain_in_valid = drain_valid[j < 4 ? j + 1 : j - 1];
+      assign drain_in_data  = drain_data[j < 4 ? j + 1 : j - 1];
+    end
+
+    assign ring_link[j] = ring_tail[(j + 7) % 8];
+
+    correlator #(
+      .BANK           (j),
+      .DRAIN_POSITION (POSITION)
+    ) u_correlator (
+      .clk               (search_clk),
+      .rst_n             (core_reset_n),
+      .schedule_start    (schedule_start),
+      .schedule_base     (schedule_base),
+      .schedule_early    (schedule_early),
+      .schedule_add      (schedule_add),
+      .schedule_first    (schedule_first),
+      .schedule_last     (schedule_last),
+      .schedule_residual (schedule_residual),
+      .energy_shift      (energy_shift),
+      .drain_start       (drain_start),
+      .window_csb        (window_port1_csb[j]),
+      .window_addr       (window_port1_addr[j]),
+      .window_dout       (window_port1_dout[j][23:0]),
+      .ring_in           (ring_link[j]),
+      .ring_out          (ring_tail[j]),
+      .ring_head         (ring_head[j]),
+      .drain_in_valid    (drain_in_valid),
+      .drain_in_data     (drain_in_data),
+      .drain_out_valid   (drain_valid[j]),
+      .drain_out_data    (drain_data[j])
+    );
+
+    // an accumulator reaches the next adder exactly one frame (16 cycles) after this one
+    ring_hop_check : assert property (@(posedge search_clk) disable iff (!core_reset_n)
+      schedule_add |-> ring_link[(j + 1) % 8] === $past(ring_head[j], 15));
+  end
 
   // energy map
+  logic        placer_read_request;
+  logic [10:0] placer_read_index;
+  logic        placer_read_grant;
+  logic        placer_read_valid;
+  logic [31:0] placer_read_data;
+  logic        map_csb  [4];
+  logic        map_web;
+  logic [8:0]  map_addr;
+  logic [31:0] map_din;
+  logic [31:0] map_dout [4];
+
+  map_ctrl u_map_ctrl (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .drain_north_valid   (drain_valid[0]),
+    .drain_north_data    (drain_data[0]),
+    .drain_south_valid   (drain_valid[7]),
+    .drain_south_data    (drain_data[7]),
+    .drain_block         (drain_block),
+    .drain_complete      (drain_complete),
+    .map_read_request    (map_read_request),
+    .map_read_index      (map_read_index),
+    .map_read_valid      (map_read_valid),
+    .map_read_data       (map_read_data),
+    .placer_read_request (placer_read_request),
+    .placer_read_index   (placer_read_index),
+    .placer_read_grant   (placer_read_grant),
+    .placer_read_valid   (placer_read_valid),
+    .placer_read_data    (placer_read_data),
+    .map_csb             (map_csb),
+    .map_web             (map_web),
+    .map_addr            (map_addr),
+    .map_din             (map_din),
+    .map_dout            (map_dout)
+  );
+
+  cluster_placer #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_cluster_placer (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .cmd_placer_start     (cmd_placer_start),
+    .cfg_placer_threshold (cfg_placer_threshold),
+    .placer_busy          (placer_busy),
+    .placer_done          (placer_done),
+    .placer_result_offset (placer_result_offset),
+    .placer_result_valid  (placer_result_valid),
+    .placer_result_energy (placer_result_energy),
+    .placer_read_request  (placer_read_request),
+    .placer_read_index    (placer_read_index),
+    .placer_read_grant    (placer_read_grant),
+    .placer_read_valid    (placer_read_valid),
+    .placer_read_data     (placer_read_data)
+  );
+
+  // port 1 of the map banks is unused
+  for (genvar k = 0; k < 4; k++) begin : gen_map
+    sram_512x32 u_map_bank (
+      .clk0   (core_clk),
+      .csb0   (map_csb[k]),
+      .web0   (map_web),
+      .wmask0 (4'hf),
+      .addr0  (map_addr),
+      .din0   (map_din),
+      .dout0  (map_dout[k]),
+      .clk1   (1'b0),
+      .csb1   (1'b1),
+      .addr1  (9'd0),
+      .dout1  ()
+    );
+  end
 
 endmodule
