@@ -1,0 +1,148 @@
+DESIGN := echo_canceller
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 6
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FUNC_SDC ?= $(wildcard constraints/func.sdc)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place clean check-floorplan check-floorplan-selftest FORCE
+
+include tools/tools.mk
+
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+VIEW_DIR := $(BUILD_DIR)/views
+
+# sources, from design.json once it exists
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+endif
+ifeq ($(origin RTL_INCLUDES),undefined)
+RTL_INCLUDES := $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))'))
+endif
+
+export BUILD_DIR THREADS FUNC_SDC RTL_FILES RTL_INCLUDES FLOW_HOOKS
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
+
+all: place
+
+# run-time views of the SRAM
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(VIEW_DIR)/$(SRAM).lib $(VIEW_DIR)/$(SRAM).lef
+
+# The kit's Liberty limits the address and mask pins to 0.04 ns of slew,
+# which no cell can drive, so the copy drops those limits and the SDC's
+# max transition holds there instead.
+$(VIEW_DIR)/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -q 'max_transition *: *0\.04 *;' $<
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF has no antenna figures, so nets into the SRAM could break the
+# rule unseen. Every input pin of the copy gets a gate area.
+$(VIEW_DIR)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
+# content stamps
+#
+# A stage's stamp holds the sha256 of every input and the tool's version. It is
+# rewritten only when that changes, so a stage reruns on new content, never on
+# a new date alone.
+
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@echo "$(1): log in $(LOG_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	  $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+endef
+
+# synthesis
+
+SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v.sha256: $(SRAM_VIEWS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json is missing and RTL_FILES is empty"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_INCLUDES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v.sha256
+	$(call run_stage,1_synth,$(SYNTH_RUN))
+
+# floorplan, macros, pins, taps, power grid and scan flops
+
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl $(wildcard flow/scan_replace.tcl) \
+  $(wildcard $(FLOW_HOOKS)/floorplan.tcl) $(BUILD_DIR)/1_synth.v $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.odb.sha256: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.odb.sha256
+	$(call run_stage,2_floorplan,$(PNR_RUN) flow/floorplan.tcl)
+
+# placement, scan stitching, repair and the placed timing
+
+PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl $(wildcard flow/scan_stitch.tcl) \
+  $(wildcard $(FLOW_HOOKS)/place.tcl) $(BUILD_DIR)/2_floorplan.odb $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+
+place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png
+
+$(BUILD_DIR)/3_place.odb.sha256: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.odb.sha256
+	$(call run_stage,3_place,$(PNR_RUN) flow/place.tcl)
+
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+
+# The router's database is no input for the open tools, so the picture is
+# drawn from the DEF.
+$(REPORT_DIR)/place.png.sha256: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,flow/picture.tcl flow/settings.tcl $(BUILD_DIR)/3_place.def $(SRAM_VIEWS),$(shell openroad -version))
+
+$(REPORT_DIR)/place.png: $(REPORT_DIR)/place.png.sha256
+	$(call run_stage,3_place_picture,env PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
+
+# floorplan and scan targets of the placed design
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(CHECK_FLOORPLAN) $(if $(wildcard flow/scan_stitch.tcl),,--unstitched) $(BUILD_DIR)/3_place.def
+
+# The committed cases must match their generator, and each must fail exactly
+# the checks that it was made for.
+FLOORPLAN_CASES := tests/cases/floorplan
+
+check-floorplan-selftest:
+	@rm -rf $(BUILD_DIR)/floorplan_cases
+	@mkdir -p $(BUILD_DIR)/floorplan_cases
+	$(PYTHON) $(FLOORPLAN_CASES)/make_cases.py --settings flow/settings.tcl --out $(BUILD_DIR)/floorplan_cases
+	diff -r -x '*.py' -x __pycache__ $(FLOORPLAN_CASES) $(BUILD_DIR)/floorplan_cases
+	$(PYTHON) $(FLOORPLAN_CASES)/run_cases.py --settings flow/settings.tcl --cases $(FLOORPLAN_CASES)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,142 @@
+# design and kit
+
+set design echo_canceller
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/make_tracks.tcl
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# run-time copies of the SRAM views, made by the Makefile
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $build_dir/views/$sram_master.lef
+set sram_lib $build_dir/views/$sram_master.lib
+
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_*
+
+# probe cells carry metal on every layer, lpflow cells belong to power domains
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_8
+  sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# synthesis
+
+set synth_effort medium
+
+# outline
+#
+# west zone 250.24, six macros of 683.10 with five channels of 60.26, east
+# zone 118.68, so the core is 10,367 sites wide. South band 35.68, two macro
+# rows of 416.54 around a center of 294.16, north band 36.60, so the core is
+# 441 rows high. The core's corner lies on the site grid, 22 sites and 4 rows
+# in from the die's.
+
+set core_sites 10367
+set core_rows 441
+set core_llx [format %.3f [expr {22 * $site_width}]]
+set core_lly [format %.3f [expr {4 * $row_height}]]
+set core_urx [format %.3f [expr {$core_llx + $core_sites * $site_width}]]
+set core_ury [format %.3f [expr {$core_lly + $core_rows * $row_height}]]
+set die_urx [format %.3f [expr {$core_urx + $core_llx}]]
+set die_ury [format %.3f [expr {$core_ury + $core_lly}]]
+
+# macro rows
+#
+# each macro's top edge lies 0.8 um above a multiple of 6.9 um, where these
+# SRAMs routed clean: 463.10 in the south row, 1173.80 in the north row. The x
+# pitch is 808 met4 tracks, so every macro sees the same track offsets.
+
+set macro_width 683.1
+set macro_height 416.54
+set macro_west_x 260.36
+set macro_pitch_x 743.36
+set south_row_y 46.56
+set north_row_y 757.26
+
+set south_row {gen_map[2] gen_map[3] gen_window[7] gen_window[6] gen_window[5] gen_window[4]}
+set north_row {gen_map[0] gen_map[1] gen_window[0] gen_window[1] gen_window[2] gen_window[3]}
+
+# port 1 of a window bank and port 0 of a map bank face the center
+set window_orient(south) R0
+set window_orient(north) MX
+set map_orient(south) MX
+set map_orient(north) R0
+
+# bank of a macro instance, with or without escaped brackets
+set macro_instance_pattern {(gen_window|gen_map)\\?\[([0-9]+)\\?\]}
+
+set macro_halo 5.0
+
+# placeable zones, for utilization
+set west_zone_urx $macro_west_x
+set east_zone_llx [format %.3f [expr {$macro_west_x + 5 * $macro_pitch_x + $macro_width}]]
+set center_lly [format %.3f [expr {$south_row_y + $macro_height}]]
+set center_ury $north_row_y
+set utilization_target 55.0
+set utilization_tolerance 5.0
+
+# pins
+#
+# reference pins over the channel between W1 and W2 (north row, slots 3 and
+# 4), receive and residual pins under the channel between M3 and W7 (south
+# row, slots 1 and 2), the clock level with the center
+
+set reference_pins {ref_data* ref_valid ref_ready}
+set reference_channel {north 3}
+set receive_pins {rx_data* rx_valid res_data* res_valid}
+set receive_channel {south 1}
+set clock_entry_pins {core_clk}
+set west_pins {core_clk core_rst_n apb_clk apb_rst_n apb_* test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_corner_avoidance 20.0
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set top_signal_layer met4
+
+# taps
+set tap_distance 14.0
+
+# power grid
+#
+# met4 straps stop at the macros, met5 straps cross the whole block and are
+# its supply pins. Fed along the met5 pins, the static drop stays under 1 mV
+# of the 36 mV that 2% of 1.8 V allows, so the pitches follow the channels
+# and the met4 tracks: at 40.48 um (44 tracks) every channel holds a strap of
+# each net clear of the halos, and 27.2 um is 8 met5 tracks. The met5 offset,
+# from the core's corner, keeps every strap clear of the ends of the macros'
+# supply pins, where a strap that only grazes a pin gets no via.
+
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 40.48
+set strap_met4_offset 20.24
+set strap_met5_width 1.6
+set strap_met5_pitch 27.2
+set strap_met5_offset 7.0
+set macro_grid_halo 2.0
+
+# scan chains and the clock of each
+foreach chain {0 1 2 3 4 5 6 7} {
+  set scan_domain($chain) core_clk
+}
+set scan_domain(8) apb_clk
+
+# placement
+set place_density 0.62
+set tie_padding 1
