@@ -57,26 +57,29 @@ module map_ctrl (
   // port 0 priority: drain write, then register read, then placer read
   logic        apb_pending;
   logic [10:0] apb_index;
+  logic        apb_request;
+  logic [10:0] apb_request_index;
   logic        apb_issue;
   logic        placer_issue;
   logic        read_issue;
   logic [10:0] access_index;
 
-  assign apb_issue         = apb_pending && !drain_valid;
-  assign placer_issue      = placer_read_request && !drain_valid && !apb_pending;
+  assign apb_request       = map_read_request || apb_pending;
+  assign apb_request_index = map_read_request ? map_read_index : apb_index;
+  assign apb_issue         = apb_request && !drain_valid;
+  assign placer_issue      = placer_read_request && !drain_valid && !apb_request;
   assign read_issue        = apb_issue || placer_issue;
   assign placer_read_grant = placer_issue;
-  assign access_index      = drain_valid ? drain_index : apb_pending ? apb_index : placer_read_index;
+  assign access_index      = drain_valid ? drain_index : apb_request ? apb_request_index : placer_read_index;
 
+  // a register read that meets a drain write waits here for one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apb_pending <= 1'b0;
       apb_index   <= 11'd0;
-    end else if (map_read_request) begin
-      apb_pending <= 1'b1;
-      apb_index   <= map_read_index;
-    end else if (apb_issue) begin
-      apb_pending <= 1'b0;
+    end else begin
+      apb_pending <= apb_request && !apb_issue;
+      apb_index   <= apb_request_index;
     end
   end
 
