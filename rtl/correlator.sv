@@ -432,7 +432,11 @@ module correlator #(
 
   // Drain: 64 words of two energies, one word every two cycles. The chain
   // register of position d carries step s in cycle 2 s + d after the start, so
-  // each correlator starts its own count d cycles late.
+  // each correlator starts its own count d cycles late. Entries drain in the
+  // order they were captured: entry t is read for the last time 27 + 8 t
+  // cycles after slot 0 of the block's last frame, and the next block (at
+  // least 128 cycles later) rewrites it no earlier than 138 + t, so one copy
+  // of the buffer is enough.
   logic drain_local_start;
 
   if (DRAIN_POSITION == 0) begin : gen_drain_now
