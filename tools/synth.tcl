@@ -10,13 +10,14 @@ read_lef $tech_lef
 read_lef $cell_lef
 set_dont_use $dont_use_cells
 
-set sources $::env(RTL_FILES)
-set includes [expr {[info exists ::env(RTL_INCLUDES)] ? $::env(RTL_INCLUDES) : ""}]
-set include_args {}
-foreach dir $includes {
-  lappend include_args -include $dir
+set read_args {}
+foreach dir [expr {[info exists ::env(RTL_INCLUDES)] ? $::env(RTL_INCLUDES) : ""}] {
+  lappend read_args -include $dir
 }
-read_rtl -top $design {*}$include_args {*}$sources
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+  lappend read_args -define $define
+}
+read_rtl -top $design {*}$read_args {*}$::env(RTL_FILES)
 
 # units stay modules until the netlist is written flat, so that every cell
 # name starts with its instance path and the cells can be counted by unit
