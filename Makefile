@@ -16,14 +16,19 @@ REPORT_DIR := $(BUILD_DIR)/reports
 VIEW_DIR := $(BUILD_DIR)/views
 
 # sources, from design.json once it exists
+DESIGN_JSON = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); $(1)'
 ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_FILES := $(if $(wildcard design.json),$(shell $(call DESIGN_JSON,print(" ".join(d["files"])))))
 endif
 ifeq ($(origin RTL_INCLUDES),undefined)
-RTL_INCLUDES := $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))'))
+RTL_INCLUDES := $(if $(wildcard design.json),$(shell $(call DESIGN_JSON,print(" ".join(d.get("inc") or [])))))
+endif
+ifeq ($(origin RTL_DEFINES),undefined)
+RTL_DEFINES := $(if $(wildcard design.json),$(shell $(call DESIGN_JSON,v = d.get("defines") or []; \
+  print(" ".join(f"{k}={x}" for k, x in v.items()) if isinstance(v, dict) else " ".join(v)))))
 endif
 
-export BUILD_DIR THREADS FUNC_SDC RTL_FILES RTL_INCLUDES FLOW_HOOKS
+export BUILD_DIR THREADS FUNC_SDC RTL_FILES RTL_INCLUDES RTL_DEFINES FLOW_HOOKS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -82,7 +87,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 $(BUILD_DIR)/1_synth.v.sha256: $(SRAM_VIEWS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json is missing and RTL_FILES is empty"; exit 1; }
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_INCLUDES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_INCLUDES) $(RTL_DEFINES))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v.sha256
 	$(call run_stage,1_synth,$(SYNTH_RUN))

@@ -113,12 +113,12 @@ set tap_distance 14.0
 # power grid
 #
 # met4 straps stop at the macros, met5 straps cross the whole block and are
-# its supply pins. Fed along the met5 pins, the static drop stays under 1 mV
-# of the 36 mV that 2% of 1.8 V allows, so the pitches follow the channels
-# and the met4 tracks: at 40.48 um (44 tracks) every channel holds a strap of
-# each net clear of the halos, and 27.2 um is 8 met5 tracks. The met5 offset,
-# from the core's corner, keeps every strap clear of the ends of the macros'
-# supply pins, where a strap that only grazes a pin gets no via.
+# its supply pins. Fed along the met5 pins, the static drop is a few mV, far
+# inside the 2% limit (32 mV at 1.6 V), so the pitches follow the channels and
+# the met4 tracks: at 40.48 um (44 tracks) every channel holds a strap of each net
+# clear of the halos, and 27.2 um is 8 met5 tracks. The met5 offset, from the
+# core's corner, keeps every strap clear of the ends of the macros' supply
+# pins, where a strap that only grazes a pin gets no via.
 
 set power_net VDD
 set ground_net VSS
