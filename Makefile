@@ -95,7 +95,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v.sha256
 # floorplan, macros, pins, taps, power grid and scan flops
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl $(wildcard flow/scan_replace.tcl) \
-  $(wildcard $(FLOW_HOOKS)/floorplan.tcl) $(BUILD_DIR)/1_synth.v $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+  $(wildcard $(FLOW_HOOKS)/floorplan.tcl) $(BUILD_DIR)/1_synth.v $(KIT_FILES) $(SRAM_VIEWS)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 

@@ -1,9 +1,10 @@
 source flow/settings.tcl
 source flow/read_views.tcl
 
+# constraints are read only at placement, since the scan swap below replaces
+# every flop and would leave exceptions on instances that are gone
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_constraints
 set_dont_use $dont_use_cells
 run_hook floorplan
 
