@@ -131,34 +131,35 @@ module window_ctrl #(
   logic        request_slot_used;
   logic        cluster_present;
   logic [11:0] selected_offset;
-  logic        selected_loading;
-  logic        selected_repairing;
+  logic        selected_behind;
+  logic        selected_load_first;
   logic        sample_behind;
   logic [12:0] sample_index;
-  logic        loading   [NUM_CLUSTERS];
-  logic        repairing [NUM_CLUSTERS];
-  logic        fed       [NUM_CLUSTERS];
+  logic        behind     [NUM_CLUSTERS];
+  logic        load_first [NUM_CLUSTERS];
+  logic        read_first [NUM_CLUSTERS];
+  logic        read_second [NUM_CLUSTERS];
 
   assign second_read       = frame_slot >= 4'd6;
   assign request_slot      = second_read ? frame_slot - 4'd6 : frame_slot;
   assign request_slot_used = frame_run && frame_slot <= 4'd11;
 
   always_comb begin
-    cluster_present    = 1'b0;
-    selected_offset    = 12'd0;
-    selected_loading   = 1'b0;
-    selected_repairing = 1'b0;
+    cluster_present     = 1'b0;
+    selected_offset     = 12'd0;
+    selected_behind     = 1'b0;
+    selected_load_first = 1'b0;
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
       if (request_slot == 4'(c)) begin
-        cluster_present    = 1'b1;
-        selected_offset    = cluster_offset[c];
-        selected_loading   = loading[c];
-        selected_repairing = repairing[c];
+        cluster_present     = 1'b1;
+        selected_offset     = cluster_offset[c];
+        selected_behind     = behind[c];
+        selected_load_first = load_first[c];
       end
     end
   end
 
-  assign sample_behind = !second_read && selected_repairing;
+  assign sample_behind = !second_read && selected_behind;
   assign sample_index  = {1'b0, frame_number[11:0]} + 13'd2 - {12'd0, sample_behind} - {1'b0, selected_offset};
 
   logic        request_valid;
@@ -179,10 +180,10 @@ module window_ctrl #(
       request_bank       <= 3'd0;
       request_address    <= 9'd0;
     end else begin
-      request_valid      <= request_slot_used && cluster_present && (!second_read || selected_repairing);
+      request_valid      <= request_slot_used && cluster_present && (!second_read || selected_behind);
       request_second     <= second_read;
       request_cluster    <= request_slot[2:0];
-      request_load_start <= !second_read && selected_loading;
+      request_load_start <= !second_read && selected_load_first;
       request_zero       <= !window_filled && !frame_number[12] && sample_index[12];
       request_bank       <= sample_index[2:0];
       request_address    <= sample_index[11:3];
@@ -195,57 +196,46 @@ module window_ctrl #(
 
   // feed state of each cluster
   //
-  // A cluster that missed its read in a cut frame is repaired with two reads
-  // in the next frame. One that misses again, or whose configuration changed,
-  // starts a fresh load.
-  logic loading_after_read   [NUM_CLUSTERS];
-  logic repairing_after_read [NUM_CLUSTERS];
-  logic fed_after_read       [NUM_CLUSTERS];
+  // A cluster whose read in slot c+1 was cut off is one sample behind and
+  // gets two reads in the next frame. If that frame is cut before slot c+7
+  // too, a load begins at the following frame. The first sample of a load,
+  // x[F+2-o] for a load that begins in frame F, carries the load flag also
+  // when it comes late as the missed sample of a repair.
+  logic read_first_now  [NUM_CLUSTERS];
+  logic read_second_now [NUM_CLUSTERS];
 
   always_comb begin
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
-      loading_after_read[c]   = loading[c];
-      repairing_after_read[c] = repairing[c];
-      fed_after_read[c]       = fed[c];
-      if (read_issue && request_cluster == 3'(c)) begin
-        if (request_second) begin
-          repairing_after_read[c] = 1'b0;
-          fed_after_read[c]       = 1'b1;
-        end else if (loading[c]) begin
-          loading_after_read[c] = 1'b0;
-          fed_after_read[c]     = 1'b1;
-        end else if (!repairing[c]) begin
-          fed_after_read[c] = 1'b1;
-        end
-      end
+      read_first_now[c]  = read_first[c] || (read_issue && !request_second && request_cluster == 3'(c));
+      read_second_now[c] = read_second[c] || (read_issue && request_second && request_cluster == 3'(c));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
-        loading[c]   <= 1'b1;
-        repairing[c] <= 1'b0;
-        fed[c]       <= 1'b0;
+        behind[c]      <= 1'b0;
+        load_first[c]  <= 1'b1;
+        read_first[c]  <= 1'b0;
+        read_second[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         if (frame_start) begin
-          fed[c] <= 1'b0;
-          if (reconfigure[c] || loading_after_read[c]) begin
-            loading[c]   <= 1'b1;
-            repairing[c] <= 1'b0;
-          end else if (fed_after_read[c]) begin
-            loading[c]   <= 1'b0;
-            repairing[c] <= 1'b0;
-          end else begin
-            loading[c]   <= repairing_after_read[c];
-            repairing[c] <= !repairing_after_read[c];
+          read_first[c]  <= 1'b0;
+          read_second[c] <= 1'b0;
+          behind[c]      <= !reconfigure[c] && !behind[c] && !read_first_now[c];
+          if (reconfigure[c] || (behind[c] && !read_second_now[c])) begin
+            load_first[c] <= 1'b1;
+          end else if (read_first_now[c]) begin
+            load_first[c] <= 1'b0;
           end
         end else begin
-          loading[c]   <= loading_after_read[c];
-          repairing[c] <= repairing_after_read[c];
-          fed[c]       <= fed_after_read[c];
+          read_first[c]  <= read_first_now[c];
+          read_second[c] <= read_second_now[c];
+          if (read_first_now[c]) begin
+            load_first[c] <= 1'b0;
+          end
         end
       end
     end
