@@ -361,10 +361,85 @@ module echo_canceller #(
   );
 
   // tap clusters
+  logic [15:0] gain;
+  logic [31:0] cluster_estimate   [NUM_CLUSTERS];
+  logic        cluster_read_valid [NUM_CLUSTERS];
+  logic [23:0] cluster_read_data  [NUM_CLUSTERS];
+
+  for (genvar c = 0; c < NUM_CLUSTERS; c++) begin : gen_cluster
+    tap_cluster #(
+      .CLUSTER_INDEX (c)
+    ) u_cluster (
+      .clk                 (core_clk),
+      .rst_n               (core_reset_n),
+      .frame_run           (frame_run),
+      .frame_first         (frame_first),
+      .frame_slot          (frame_slot),
+      .frame_realign       (frame_realign),
+      .cluster_active      (cluster_active[c]),
+      .cluster_clear       (cluster_clear[c]),
+      .pnlms_threshold     (cfg_pnlms_threshold),
+      .gain                (gain),
+      .feed_valid          (feed_valid),
+      .feed_cluster        (feed_cluster),
+      .feed_data           (feed_data),
+      .feed_load_start     (feed_load_start),
+      .error_valid         (error_valid),
+      .error_data          (error_data),
+      .error_update        (error_update),
+      .estimate            (cluster_estimate[c]),
+      .tap_stream_valid    (tap_stream_valid[c]),
+      .tap_stream_last     (tap_stream_last[c]),
+      .tap_stream_updating (tap_stream_updating[c]),
+      .tap_stream_data     (tap_stream_data[c]),
+      .tap_read_request    (tap_read_request),
+      .tap_read_cluster    (tap_read_cluster),
+      .tap_read_index      (tap_read_index),
+      .tap_read_valid      (cluster_read_valid[c]),
+      .tap_read_data       (cluster_read_data[c])
+    );
+  end
+
+  tap_read_mux #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_tap_read_mux (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .tap_read_request   (tap_read_request),
+    .tap_read_cluster   (tap_read_cluster),
+    .cluster_read_valid (cluster_read_valid),
+    .cluster_read_data  (cluster_read_data),
+    .tap_read_valid     (tap_read_valid),
+    .tap_read_data      (tap_read_data)
+  );
 
   // residual and error
+  residual_combiner #(
+    .NUM_CLUSTERS (NUM_CLUSTERS)
+  ) u_residual_combiner (
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .rx_data          (rx_data),
+    .rx_valid         (rx_valid),
+    .res_data         (res_data),
+    .res_valid        (res_valid),
+    .frame_restart    (frame_restart),
+    .cluster_estimate (cluster_estimate),
+    .error_valid      (error_valid),
+    .error_data       (error_data),
+    .error_update     (error_update)
+  );
 
   // input power
+  power_est u_power_est (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .window_write_valid (window_write_valid),
+    .window_write_data  (window_write_data),
+    .step               (cfg_step),
+    .epsilon            (cfg_epsilon),
+    .gain               (gain)
+  );
 
   // search engine
   logic        search_gate_enable;
