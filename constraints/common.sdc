@@ -30,37 +30,29 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 source /opt/signoff/sdc.tcl
 
 # apb_clk to core_clk
-set core_first_stages [concat \
-    [crossing_registers core_clk *u_config_cdc*sync_stage1_reg*] \
-    [crossing_registers core_clk *u_access_cdc*sync_stage1_reg*] \
-    [crossing_registers core_clk *u_response_cdc*sync_stage1_reg*]]
-set core_payload [concat \
-    [crossing_registers apb_clk *u_config_cdc*payload_q*] \
-    [crossing_registers apb_clk *u_access_cdc*payload_q*]]
+set core_first_stages [crossing_registers core_clk *sync_stage1_reg*]
+set core_payload [crossing_registers apb_clk *u_access_cdc*payload_q*]
 
-# request toggles of the configuration and access handshakes, acknowledge of the response
-# the clocks are asynchronous, so a toggle into a two-flop synchronizer has no hold relation and only its delay is bounded
+# access request and response acknowledge into two-flop synchronizers. The clocks are asynchronous, so a
+# synchronized signal has no hold relation and only its delay is bounded
 set_max_delay 9.042 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_first_stages
 set_false_path -hold -from [get_clocks apb_clk] -to $core_first_stages
 
-# the payload is held from its toggle until the acknowledge returns and is captured two core_clk edges after
-# the synchronized toggle at the earliest, so a bound of one period keeps it ahead of the capture
+# the access payload is held from its request until the acknowledge returns and is captured two core_clk
+# edges after the synchronized request at the earliest, so a bound of one period keeps it ahead of the capture
 set_max_delay 9.042 -ignore_clock_latency -from $core_payload -to [get_clocks core_clk]
 set_false_path -hold -from $core_payload -to [get_clocks core_clk]
 
 # core_clk to apb_clk
-set apb_first_stages [concat \
-    [crossing_registers apb_clk *u_config_cdc*sync_stage1_reg*] \
-    [crossing_registers apb_clk *u_access_cdc*sync_stage1_reg*] \
-    [crossing_registers apb_clk *u_response_cdc*sync_stage1_reg*]]
+set apb_first_stages [crossing_registers apb_clk *sync_stage1_reg*]
 set apb_payload [crossing_registers core_clk *u_response_cdc*payload_q*]
 
-# acknowledge toggles of the configuration and access handshakes, request of the response
-# asynchronous toggles into two-flop synchronizers, bounded to one apb_clk period with no hold relation
+# access acknowledge, response request and the core reset state into two-flop synchronizers, bounded to
+# one apb_clk period with no hold relation
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $apb_first_stages
 
-# the response payload is held until its acknowledge returns and is captured after the synchronized toggle,
+# the response payload is held until its acknowledge returns and is captured after the synchronized request,
 # so one apb_clk period bounds it
 set_max_delay 20.0 -ignore_clock_latency -from $apb_payload -to [get_clocks apb_clk]
 set_false_path -hold -from $apb_payload -to [get_clocks apb_clk]
