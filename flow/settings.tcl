@@ -136,6 +136,8 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set scan_domain($chain) core_clk
 }
 set scan_domain(8) apb_clk
+set scan_length_spread 4
+set synchronizer_first_stages {*sync_stage1_reg* *reset_stage1_reg*}
 
 # placement
 set place_density 0.62

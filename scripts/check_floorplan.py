@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -523,6 +524,7 @@ class Checker:
             misses.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
         lengths = defaultdict(list)
         on_chain = set()
+        first_stages = s.get("synchronizer_first_stages", [])
         for chain, clock in sorted(domains.items(), key=lambda item: int(item[0])):
             clock = clock[0]
             net, length, ends = pin_net.get(("PIN", f"scan_in[{chain}]")), 0, False
@@ -548,7 +550,13 @@ class Checker:
                 net = pin_net.get((inst, "Q")) or pin_net.get((inst, "Q_N"))
             if not ends:
                 misses.append(f"chain {chain} does not reach scan_out[{chain}] (stops after {length} flops)")
+            elif length and any(fnmatch.fnmatchcase(inst, pattern) for pattern in first_stages):
+                misses.append(f"chain {chain} ends on the synchronizer stage {inst}")
             lengths[clock].append(length)
+        spread = number(s, "scan_length_spread")
+        for clock, values in lengths.items():
+            if max(values) - min(values) > spread:
+                misses.append(f"{clock} chains hold {min(values)} to {max(values)} flops, more than {spread:g} apart")
         scan_flops = [name for name in flops if SCAN_FLOP.search(components[name]["master"])]
         off_chain = len(set(scan_flops) - on_chain)
         if off_chain:
