@@ -1,5 +1,5 @@
 module echo_canceller #(
-  parameter int NUM_CLUSTERS = 4
+  parameter int NUM_CLUSTERS = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,11 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner (ss, 1.60 V,
+100 C) in func unless a record says otherwise. A dash means that the stage did not produce the figure.
+
+===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
+No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area
+===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
+001  2026-12-23  e556fa2   synthesis        est. met  -         -         -         -      0.949 mm2
+===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
