@@ -7,7 +7,7 @@ FUNC_SDC ?= $(wildcard constraints/func.sdc)
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clean check-floorplan check-floorplan-selftest FORCE
+.PHONY: all synth floorplan place clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
 
@@ -146,6 +146,21 @@ check-floorplan-selftest:
 	$(PYTHON) $(FLOORPLAN_CASES)/make_cases.py --settings flow/settings.tcl --out $(BUILD_DIR)/floorplan_cases
 	diff -r -x '*.py' -x __pycache__ $(FLOORPLAN_CASES) $(BUILD_DIR)/floorplan_cases
 	$(PYTHON) $(FLOORPLAN_CASES)/run_cases.py --settings flow/settings.tcl --cases $(FLOORPLAN_CASES)
+
+# scan shift simulation of the placed netlist, and its self-test on a copy with a cut chain
+
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_shift_sim
+
+$(SCAN_SIM_DIR)/3_place.v: $(BUILD_DIR)/3_place.def scripts/scan_shift_sim/netlist.tcl $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	openroad -no_init -no_splash -exit scripts/scan_shift_sim/netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_SIM_DIR)/netlist.log; exit 1; }
+
+scan-shift-sim: $(SCAN_SIM_DIR)/3_place.v
+	scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)
+
+scan-shift-sim-selftest: $(SCAN_SIM_DIR)/3_place.v
+	scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)/selftest
 
 clean:
 	rm -rf $(BUILD_DIR)
