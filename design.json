@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/scan_shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
