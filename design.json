@@ -2,6 +2,7 @@
   "top": "echo_canceller",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sync_2ff.sv",
     "rtl/cdc_handshake.sv",
     "rtl/clock_gate.sv",

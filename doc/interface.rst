@@ -171,7 +171,7 @@ core_rst_n low         at once: ``ref_ready`` = 0, ``res_valid`` = 0, frame coun
                        registers end with ``apb_pslverr`` = 1 from the cycle in which the slave sees the reset
                        (at most 3 ``apb_clk`` cycles later). An access already waiting for the core ends the
                        same way, and has taken effect in the core only if the core answered it.
-core_rst_n released    the core leaves reset at the second ``core_clk`` rising edge after the release.
+core_rst_n released    the core leaves reset at the third ``core_clk`` rising edge after the release.
                        ``ref_ready`` rises a cycle later. The first ``rx_valid`` after that starts frame 0.
                        APB accesses that start before the slave sees the release (at most 3 ``apb_clk``
                        cycles) end with ``apb_pslverr`` = 1, later ones complete normally. Registers read

@@ -44,6 +44,7 @@ Module                 Instances        Function
 ``cdc_handshake``      2                request and response crossings
 ``sync_2ff``           several          two-flop synchronizers
 ``reset_sync``         2                reset synchronizers
+``reset_stage``        20               one stage of the core reset for each unit
 ``sram_512x32``        12               wrapper of the SRAM macro
 ``clock_gate``         1                wrapper of ``sky130_fd_sc_hd__sdlclkp`` for the search datapath
 =====================  ===============  =============================================================
@@ -289,7 +290,9 @@ handshakes are four-phase with the payload held stable while the request or ackn
 configuration has a single copy, in the core register file, so APB readback always shows what the core
 uses, after either reset alone.
 
-Each reset is asserted asynchronously and released through its own two-flop synchronizer. In
+Each reset is asserted asynchronously and released through its own two-flop synchronizer. The core reset
+then passes one more flop for each unit, so that its release reaches every unit in the same cycle over a
+short wire. In
 ``scan_shift`` (``test_mode`` = 1) the synchronizers are bypassed so that the reset ports control the flops
 directly. ``scan_en`` = 1 opens the search clock gate. The search datapath, the correlators and port 1 of
 the window banks run on the gated clock. The start, busy state and gate enable are on the free-running

@@ -46,6 +46,90 @@ module echo_canceller #(
     .rst_n_out (core_reset_n)
   );
 
+  // core reset distribution
+  // Every unit takes the core reset through a stage of its own, so the release
+  // reaches all flops in the same cycle over short wires.
+  logic cluster_placer_reset_n;
+  logic delay_tracker_reset_n;
+  logic frac_interp_reset_n;
+  logic map_ctrl_reset_n;
+  logic power_est_reset_n;
+  logic register_reset_n;
+  logic residual_combiner_reset_n;
+  logic search_ctrl_reset_n;
+  logic tap_read_mux_reset_n;
+  logic window_ctrl_reset_n;
+
+  reset_stage u_cluster_placer_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (cluster_placer_reset_n)
+  );
+
+  reset_stage u_delay_tracker_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (delay_tracker_reset_n)
+  );
+
+  reset_stage u_frac_interp_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (frac_interp_reset_n)
+  );
+
+  reset_stage u_map_ctrl_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (map_ctrl_reset_n)
+  );
+
+  reset_stage u_power_est_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (power_est_reset_n)
+  );
+
+  reset_stage u_register_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (register_reset_n)
+  );
+
+  reset_stage u_residual_combiner_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (residual_combiner_reset_n)
+  );
+
+  reset_stage u_search_ctrl_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (search_ctrl_reset_n)
+  );
+
+  reset_stage u_tap_read_mux_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (tap_read_mux_reset_n)
+  );
+
+  reset_stage u_window_ctrl_reset_stage (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (window_ctrl_reset_n)
+  );
+
   reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_n_in  (apb_rst_n),
@@ -161,7 +245,7 @@ module echo_canceller #(
     .apb_prdata       (apb_prdata),
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (register_reset_n),
     .access_start     (access_start),
     .access_cancel    (access_cancel),
     .access_payload   (apb_access_payload),
@@ -175,7 +259,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_core_regs (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (register_reset_n),
     .cfg_cluster_enable   (cfg_cluster_enable),
     .cfg_cluster_offset   (cfg_cluster_offset),
     .cfg_step             (cfg_step),
@@ -235,7 +319,7 @@ module echo_canceller #(
     .src_busy    (access_busy),
     .src_done    (),
     .dst_clk     (core_clk),
-    .dst_rst_n   (core_reset_n),
+    .dst_rst_n   (register_reset_n),
     .dst_valid   (access_valid),
     .dst_payload (core_access_payload),
     .dst_pending (access_pending),
@@ -246,7 +330,7 @@ module echo_canceller #(
     .WIDTH (33)
   ) u_response_cdc (
     .src_clk     (core_clk),
-    .src_rst_n   (core_reset_n),
+    .src_rst_n   (register_reset_n),
     .src_start   (response_start),
     .src_payload (core_response_payload),
     .src_cancel  (response_cancel),
@@ -266,7 +350,7 @@ module echo_canceller #(
 
   frac_interp u_frac_interp (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (frac_interp_reset_n),
     .ref_data            (ref_data),
     .ref_valid           (ref_valid),
     .ref_ready           (ref_ready),
@@ -289,7 +373,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_window_ctrl (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (window_ctrl_reset_n),
     .rx_valid            (rx_valid),
     .interp_sample       (interp_sample),
     .cfg_cluster_enable  (cfg_cluster_enable),
@@ -343,7 +427,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_delay_tracker (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (delay_tracker_reset_n),
     .frame_first         (frame_first),
     .frame_slot          (frame_slot),
     .frame_restart       (frame_restart),
@@ -367,11 +451,20 @@ module echo_canceller #(
   logic [23:0] cluster_read_data  [NUM_CLUSTERS];
 
   for (genvar c = 0; c < NUM_CLUSTERS; c++) begin : gen_cluster
+    logic local_reset_n;
+
+    reset_stage u_reset_stage (
+      .clk       (core_clk),
+      .rst_n_in  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_n_out (local_reset_n)
+    );
+
     tap_cluster #(
       .CLUSTER_INDEX (c)
     ) u_cluster (
       .clk                 (core_clk),
-      .rst_n               (core_reset_n),
+      .rst_n               (local_reset_n),
       .frame_run           (frame_run),
       .frame_first         (frame_first),
       .frame_slot          (frame_slot),
@@ -404,7 +497,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_tap_read_mux (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (tap_read_mux_reset_n),
     .tap_read_request   (tap_read_request),
     .tap_read_cluster   (tap_read_cluster),
     .cluster_read_valid (cluster_read_valid),
@@ -418,7 +511,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_residual_combiner (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (residual_combiner_reset_n),
     .rx_data          (rx_data),
     .rx_valid         (rx_valid),
     .res_data         (res_data),
@@ -433,7 +526,7 @@ module echo_canceller #(
   // input power
   power_est u_power_est (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (power_est_reset_n),
     .window_write_valid (window_write_valid),
     .window_write_data  (window_write_data),
     .step               (cfg_step),
@@ -463,7 +556,7 @@ module echo_canceller #(
   search_ctrl u_search_ctrl (
     .clk                (core_clk),
     .search_clk         (search_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (search_ctrl_reset_n),
     .cmd_search_start   (cmd_search_start),
     .cfg_search_length  (cfg_search_length),
     .frame_first        (frame_first),
@@ -500,6 +593,15 @@ module echo_canceller #(
   // south row. Drain words move toward the map end of each row, so C0 and C7
   // are the chain heads.
   for (genvar j = 0; j < 8; j++) begin : gen_correlator
+    logic local_reset_n;
+
+    reset_stage u_reset_stage (
+      .clk       (core_clk),
+      .rst_n_in  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_n_out (local_reset_n)
+    );
+
     localparam int POSITION = j < 4 ? 3 - j : j - 4;
 
     logic        drain_in_valid;
@@ -520,7 +622,7 @@ module echo_canceller #(
       .DRAIN_POSITION (POSITION)
     ) u_correlator (
       .clk               (search_clk),
-      .rst_n             (core_reset_n),
+      .rst_n             (local_reset_n),
       .schedule_start    (schedule_start),
       .schedule_base     (schedule_base),
       .schedule_early    (schedule_early),
@@ -561,7 +663,7 @@ module echo_canceller #(
 
   map_ctrl u_map_ctrl (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (map_ctrl_reset_n),
     .drain_north_valid   (drain_valid[0]),
     .drain_north_data    (drain_data[0]),
     .drain_south_valid   (drain_valid[7]),
@@ -588,7 +690,7 @@ module echo_canceller #(
     .NUM_CLUSTERS (NUM_CLUSTERS)
   ) u_cluster_placer (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (cluster_placer_reset_n),
     .cmd_placer_start     (cmd_placer_start),
     .cfg_placer_threshold (cfg_placer_threshold),
     .placer_busy          (placer_busy),
