@@ -34,6 +34,11 @@ set dont_use_cells {
 
 set synth_effort medium
 
+# Synthesis times wires as short, and this die is 4.8 mm long. It builds
+# against a setup uncertainty on core_clk 1.0 ns larger than the constraints
+# give, which took placed slack from -0.96 to -0.51 ns on the first netlist.
+set synth_core_setup_uncertainty 1.27
+
 # outline
 #
 # west zone 250.24, six macros of 683.10 with five channels of 60.26, east
