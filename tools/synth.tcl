@@ -35,6 +35,7 @@ if {[llength $clock_gates] > 0} {
 
 if {$::env(FUNC_SDC) ne ""} {
   read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+  set_clock_uncertainty -setup $synth_core_setup_uncertainty [get_clocks core_clk]
 }
 
 synthesize -effort $synth_effort -stages $report_dir/stages
