@@ -183,15 +183,37 @@ def cell_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def read_pending(path):
+    """Rows of the pending list that name a check of this script, as check_floorplan.NAME."""
+    pending = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("check_floorplan."):
+                pending[fields[0][len("check_floorplan."):]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
+
+
 class Checker:
-    def __init__(self, design, settings, masters):
+    def __init__(self, design, settings, masters, pending):
         self.design = design
         self.settings = settings
         self.masters = masters
+        self.pending = pending
+        self.reported = set()
         self.failed = False
         self.broken = False
 
     def report(self, name, passed, detail):
+        key = name.replace(" ", "_")
+        self.reported.add(key)
+        if not passed and key in self.pending:
+            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+            return
+        if passed and key in self.pending:
+            print(f"FAIL {name}: passes, so its pending row must go ({detail})")
+            self.failed = True
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         self.failed |= not passed
 
@@ -571,6 +593,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--unstitched", action="store_true", help="the flow has no scan stitching yet")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list of open misses; rows check_floorplan.NAME make a miss of that check OPEN")
     args = parser.parse_args()
 
     try:
@@ -588,7 +612,7 @@ def main():
         print(f"FAIL inputs: {error}")
         return 2
 
-    checker = Checker(design, settings, masters)
+    checker = Checker(design, settings, masters, read_pending(args.pending))
     checker.run("outline", checker.check_outline)
     checker.run("macro names", checker.check_macro_names)
     checker.run("macro rows and order", checker.check_macro_rows)
@@ -599,6 +623,9 @@ def main():
     checker.run("pin sides", checker.check_pins)
     checker.run("routing layers", checker.check_layers)
     checker.run("scan chains", lambda: checker.check_scan(args.unstitched))
+    for key in sorted(set(checker.pending) - checker.reported):
+        print(f"FAIL pending: check_floorplan.{key} names no check")
+        checker.failed = True
     if checker.broken:
         return 2
     return 1 if checker.failed else 0

@@ -20,7 +20,7 @@ def main():
     for file_name, expected in entries:
         expected = set(expected.split(","))
         result = subprocess.run(
-            [sys.executable, "scripts/check_floorplan.py", "--settings", args.settings,
+            [sys.executable, "scripts/check_floorplan.py", "--settings", args.settings, "--pending", "",
              os.path.join(args.cases, file_name)],
             capture_output=True, text=True, timeout=120)
         failing = set(re.findall(r"^FAIL ([^:]+):", result.stdout, re.M))
