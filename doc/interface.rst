@@ -67,9 +67,9 @@ APB
 
 The slave follows APB3. Accesses to the ID register complete in the access phase with no wait state.
 Every other register is in the core domain: the access crosses to the core and back, and ``apb_pready``
-stays 0 until the response arrives. With the func clocks a single access has 5 wait states (6 when a
-synchronizer resolves late), an access that follows another at once 9 or 10, and a READ_DATA read adds the
-map or tap latency. While the core is in
+stays 0 until the response arrives. With the func clocks an access has 5 or 6 wait states when the
+previous handshake has returned, and up to 12 when it follows another closely. A READ_DATA read adds the map
+or tap latency. The number of wait states is not part of the specification. While the core is in
 reset, as the slave sees it through its synchronizer, those accesses complete at once with
 ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An address outside the map also ends with
 ``apb_pslverr`` = 1 and no effect. ``apb_prdata`` is 0 outside a read's access phase.
