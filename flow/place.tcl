@@ -19,9 +19,9 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 if {[file exists flow/scan_stitch.tcl]} {
   global_placement -density $place_density
   source flow/scan_stitch.tcl
-  global_placement -incremental -timing_driven -virtual_cts -density $place_density
+  global_placement -incremental -timing_driven -density $place_density
 } else {
-  global_placement -timing_driven -virtual_cts -density $place_density
+  global_placement -timing_driven -density $place_density
 }
 
 # electrical repair and legalization
