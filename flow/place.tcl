@@ -25,6 +25,12 @@ if {[file exists flow/scan_stitch.tcl]} {
 }
 
 # electrical repair and legalization
+#
+# legalization moves a few cells far enough to break a slew or load limit
+# again, so repair and legalization run a second time
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
