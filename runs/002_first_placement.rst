@@ -1,7 +1,7 @@
 First placement at full size
 ============================
 
-The netlist of the first synthesis with two clusters (82,699 cells, commit 7e0d337) was placed on the
+The netlist of the first synthesis with two clusters (82,699 cells, commit 2d373b4) was placed on the
 planned floorplan (core 4,768.82 x 1,199.52 um) with ``make place`` and 8 threads, and then given one round
 of setup repair (``repair_timing`` and legalization) in a scratch session. Slow corner, func, ideal clocks,
 placement parasitics.

@@ -8,5 +8,5 @@ Each run that decided something has a record in this folder. Figures are at the 
 No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
 001  2026-12-23  e556fa2   synthesis        est. met  -         -         -         -      0.949 mm2
-002  2026-12-23  7e0d337   placement        -0.96     -790      -         -         -      0.95 mm2 (synth)
+002  2026-12-23  2d373b4   placement        -0.96     -790      -         -         -      0.95 mm2 (synth)
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
