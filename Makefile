@@ -134,7 +134,8 @@ $(REPORT_DIR)/place.png: $(REPORT_DIR)/place.png.sha256
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(CHECK_FLOORPLAN) $(if $(wildcard flow/scan_stitch.tcl),,--unstitched) $(BUILD_DIR)/3_place.def
+	$(CHECK_FLOORPLAN) $(if $(wildcard flow/scan_stitch.tcl),,--unstitched) \
+	  --floorplan $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/3_place.def
 
 # The committed cases must match their generator, and each must fail exactly
 # the checks that it was made for.

@@ -43,12 +43,18 @@ set synth_core_setup_uncertainty 1.27
 #
 # west zone 250.24, six macros of 683.10 with five channels of 60.26, east
 # zone 118.68, so the core is 10,367 sites wide. South band 35.68, two macro
-# rows of 416.54 around a center of 294.16, north band 36.60, so the core is
-# 441 rows high. The core's corner lies on the site grid, 22 sites and 4 rows
+# rows of 416.54 around a center of 356.26, north band 37.06, so the core is
+# 464 rows high. The core's corner lies on the site grid, 22 sites and 4 rows
 # in from the die's.
+#
+# The center is sized for 55% utilization. After the scan swap the floorplan
+# holds 1.0984 mm2 of cells (taps not counted), which needs 1.9971 mm2 of
+# center and end zones, 0.2869 mm2 more than a 294.16 um center gave. Over the
+# 4,768.82 um core that is 60.17 um, and the next step of the 6.9 um macro
+# grid is 62.10 um (54.7%); 55.20 um would leave 55.7%.
 
 set core_sites 10367
-set core_rows 441
+set core_rows 464
 set core_llx [format %.3f [expr {22 * $site_width}]]
 set core_lly [format %.3f [expr {4 * $row_height}]]
 set core_urx [format %.3f [expr {$core_llx + $core_sites * $site_width}]]
@@ -59,7 +65,7 @@ set die_ury [format %.3f [expr {$core_ury + $core_lly}]]
 # macro rows
 #
 # each macro's top edge lies 0.8 um above a multiple of 6.9 um, where these
-# SRAMs routed clean: 463.10 in the south row, 1173.80 in the north row. The x
+# SRAMs routed clean: 463.10 in the south row, 1235.90 in the north row. The x
 # pitch is 808 met4 tracks, so every macro sees the same track offsets.
 
 set macro_width 683.1
@@ -67,7 +73,7 @@ set macro_height 416.54
 set macro_west_x 260.36
 set macro_pitch_x 743.36
 set south_row_y 46.56
-set north_row_y 757.26
+set north_row_y 819.36
 
 set south_row {gen_map[2] gen_map[3] gen_window[7] gen_window[6] gen_window[5] gen_window[4]}
 set north_row {gen_map[0] gen_map[1] gen_window[0] gen_window[1] gen_window[2] gen_window[3]}

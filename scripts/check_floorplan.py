@@ -355,8 +355,9 @@ class Checker:
                 channel = (west + slot * pitch + width, y, west + (slot + 1) * pitch, y + height)
                 if not any(all(abs(a - b) < 0.01 for a, b in zip(channel, rect)) for rect in soft):
                     missing.append(f"{row} channel {slot}-{slot + 1}")
+        channels = 2 * (len(s["south_row"]) - 1)
         self.report("channel blockages", not missing,
-                    f"missing over {missing}" if missing else f"{len(soft)} soft blockages cover the channels")
+                    f"missing over {missing}" if missing else f"soft blockages cover all {channels} channels")
 
     # utilization
 
@@ -368,21 +369,28 @@ class Checker:
         ends = (number(s, "west_zone_urx") - core[0]) + (core[2] - number(s, "east_zone_llx"))
         return center + ends * 2 * height
 
-    def check_utilization(self):
+    def cell_area(self, design):
         area = 0.0
-        for component in self.design["components"].values():
+        for component in design["components"].values():
             master = self.masters[component["master"]]
             if master["class"] != ["CORE"] or "decap" in component["master"]:
                 continue
             width, height = master["size"]
             area += width * height
+        return area
+
+    def check_utilization(self, floorplan):
+        """The target holds at the floorplan, after the scan swap; the placed figure adds the repairs."""
         placeable = self.placeable_area()
+        area = self.cell_area(floorplan or self.design)
         target = number(self.settings, "utilization_target")
         tolerance = number(self.settings, "utilization_tolerance")
         utilization = 100.0 * area / placeable
-        self.report("utilization", abs(utilization - target) <= tolerance,
-                    f"{utilization:.1f}% ({area / 1e6:.3f} mm2 of cells over {placeable / 1e6:.3f} mm2 of center and end zones), "
-                    f"target {target:g}% within {tolerance:g}")
+        detail = (f"{utilization:.1f}% ({area / 1e6:.3f} mm2 of cells over {placeable / 1e6:.3f} mm2 of center and end zones"
+                  f"{' at the floorplan' if floorplan else ''}), target {target:g}% within {tolerance:g}")
+        if floorplan:
+            detail += f", placed {100.0 * self.cell_area(self.design) / placeable:.1f}%"
+        self.report("utilization", abs(utilization - target) <= tolerance, detail)
 
     # pins
 
@@ -593,6 +601,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--unstitched", action="store_true", help="the flow has no scan stitching yet")
+    parser.add_argument("--floorplan", help="DEF of the floorplan after the scan swap, on which utilization is measured")
     parser.add_argument("--pending", default="signoff/pending",
                         help="list of open misses; rows check_floorplan.NAME make a miss of that check OPEN")
     args = parser.parse_args()
@@ -608,6 +617,7 @@ def main():
                                     scalar(settings, "sram_master") + ".lef")
         read_lef(sram_lef, masters)
         design = read_def(args.def_file)
+        floorplan = read_def(args.floorplan) if args.floorplan else None
     except CheckError as error:
         print(f"FAIL inputs: {error}")
         return 2
@@ -619,7 +629,7 @@ def main():
     checker.run("macro orientations", checker.check_macro_orientations)
     checker.run("channel blockages", checker.check_channel_blockages)
     checker.run("keep-outs", checker.check_keepouts)
-    checker.run("utilization", checker.check_utilization)
+    checker.run("utilization", lambda: checker.check_utilization(floorplan))
     checker.run("pin sides", checker.check_pins)
     checker.run("routing layers", checker.check_layers)
     checker.run("scan chains", lambda: checker.check_scan(args.unstitched))
