@@ -107,10 +107,10 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.odb.sha256
 
 # placement, scan stitching, repair and the placed timing
 
-PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl $(wildcard flow/scan_stitch.tcl) \
+PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard flow/scan_stitch.tcl) \
   $(wildcard $(FLOW_HOOKS)/place.tcl) $(BUILD_DIR)/2_floorplan.odb $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 
-place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png
+place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png $(REPORT_DIR)/place_congestion.png
 
 $(BUILD_DIR)/3_place.odb.sha256: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
@@ -120,14 +120,24 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.odb.sha256
 
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 
-# The router's database is no input for the open tools, so the picture is
-# drawn from the DEF.
-$(REPORT_DIR)/place.png.sha256: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,flow/picture.tcl flow/settings.tcl $(BUILD_DIR)/3_place.def $(SRAM_VIEWS),$(shell openroad -version))
+# pictures
+#
+# The router's database is no input for the open tools, so a picture is drawn
+# from the stage's DEF.
 
-$(REPORT_DIR)/place.png: $(REPORT_DIR)/place.png.sha256
-	$(call run_stage,3_place_picture,env PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
+OPENROAD_VERSION := $(shell openroad -version)
+
+define picture
+$(REPORT_DIR)/$(1).png.sha256: $(BUILD_DIR)/$(2).def FORCE
+	$$(call stamp,flow/picture.tcl flow/settings.tcl $(BUILD_DIR)/$(2).def $$(SRAM_VIEWS),$$(OPENROAD_VERSION) $(3))
+
+$(REPORT_DIR)/$(1).png: $(REPORT_DIR)/$(1).png.sha256
+	$$(call run_stage,$(1)_picture,env PICTURE_DEF=$(BUILD_DIR)/$(2).def PICTURE_PNG=$$@ PICTURE_VIEW=$(3) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $$(THREADS) -exit flow/picture.tcl)
+endef
+
+$(eval $(call picture,place,3_place,cells))
+$(eval $(call picture,place_congestion,3_place,congestion))
 
 # floorplan and scan targets of the placed design
 

@@ -61,6 +61,16 @@ foreach row {south north} {
   }
 }
 
+# band blockages
+#
+# the bands hold the port registers and the registers at the macros' outer
+# pins, so the placer may fill them only sparsely and keeps the rest of the
+# logic in the center and the end zones
+set north_band_lly [expr {$north_row_y + $macro_height}]
+foreach {y1 y2} [list $core_lly $south_row_y $north_band_lly $core_ury] {
+  create_blockage -region [list $core_llx $y1 $core_urx $y2] -max_density $band_max_density
+}
+
 # pins
 proc channel_span {channel} {
   lassign $channel row slot

@@ -24,7 +24,17 @@ if {[file exists flow/scan_stitch.tcl]} {
   global_placement -timing_driven -density $place_density
 }
 
-# electrical repair and legalization
+# The legalizer takes a density-limited blockage for a full one and would
+# clear the bands, so the band blockages turn soft once the cells have been
+# spread. DEF allows no blockage that is both, so the density limit goes.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setMaxDensity 0
+    $blockage setSoft
+  }
+}
+
+# repair and legalization
 #
 # legalization moves a few cells far enough to break a slew or load limit
 # again, so repair and legalization run a second time
@@ -32,21 +42,19 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
 
-# placed timing, slow corner
-set report_dir $build_dir/reports
-file mkdir $report_dir
+# placed timing, slow corner, and the congestion that global routing will meet
+source flow/reports.tcl
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
-  > $report_dir/place_timing.rpt
-report_wns -digits 3 > $report_dir/place_slack.rpt
-report_tns -digits 3 >> $report_dir/place_slack.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/place_limits.rpt
-report_design_area > $report_dir/place_area.rpt
+report_stage place
+check_routability -report_file $report_dir/place_congestion.rpt
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

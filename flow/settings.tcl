@@ -97,6 +97,9 @@ set center_ury $north_row_y
 set utilization_target 55.0
 set utilization_tolerance 5.0
 
+# bands
+set band_max_density 20
+
 # pins
 #
 # reference pins over the channel between W1 and W2 (north row, slots 3 and

@@ -1,0 +1,81 @@
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# cell area over the center and end zones, as the utilization target counts it
+proc placeable_utilization {} {
+  set core_width [expr {$::core_urx - $::core_llx}]
+  set end_width [expr {($::west_zone_urx - $::core_llx) + ($::core_urx - $::east_zone_llx)}]
+  set placeable [expr {$core_width * ($::center_ury - $::center_lly) + $end_width * 2 * $::macro_height}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match *decap* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [format "%.1f%% (%.0f um2 of cells over %.0f um2 of center and end zones)" \
+    [expr {100.0 * $area / $placeable}] $area $placeable]
+}
+
+# failing setup endpoints by top-level instance, from an end report
+proc report_failing_units {end_report unit_report} {
+  set count [dict create]
+  set worst [dict create]
+  set group ""
+  set file [open $end_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {group (\S+)$} $line match name]} {
+      set group $name
+      continue
+    }
+    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line match endpoint slack] || $slack >= 0} {
+      continue
+    }
+    set dot [string first . $endpoint]
+    set unit [expr {$dot < 0 ? $endpoint : [regsub -all {\[[0-9]+\]} [string range $endpoint 0 $dot-1] {[*]}]}]
+    set key [list $group $unit]
+    dict incr count $key
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+  }
+  close $file
+  set file [open $unit_report w]
+  puts $file [format "%-12s %-28s %9s %9s" group unit endpoints worst_ns]
+  foreach key [lsort -index 0 [dict keys $count]] {
+    puts $file [format "%-12s %-28s %9d %9.3f" {*}$key [dict get $count $key] [dict get $worst $key]]
+  }
+  close $file
+}
+
+# timing, limits and area of a stage, late paths always and early ones once clocks are built
+proc report_stage {stage {hold 0}} {
+  set prefix $::report_dir/$stage
+  report_worst_slack -max -digits 3 > ${prefix}_slack.rpt
+  report_tns -max -digits 3 >> ${prefix}_slack.rpt
+  if {$hold} {
+    report_worst_slack -min -digits 3 >> ${prefix}_slack.rpt
+    report_tns -min -digits 3 >> ${prefix}_slack.rpt
+  }
+  set slack [open ${prefix}_slack.rpt a]
+  puts $slack "utilization [placeable_utilization]"
+  close $slack
+
+  report_checks -path_delay max -format end -group_path_count 3000 -digits 3 > ${prefix}_ends.rpt
+  report_failing_units ${prefix}_ends.rpt ${prefix}_units.rpt
+
+  # the 20 worst paths of all groups together
+  set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] 0 19]
+  set last [expr {[sta::time_sta_ui [[lindex $worst end] slack]] + 1e-6}]
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -slack_max $last \
+    -fields {slew cap fanout} -digits 3 > ${prefix}_timing.rpt
+  if {$hold} {
+    report_checks -path_delay min -group_path_count 20 -digits 3 > ${prefix}_hold.rpt
+  }
+
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+  report_design_area > ${prefix}_area.rpt
+}
