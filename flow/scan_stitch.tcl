@@ -72,31 +72,76 @@ dict for {name inst} $synchronizer_flops {
     }
 }
 
-# bands across the long axis, split at the macro rows
+# Each chain runs out along the lower half of a strip across the block and
+# back along its upper half, so that it starts and ends at the edge of the scan
+# ports. The flop that drives scan_out then lies beside its pin, where the
+# port's half-period budget in func holds.
 set core [$block getCoreArea]
 set along [expr {[$core dx] >= [$core dy] ? 0 : 1}]
-set macro_spans {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_spans [expr {$along ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+set across [expr {1 - $along}]
+
+proc center_on {box axis} {
+    return [expr {$axis ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
 }
-set band_edges {}
-foreach span [lsort -integer -index 0 $macro_spans] {
-    lassign $span low high
-    if {[llength $band_edges] && $low <= [lindex $band_edges end]} {
-        lset band_edges end [expr {max($high, [lindex $band_edges end])}]
-    } else {
-        lappend band_edges $low $high
+
+proc flop_count {entries} {
+    set count 0
+    foreach entry $entries { incr count [llength [lindex $entry 2]] }
+    return $count
+}
+
+# entries in order, cut between segments into parts of nearly equal flop count
+proc split_by_count {entries parts} {
+    set total [flop_count $entries]
+    set result [lrepeat $parts {}]
+    set part 0
+    set placed 0
+    foreach entry $entries {
+        set boundary [expr {round(double($total) * ($part + 1) / $parts)}]
+        if {$placed >= $boundary && $part < $parts - 1} { incr part }
+        lset result $part end+1 $entry
+        incr placed [llength [lindex $entry 2]]
+    }
+    return $result
+}
+
+# segments of one leg in a serpentine whose columns run across the long axis,
+# outward for a direction of 1 and back for -1
+proc serpentine {entries direction} {
+    if {![llength $entries]} { return {} }
+    set along_values [lmap entry $entries { lindex $entry 0 }]
+    set across_values [lmap entry $entries { lindex $entry 1 }]
+    set low_along [tcl::mathfunc::min {*}$along_values]
+    set spread [expr {max(1.0, double([tcl::mathfunc::max {*}$along_values] - $low_along + 1) * \
+        ([tcl::mathfunc::max {*}$across_values] - [tcl::mathfunc::min {*}$across_values] + 1))}]
+
+    # width that gives the shortest serpentine through evenly spread flops
+    set column_width [expr {max(1.0, sqrt(3.0 * $spread / [llength $entries]))}]
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry position_along position_across segment
+        set column [expr {$direction * int(($position_along - $low_along) / $column_width)}]
+        set across_key [expr {abs($column) % 2 ? -$position_across : $position_across}]
+        lappend keyed [list $column $across_key $segment]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# side of the scan ports along the long axis
+set port_positions {}
+dict for {clock chains} $domains {
+    foreach chain $chains {
+        lappend port_positions [center_on [[scan_port "scan_out\[$chain\]"] getBBox] $along]
     }
 }
+set core_middle [center_on $core $along]
+set outward [expr {[tcl::mathfunc::max {*}$port_positions] < $core_middle ? 1 : -1}]
 
 dict for {clock chains} $domains {
-    set flop_count [llength [dict get $domain_flops $clock]]
-    if {!$flop_count} { error "scan_stitch: no $clock flop to stitch" }
+    if {![llength [dict get $domain_flops $clock]]} { error "scan_stitch: no $clock flop to stitch" }
 
-    # segments by band, at the place of their first flop
-    set bands [dict create]
+    # segments at the place of their first flop
+    set entries {}
     foreach inst [dict get $domain_flops $clock] {
         set name [$inst getName]
         if {[dict exists $has_previous $name]} continue
@@ -107,50 +152,27 @@ dict for {clock chains} $domains {
             if {[llength $segment] > 8} { error "scan_stitch: the synchronizer through $name does not end" }
         }
         set box [$inst getBBox]
-        set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set position_along [lindex $center $along]
-        set position_across [lindex $center [expr {1 - $along}]]
-        set band 0
-        foreach edge $band_edges { if {$position_across >= $edge} { incr band } }
-        dict lappend bands $band [list $position_along $position_across $segment]
+        lappend entries [list [center_on $box $along] [center_on $box $across] $segment]
     }
 
-    # a serpentine in each band, whose columns run across the long axis and whose direction alternates
-    # from band to band, so that the path turns at the ends of the core and crosses no macro row
-    set keyed {}
-    dict for {band entries} $bands {
-        set along_values [lmap entry $entries { lindex $entry 0 }]
-        set across_values [lmap entry $entries { lindex $entry 1 }]
-        set low_along [tcl::mathfunc::min {*}$along_values]
-        set spread [expr {max(1.0, double([tcl::mathfunc::max {*}$along_values] - $low_along + 1) * \
-            ([tcl::mathfunc::max {*}$across_values] - [tcl::mathfunc::min {*}$across_values] + 1))}]
-
-        # width that gives the shortest serpentine through evenly spread flops
-        set column_width [expr {max(1.0, sqrt(3.0 * $spread / [llength $entries]))}]
-        foreach entry $entries {
-            lassign $entry position_along position_across segment
-            set column [expr {int(($position_along - $low_along) / $column_width)}]
-            if {$band % 2} { set column [expr {-$column}] }
-            set across_key [expr {abs($column) % 2 ? -$position_across : $position_across}]
-            lappend keyed [list $band $column $across_key $segment]
-        }
-    }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
-
-    # balanced chains, cut between segments
-    set chain_count [llength $chains]
-    set slot 0
-    set placed 0
+    # strips of equal flop count, the lowest to the chain whose scan_out lies lowest
+    set chains_by_port [lsort -command [list apply {{a b} {
+        set position_a [center_on [[scan_port "scan_out\[$a\]"] getBBox] $::across]
+        set position_b [center_on [[scan_port "scan_out\[$b\]"] getBBox] $::across]
+        expr {$position_a < $position_b ? -1 : $position_a > $position_b ? 1 : $a - $b}
+    }}] $chains]
     foreach chain $chains {
         dict set chain_members $chain {}
         dict set chain_clock $chain $clock
     }
-    foreach entry $ordered {
-        set boundary [expr {round(double($flop_count) * ($slot + 1) / $chain_count)}]
-        if {$placed >= $boundary && $slot < $chain_count - 1} { incr slot }
-        set segment [lindex $entry 3]
-        dict lappend chain_members [lindex $chains $slot] {*}$segment
-        incr placed [llength $segment]
+    set strips [split_by_count [lsort -integer -index 1 $entries] [llength $chains]]
+    foreach chain $chains_by_port strip $strips {
+        lassign [split_by_count $strip 2] lower upper
+        set members {}
+        foreach segment [concat [serpentine $lower $outward] [serpentine $upper [expr {-$outward}]]] {
+            lappend members {*}$segment
+        }
+        dict set chain_members $chain $members
     }
 }
 
@@ -220,7 +242,10 @@ dict for {chain members} $chain_members {
         set previous_box $box
         incr position
     }
-    puts [format "scan_stitch: chain %d on %s, %d flops, %.0f um between flops" $chain [dict get $chain_clock $chain] \
-        [llength $members] [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+    set port_box [[scan_port "scan_out\[$chain\]"] getBBox]
+    set port_distance [expr {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin])}]
+    puts [format "scan_stitch: chain %d on %s, %d flops, %.0f um between flops, the last %.0f um from scan_out" \
+        $chain [dict get $chain_clock $chain] [llength $members] [expr {double($length) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($port_distance) / [$block getDbUnitsPerMicron]}]]
 }
 close $listing
