@@ -268,18 +268,62 @@ module tap_cluster #(
   end
 
   // pass arming, one cycle ahead of the start
-  logic [23:0] pass_error;
+  //
+  // The error and the gain are constant over a pass, so their multiples for
+  // the radix-4 partial products are formed once per pass. A pass that does
+  // not update takes a zero gain, which leaves every tap as it is.
+  logic [11:0] error_i;
+  logic [11:0] error_q;
+  logic [15:0] gain_single;
+  logic [17:0] gain_triple;
+  logic [16:0] gain_negated;
+  logic [11:0] pass_error_i;
+  logic [11:0] pass_error_q;
+  logic [12:0] pass_error_i_negated;
+  logic [12:0] pass_error_q_negated;
+  logic [13:0] pass_error_i_triple;
+  logic [13:0] pass_error_q_triple;
+  logic [13:0] pass_error_i_negated_triple;
+  logic        pass_error_corner;
   logic [15:0] pass_gain;
+  logic [17:0] pass_gain_triple;
+  logic [16:0] pass_gain_negated;
   logic        pass_updating;
   logic        pass_contributing;
   logic        pass_clearing;
   logic        pass_behind;
   logic        zero_pending;
 
+  assign error_i = error_value[23:12];
+  assign error_q = error_value[11:0];
+
+  // The multiples trail the gain by a cycle. The gain changes in slot 13 and
+  // is taken at the pass start in slot 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_error <= '0;
+      gain_single <= '0;
+      gain_triple <= '0;
+      gain_negated <= '0;
+    end else begin
+      gain_single <= gain_in;
+      gain_triple <= {2'b00, gain_in} + {1'b0, gain_in, 1'b0};
+      gain_negated <= -{1'b0, gain_in};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_error_i <= '0;
+      pass_error_q <= '0;
+      pass_error_i_negated <= '0;
+      pass_error_q_negated <= '0;
+      pass_error_i_triple <= '0;
+      pass_error_q_triple <= '0;
+      pass_error_i_negated_triple <= '0;
+      pass_error_corner <= 1'b0;
       pass_gain <= '0;
+      pass_gain_triple <= '0;
+      pass_gain_negated <= '0;
       pass_updating <= 1'b0;
       pass_contributing <= 1'b0;
       pass_clearing <= 1'b0;
@@ -287,7 +331,14 @@ module tap_cluster #(
       zero_pending <= 1'b1;
     end else begin
       if (armable) begin
-        pass_error <= error_value;
+        pass_error_i <= error_i;
+        pass_error_q <= error_q;
+        pass_error_i_negated <= -{error_i[11], error_i};
+        pass_error_q_negated <= -{error_q[11], error_q};
+        pass_error_i_triple <= {{2{error_i[11]}}, error_i} + {error_i[11], error_i, 1'b0};
+        pass_error_q_triple <= {{2{error_q[11]}}, error_q} + {error_q[11], error_q, 1'b0};
+        pass_error_i_negated_triple <= -({{2{error_i[11]}}, error_i} + {error_i[11], error_i, 1'b0});
+        pass_error_corner <= error_value == 24'h800800;
         pass_updating <= error_fresh && error_updating && active && loaded_next;
         pass_contributing <= active && loaded_next;
         pass_clearing <= zero_pending;
@@ -295,7 +346,9 @@ module tap_cluster #(
       end
 
       if (pass_start) begin
-        pass_gain <= gain_in;
+        pass_gain <= pass_updating ? gain_single : '0;
+        pass_gain_triple <= pass_updating ? gain_triple : '0;
+        pass_gain_negated <= pass_updating ? gain_negated : '0;
       end
 
       if (clear) begin
@@ -306,18 +359,44 @@ module tap_cluster #(
     end
   end
 
+  // radix-4 digits
+  //
+  // A digit pair of the varying operand selects m, 2m or 3m of a pass
+  // constant m, or nothing, by a one-hot code registered a stage ahead. The
+  // top pair is signed and selects m, -2m or -m instead.
+  function automatic logic [2:0] digit_code(input logic [1:0] digit);
+    return {digit == 2'd3, digit == 2'd2, digit == 2'd1};
+  endfunction
+
+  function automatic logic [34:0] digit_row(
+    input logic [2:0]  code,
+    input logic [34:0] single,
+    input logic [34:0] double,
+    input logic [34:0] triple
+  );
+    return ({35{code[0]}} & single) | ({35{code[1]}} & double) | ({35{code[2]}} & triple);
+  endfunction
+
   // delay line
   //
   // Fifteen samples rotate past the lanes and the two oldest wait beside
   // them. A pass rotates fifteen times and then shifts once, which slides the
   // window by one sample, or holds if its newest sample is late. A pass that
   // starts one sample behind reads one place further on and takes the two
-  // newest samples from the queue.
+  // newest samples from the queue. The update lane's sample is chosen from
+  // the next state a cycle ahead, so that its digits start at a register.
   logic [23:0] sample_ring  [15];
   logic [23:0] sample_tail  [2];
   logic [23:0] feed_queue   [QUEUE_DEPTH];
   logic [23:0] queue_next   [QUEUE_DEPTH];
-  logic [23:0] update_sample;
+  logic [23:0] ring_next    [15];
+  logic [23:0] tail_next    [2];
+  logic        rotating;
+  logic [3:0]  index_next;
+  logic        behind_next;
+  logic [23:0] update_next;
+  logic [2:0]  sample_code [4][6];
+  logic        sample_corner;
   logic [23:0] mac_sample;
 
   always_comb begin
@@ -335,35 +414,65 @@ module tap_cluster #(
     end
   end
 
+  assign rotating = advance && !last_issue;
+
+  always_comb begin
+    ring_next = sample_ring;
+    tail_next = sample_tail;
+    if (inserts == 2'd2) begin
+      tail_next[0] = sample_ring[0];
+      tail_next[1] = sample_ring[1];
+      for (int j = 0; j < 13; j++) begin
+        ring_next[j] = sample_ring[j+2];
+      end
+      ring_next[13] = feed_queue[0];
+      ring_next[14] = feed_queue[1];
+    end else if (inserts == 2'd1) begin
+      tail_next[0] = sample_tail[1];
+      tail_next[1] = sample_ring[0];
+      for (int j = 0; j < 14; j++) begin
+        ring_next[j] = sample_ring[j+1];
+      end
+      ring_next[14] = feed_queue[0];
+    end else if (rotating) begin
+      for (int j = 0; j < 14; j++) begin
+        ring_next[j] = sample_ring[j+1];
+      end
+      ring_next[14] = sample_ring[0];
+    end
+  end
+
+  assign index_next = rotating ? issue_index + 4'd1 : 4'd0;
+  assign behind_next = armable ? owed_next != 3'd0 : pass_behind;
+
+  always_comb begin
+    if (behind_next) begin
+      update_next = (index_next == 4'd0) ? tail_next[1] : ring_next[14];
+    end else if (index_next == 4'd0) begin
+      update_next = tail_next[0];
+    end else if (index_next == 4'd1) begin
+      update_next = tail_next[1];
+    end else begin
+      update_next = ring_next[13];
+    end
+  end
+
+  // codes 0 and 2 are xI for Re u and Im u, 1 and 3 are xQ
   always_ff @(posedge clk) begin
     feed_queue <= queue_next;
-
-    if (inserts == 2'd2) begin
-      sample_tail[0] <= sample_ring[0];
-      sample_tail[1] <= sample_ring[1];
-      for (int j = 0; j < 13; j++) begin
-        sample_ring[j] <= sample_ring[j+2];
-      end
-      sample_ring[13] <= feed_queue[0];
-      sample_ring[14] <= feed_queue[1];
-    end else if (inserts == 2'd1) begin
-      sample_tail[0] <= sample_tail[1];
-      sample_tail[1] <= sample_ring[0];
-      for (int j = 0; j < 14; j++) begin
-        sample_ring[j] <= sample_ring[j+1];
-      end
-      sample_ring[14] <= feed_queue[0];
-    end else if (advance && !last_issue) begin
-      for (int j = 0; j < 14; j++) begin
-        sample_ring[j] <= sample_ring[j+1];
-      end
-      sample_ring[14] <= sample_ring[0];
+    sample_ring <= ring_next;
+    sample_tail <= tail_next;
+    for (int j = 0; j < 6; j++) begin
+      sample_code[0][j] <= digit_code(update_next[12+2*j+:2]);
+      sample_code[1][j] <= digit_code(update_next[2*j+:2]);
+      sample_code[2][j] <= digit_code(update_next[12+2*j+:2]);
+      sample_code[3][j] <= digit_code(update_next[2*j+:2]);
     end
+    sample_corner <= update_next == 24'h800800;
   end
 
   always_comb begin
     if (pass_behind) begin
-      update_sample = (issue_index == 4'd0) ? sample_tail[1] : sample_ring[14];
       if (issue_index == 4'd15) begin
         mac_sample = feed_queue[1];
       end else if (issue_index == 4'd14) begin
@@ -372,13 +481,6 @@ module tap_cluster #(
         mac_sample = sample_ring[1];
       end
     end else begin
-      if (issue_index == 4'd0) begin
-        update_sample = sample_tail[0];
-      end else if (issue_index == 4'd1) begin
-        update_sample = sample_tail[1];
-      end else begin
-        update_sample = sample_ring[13];
-      end
       mac_sample = (issue_index == 4'd15) ? feed_queue[0] : sample_ring[0];
     end
   end
@@ -393,59 +495,141 @@ module tap_cluster #(
 
   assign head_tap = pass_clearing ? '0 : tap_ring[0];
 
+  // carry-save trees
+  //
+  // Rows 0 to 11 form Re u and 12 to 23 Im u (stage 1), 24 to 32 the new real
+  // part and 33 to 41 the new imaginary part (stage 3), 42 to 47 and 48 to 53
+  // the real and imaginary MAC sums (MAC stage 2). Every sum is taken modulo
+  // the width that its stage keeps.
+  localparam int TREES = 6;
+
+  logic [34:0] tree_rows   [54];
+  logic [34:0] tree_output [TREES][3];
+
+  function automatic int tree_size(int tree);
+    return (tree < 2) ? 12 : (tree < 4) ? 9 : 6;
+  endfunction
+
+  function automatic int tree_first(int tree);
+    int first;
+    first = 0;
+    for (int t = 0; t < tree; t++) begin
+      first = first + tree_size(t);
+    end
+    return first;
+  endfunction
+
+  // stage 1 stops at three rows and leaves the last 3:2 level to stage 2
+  function automatic int tree_target(int tree);
+    return (tree < 2) ? 3 : 2;
+  endfunction
+
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count(int rows, int target);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > target) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  for (genvar t = 0; t < TREES; t++) begin : gen_tree
+    localparam int FIRST = tree_first(t);
+    localparam int ROWS = tree_size(t);
+    localparam int TARGET = tree_target(t);
+    localparam int LEVELS = level_count(ROWS, TARGET);
+
+    for (genvar level = 0; level <= LEVELS; level++) begin : gen_level
+      localparam int COUNT = rows_after(ROWS, level);
+
+      logic [34:0] level_rows [COUNT];
+
+      if (level == 0) begin : gen_inputs
+        for (genvar r = 0; r < COUNT; r++) begin : gen_row
+          assign level_rows[r] = tree_rows[FIRST+r];
+        end
+      end else begin : gen_compress
+        localparam int PREVIOUS = rows_after(ROWS, level - 1);
+        localparam int GROUPS = PREVIOUS / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+          logic [34:0] x;
+          logic [34:0] y;
+          logic [34:0] z;
+          logic [33:0] majority;
+
+          assign x = gen_level[level-1].level_rows[3*g];
+          assign y = gen_level[level-1].level_rows[3*g+1];
+          assign z = gen_level[level-1].level_rows[3*g+2];
+          assign majority = (x[33:0] & y[33:0]) | (x[33:0] & z[33:0]) | (y[33:0] & z[33:0]);
+          assign level_rows[2*g] = x ^ y ^ z;
+          assign level_rows[2*g+1] = {majority, 1'b0};
+        end
+
+        for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : gen_pass
+          assign level_rows[r-GROUPS] = gen_level[level-1].level_rows[r];
+        end
+      end
+    end
+
+    for (genvar r = 0; r < 3; r++) begin : gen_output
+      if (r < TARGET) begin : gen_row
+        assign tree_output[t][r] = gen_level[LEVELS].level_rows[r];
+      end else begin : gen_unused
+        assign tree_output[t][r] = '0;
+      end
+    end
+  end
+
   // update stage 1: e conj(x) and the magnitude of the old tap
-  logic [24:0] error_i_sample_i_sum;
-  logic [24:0] error_i_sample_i_carry;
-  logic [24:0] error_q_sample_q_sum;
-  logic [24:0] error_q_sample_q_carry;
-  logic [24:0] error_q_sample_i_sum;
-  logic [24:0] error_q_sample_i_carry;
-  logic [24:0] error_i_sample_q_sum;
-  logic [24:0] error_i_sample_q_carry;
+  //
+  // Re u = eI xI + eQ xQ and Im u = eQ xI - eI xQ. Im u never leaves 16 bits
+  // after the shift by 8, and Re u does so only when all four parts are
+  // -2048, which the corner flag marks.
+  logic [34:0] error_i_single;
+  logic [34:0] error_i_double;
+  logic [34:0] error_i_triple;
+  logic [34:0] error_i_negated;
+  logic [34:0] error_i_negated_triple;
+  logic [34:0] error_q_single;
+  logic [34:0] error_q_double;
+  logic [34:0] error_q_triple;
+  logic [34:0] error_q_negated;
 
-  carry_save_multiplier #(
-    .A_WIDTH (12),
-    .B_WIDTH (12),
-    .WIDTH   (25)
-  ) u_error_i_sample_i (
-    .a     (pass_error[23:12]),
-    .b     (update_sample[23:12]),
-    .sum   (error_i_sample_i_sum),
-    .carry (error_i_sample_i_carry)
-  );
+  assign error_i_single = 35'(signed'(pass_error_i));
+  assign error_i_double = error_i_single << 1;
+  assign error_i_triple = 35'(signed'(pass_error_i_triple));
+  assign error_i_negated = 35'(signed'(pass_error_i_negated));
+  assign error_i_negated_triple = 35'(signed'(pass_error_i_negated_triple));
+  assign error_q_single = 35'(signed'(pass_error_q));
+  assign error_q_double = error_q_single << 1;
+  assign error_q_triple = 35'(signed'(pass_error_q_triple));
+  assign error_q_negated = 35'(signed'(pass_error_q_negated));
 
-  carry_save_multiplier #(
-    .A_WIDTH (12),
-    .B_WIDTH (12),
-    .WIDTH   (25)
-  ) u_error_q_sample_q (
-    .a     (pass_error[11:0]),
-    .b     (update_sample[11:0]),
-    .sum   (error_q_sample_q_sum),
-    .carry (error_q_sample_q_carry)
-  );
+  for (genvar j = 0; j < 5; j++) begin : gen_error_digit
+    assign tree_rows[j] = digit_row(sample_code[0][j], error_i_single, error_i_double, error_i_triple) << (2 * j);
+    assign tree_rows[6+j] = digit_row(sample_code[1][j], error_q_single, error_q_double, error_q_triple) << (2 * j);
+    assign tree_rows[12+j] = digit_row(sample_code[2][j], error_q_single, error_q_double, error_q_triple) << (2 * j);
+    assign tree_rows[18+j] = digit_row(sample_code[3][j], error_i_negated, error_i_negated << 1,
+                                       error_i_negated_triple) << (2 * j);
+  end
 
-  carry_save_multiplier #(
-    .A_WIDTH (12),
-    .B_WIDTH (12),
-    .WIDTH   (25)
-  ) u_error_q_sample_i (
-    .a     (pass_error[11:0]),
-    .b     (update_sample[23:12]),
-    .sum   (error_q_sample_i_sum),
-    .carry (error_q_sample_i_carry)
-  );
-
-  carry_save_multiplier #(
-    .A_WIDTH (12),
-    .B_WIDTH (12),
-    .WIDTH   (25)
-  ) u_error_i_sample_q (
-    .a     (pass_error[23:12]),
-    .b     (update_sample[11:0]),
-    .sum   (error_i_sample_q_sum),
-    .carry (error_i_sample_q_carry)
-  );
+  assign tree_rows[5] = digit_row(sample_code[0][5], error_i_single, error_i_negated << 1, error_i_negated) << 10;
+  assign tree_rows[11] = digit_row(sample_code[1][5], error_q_single, error_q_negated << 1, error_q_negated) << 10;
+  assign tree_rows[17] = digit_row(sample_code[2][5], error_q_single, error_q_negated << 1, error_q_negated) << 10;
+  assign tree_rows[23] = digit_row(sample_code[3][5], error_i_negated, error_i_double, error_i_single) << 10;
 
   logic [15:0] head_scaled_i;
   logic [15:0] head_scaled_q;
@@ -457,10 +641,9 @@ module tap_cluster #(
   assign head_magnitude_i = head_scaled_i[15] ? -head_scaled_i : head_scaled_i;
   assign head_magnitude_q = head_scaled_q[15] ? -head_scaled_q : head_scaled_q;
 
-  logic [24:0] stage1_real_sum     [2];
-  logic [24:0] stage1_real_carry   [2];
-  logic [24:0] stage1_imag_sum     [2];
-  logic [24:0] stage1_imag_carry   [2];
+  logic [23:0] stage1_real [3];
+  logic [23:0] stage1_imag [3];
+  logic        stage1_corner;
   logic [15:0] stage1_magnitude_i;
   logic [15:0] stage1_magnitude_q;
   logic [47:0] stage1_tap;
@@ -468,14 +651,11 @@ module tap_cluster #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage1_real_sum[0] <= error_i_sample_i_sum;
-      stage1_real_carry[0] <= error_i_sample_i_carry;
-      stage1_real_sum[1] <= error_q_sample_q_sum;
-      stage1_real_carry[1] <= error_q_sample_q_carry;
-      stage1_imag_sum[0] <= error_q_sample_i_sum;
-      stage1_imag_carry[0] <= error_q_sample_i_carry;
-      stage1_imag_sum[1] <= error_i_sample_q_sum;
-      stage1_imag_carry[1] <= error_i_sample_q_carry;
+      for (int r = 0; r < 3; r++) begin
+        stage1_real[r] <= tree_output[0][r][23:0];
+        stage1_imag[r] <= tree_output[1][r][23:0];
+      end
+      stage1_corner <= pass_error_corner && sample_corner;
       stage1_magnitude_i <= head_magnitude_i;
       stage1_magnitude_q <= head_magnitude_q;
       stage1_tap <= head_tap;
@@ -484,40 +664,42 @@ module tap_cluster #(
   end
 
   // update stage 2: u16 and the PNLMS step factor
-  logic [24:0] product_real;
-  logic [24:0] product_imag;
+  //
+  // mag >= T is tested for both orderings of the magnitudes at once, and the
+  // larger magnitude picks the result.
+  logic [23:0] product_real;
+  logic [23:0] product_imag;
   logic [15:0] step_real;
   logic [15:0] step_imag;
-  logic [15:0] magnitude_large;
-  logic [15:0] magnitude_small;
-  logic [16:0] magnitude;
+  logic        i_larger;
+  logic [17:0] excess_i_once;
+  logic [17:0] excess_i_twice;
+  logic [17:0] excess_q_once;
+  logic [17:0] excess_q_twice;
+  logic        reach_once;
+  logic        reach_twice;
   logic [1:0]  step_shift;
   logic [17:0] gain_shifted;
+  logic [19:0] gain_triple_shifted;
+  logic [18:0] gain_negated_shifted;
 
-  assign product_real = stage1_real_sum[0] + stage1_real_carry[0] + stage1_real_sum[1] + stage1_real_carry[1];
-  assign product_imag = stage1_imag_sum[0] + stage1_imag_carry[0] - stage1_imag_sum[1] - stage1_imag_carry[1];
+  assign product_real = stage1_real[0] + stage1_real[1] + stage1_real[2];
+  assign product_imag = stage1_imag[0] + stage1_imag[1] + stage1_imag[2];
+  assign step_real = product_real[23:8] ^ {16{stage1_corner}};
+  assign step_imag = product_imag[23:8];
 
-  always_comb begin
-    if (product_real[24] != product_real[23]) begin
-      step_real = product_real[24] ? 16'h8000 : 16'h7fff;
-    end else begin
-      step_real = product_real[23:8];
-    end
-    if (product_imag[24] != product_imag[23]) begin
-      step_imag = product_imag[24] ? 16'h8000 : 16'h7fff;
-    end else begin
-      step_imag = product_imag[23:8];
-    end
-  end
-
-  assign magnitude_large = (stage1_magnitude_i >= stage1_magnitude_q) ? stage1_magnitude_i : stage1_magnitude_q;
-  assign magnitude_small = (stage1_magnitude_i >= stage1_magnitude_q) ? stage1_magnitude_q : stage1_magnitude_i;
-  assign magnitude = {1'b0, magnitude_large} + {2'b00, magnitude_small[15:1]};
+  assign i_larger = stage1_magnitude_i >= stage1_magnitude_q;
+  assign excess_i_once = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {2'b00, threshold};
+  assign excess_i_twice = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {1'b0, threshold, 1'b0};
+  assign excess_q_once = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {2'b00, threshold};
+  assign excess_q_twice = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {1'b0, threshold, 1'b0};
+  assign reach_once = i_larger ? !excess_i_once[17] : !excess_q_once[17];
+  assign reach_twice = i_larger ? !excess_i_twice[17] : !excess_q_twice[17];
 
   always_comb begin
-    if (magnitude >= {threshold, 1'b0}) begin
+    if (reach_twice) begin
       step_shift = 2'd2;
-    end else if (magnitude >= {1'b0, threshold}) begin
+    end else if (reach_once) begin
       step_shift = 2'd1;
     end else begin
       step_shift = 2'd0;
@@ -525,77 +707,76 @@ module tap_cluster #(
   end
 
   assign gain_shifted = {2'b00, pass_gain} << step_shift;
+  assign gain_triple_shifted = {2'b00, pass_gain_triple} << step_shift;
+  assign gain_negated_shifted = {{2{pass_gain_negated[16]}}, pass_gain_negated} << step_shift;
 
-  logic [15:0] stage2_step_real;
-  logic [15:0] stage2_step_imag;
+  logic [2:0]  stage2_code_real [8];
+  logic [2:0]  stage2_code_imag [8];
   logic [17:0] stage2_gain;
+  logic [19:0] stage2_gain_triple;
+  logic [18:0] stage2_gain_negated;
   logic [47:0] stage2_tap;
   logic [23:0] stage2_sample;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage2_step_real <= step_real;
-      stage2_step_imag <= step_imag;
+      for (int j = 0; j < 8; j++) begin
+        stage2_code_real[j] <= digit_code(step_real[2*j+:2]);
+        stage2_code_imag[j] <= digit_code(step_imag[2*j+:2]);
+      end
       stage2_gain <= gain_shifted;
+      stage2_gain_triple <= gain_triple_shifted;
+      stage2_gain_negated <= gain_negated_shifted;
       stage2_tap <= stage1_tap;
       stage2_sample <= stage1_sample;
     end
   end
 
-  // update stage 3: u16 G 2^s
-  logic [34:0] delta_real_sum;
-  logic [34:0] delta_real_carry;
-  logic [34:0] delta_imag_sum;
-  logic [34:0] delta_imag_carry;
+  // update stage 3: W 2^8 + u16 G 2^s, one tree per part
+  logic [34:0] gain_row_single;
+  logic [34:0] gain_row_double;
+  logic [34:0] gain_row_triple;
+  logic [34:0] gain_row_negated;
 
-  carry_save_multiplier #(
-    .A_WIDTH (19),
-    .B_WIDTH (16),
-    .WIDTH   (35)
-  ) u_delta_real (
-    .a     ({1'b0, stage2_gain}),
-    .b     (stage2_step_real),
-    .sum   (delta_real_sum),
-    .carry (delta_real_carry)
-  );
+  assign gain_row_single = {17'd0, stage2_gain};
+  assign gain_row_double = {16'd0, stage2_gain, 1'b0};
+  assign gain_row_triple = {15'd0, stage2_gain_triple};
+  assign gain_row_negated = 35'(signed'(stage2_gain_negated));
 
-  carry_save_multiplier #(
-    .A_WIDTH (19),
-    .B_WIDTH (16),
-    .WIDTH   (35)
-  ) u_delta_imag (
-    .a     ({1'b0, stage2_gain}),
-    .b     (stage2_step_imag),
-    .sum   (delta_imag_sum),
-    .carry (delta_imag_carry)
-  );
+  for (genvar j = 0; j < 7; j++) begin : gen_step_digit
+    assign tree_rows[24+j] = digit_row(stage2_code_real[j], gain_row_single, gain_row_double, gain_row_triple) << (2 * j);
+    assign tree_rows[33+j] = digit_row(stage2_code_imag[j], gain_row_single, gain_row_double, gain_row_triple) << (2 * j);
+  end
 
-  logic [34:0] stage3_real_sum;
-  logic [34:0] stage3_real_carry;
-  logic [34:0] stage3_imag_sum;
-  logic [34:0] stage3_imag_carry;
+  assign tree_rows[31] = digit_row(stage2_code_real[7], gain_row_single, gain_row_negated << 1, gain_row_negated) << 14;
+  assign tree_rows[40] = digit_row(stage2_code_imag[7], gain_row_single, gain_row_negated << 1, gain_row_negated) << 14;
+  assign tree_rows[32] = {{3{stage2_tap[47]}}, stage2_tap[47:24], 8'd0};
+  assign tree_rows[41] = {{3{stage2_tap[23]}}, stage2_tap[23:0], 8'd0};
+
+  logic [34:0] stage3_real [2];
+  logic [34:0] stage3_imag [2];
   logic [47:0] stage3_tap;
   logic [23:0] stage3_sample;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage3_real_sum <= delta_real_sum;
-      stage3_real_carry <= delta_real_carry;
-      stage3_imag_sum <= delta_imag_sum;
-      stage3_imag_carry <= delta_imag_carry;
+      stage3_real[0] <= tree_output[2][0];
+      stage3_real[1] <= tree_output[2][1];
+      stage3_imag[0] <= tree_output[3][0];
+      stage3_imag[1] <= tree_output[3][1];
       stage3_tap <= stage2_tap;
       stage3_sample <= stage2_sample;
     end
   end
 
-  // update stage 4: W + asr(delta, 8) with sat24
+  // update stage 4: sat24 of the sum shifted down by 8
   logic [34:0] updated_real;
   logic [34:0] updated_imag;
   logic [23:0] new_real;
   logic [23:0] new_imag;
 
-  assign updated_real = {{3{stage3_tap[47]}}, stage3_tap[47:24], 8'd0} + stage3_real_sum + stage3_real_carry;
-  assign updated_imag = {{3{stage3_tap[23]}}, stage3_tap[23:0], 8'd0} + stage3_imag_sum + stage3_imag_carry;
+  assign updated_real = stage3_real[0] + stage3_real[1];
+  assign updated_imag = stage3_imag[0] + stage3_imag[1];
 
   always_comb begin
     if (updated_real[34:31] != {4{updated_real[31]}}) begin
@@ -610,8 +791,12 @@ module tap_cluster #(
     end
   end
 
+  // The MAC lane reads the new tap and its sample only in the cycle after an
+  // issue, so it takes them from copies that load in every cycle, one copy
+  // of each for the products of each part.
   logic [47:0] stage4_tap;
-  logic [23:0] stage4_sample;
+  logic [31:0] mac_tap [2];
+  logic [23:0] stage4_sample [2];
 
   // lane flags, one set per update stage
   logic [2:0] stage_valid;
@@ -623,13 +808,16 @@ module tap_cluster #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage4_tap <= stage_updating[2] ? {new_real, new_imag} : stage3_tap;
-      stage4_sample <= stage3_sample;
+      stage4_tap <= {new_real, new_imag};
       tap_ring[0] <= tap_ring[11];
       tap_ring[1] <= stage4_tap;
       for (int j = 2; j < 12; j++) begin
         tap_ring[j] <= tap_ring[j-1];
       end
+    end
+    for (int part = 0; part < 2; part++) begin
+      mac_tap[part] <= {new_real[23:8], new_imag[23:8]};
+      stage4_sample[part] <= stage3_sample;
     end
   end
 
@@ -660,22 +848,22 @@ module tap_cluster #(
   assign tap_stream_data = {stage4_tap[47:32], stage4_tap[23:8]};
 
   // MAC stage 1: new Wm times x
-  logic [28:0] tap_i_sample_i_sum;
-  logic [28:0] tap_i_sample_i_carry;
-  logic [28:0] tap_q_sample_q_sum;
-  logic [28:0] tap_q_sample_q_carry;
-  logic [28:0] tap_i_sample_q_sum;
-  logic [28:0] tap_i_sample_q_carry;
-  logic [28:0] tap_q_sample_i_sum;
-  logic [28:0] tap_q_sample_i_carry;
+  logic [32:0] tap_i_sample_i_sum;
+  logic [32:0] tap_i_sample_i_carry;
+  logic [32:0] tap_q_sample_q_sum;
+  logic [32:0] tap_q_sample_q_carry;
+  logic [32:0] tap_i_sample_q_sum;
+  logic [32:0] tap_i_sample_q_carry;
+  logic [32:0] tap_q_sample_i_sum;
+  logic [32:0] tap_q_sample_i_carry;
 
   carry_save_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
-    .WIDTH   (29)
+    .WIDTH   (33)
   ) u_tap_i_sample_i (
-    .a     (stage4_tap[47:32]),
-    .b     (stage4_sample[23:12]),
+    .a     (mac_tap[0][31:16]),
+    .b     (stage4_sample[0][23:12]),
     .sum   (tap_i_sample_i_sum),
     .carry (tap_i_sample_i_carry)
   );
@@ -683,10 +871,10 @@ module tap_cluster #(
   carry_save_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
-    .WIDTH   (29)
+    .WIDTH   (33)
   ) u_tap_q_sample_q (
-    .a     (stage4_tap[23:8]),
-    .b     (stage4_sample[11:0]),
+    .a     (mac_tap[0][15:0]),
+    .b     (stage4_sample[0][11:0]),
     .sum   (tap_q_sample_q_sum),
     .carry (tap_q_sample_q_carry)
   );
@@ -694,10 +882,10 @@ module tap_cluster #(
   carry_save_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
-    .WIDTH   (29)
+    .WIDTH   (33)
   ) u_tap_i_sample_q (
-    .a     (stage4_tap[47:32]),
-    .b     (stage4_sample[11:0]),
+    .a     (mac_tap[1][31:16]),
+    .b     (stage4_sample[1][11:0]),
     .sum   (tap_i_sample_q_sum),
     .carry (tap_i_sample_q_carry)
   );
@@ -705,18 +893,18 @@ module tap_cluster #(
   carry_save_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (12),
-    .WIDTH   (29)
+    .WIDTH   (33)
   ) u_tap_q_sample_i (
-    .a     (stage4_tap[23:8]),
-    .b     (stage4_sample[23:12]),
+    .a     (mac_tap[1][15:0]),
+    .b     (stage4_sample[1][23:12]),
     .sum   (tap_q_sample_i_sum),
     .carry (tap_q_sample_i_carry)
   );
 
-  logic [28:0] mac_real_sum   [2];
-  logic [28:0] mac_real_carry [2];
-  logic [28:0] mac_imag_sum   [2];
-  logic [28:0] mac_imag_carry [2];
+  logic [32:0] mac_real_sum   [2];
+  logic [32:0] mac_real_carry [2];
+  logic [32:0] mac_imag_sum   [2];
+  logic [32:0] mac_imag_carry [2];
 
   always_ff @(posedge clk) begin
     mac_real_sum[0] <= tap_i_sample_i_sum;
@@ -729,47 +917,67 @@ module tap_cluster #(
     mac_imag_carry[1] <= tap_q_sample_i_carry;
   end
 
-  // MAC stage 2: complex product
-  logic [28:0] mac_product_real;
-  logic [28:0] mac_product_imag;
-
-  always_ff @(posedge clk) begin
-    mac_product_real <= mac_real_sum[0] + mac_real_carry[0] - mac_real_sum[1] - mac_real_carry[1];
-    mac_product_imag <= mac_imag_sum[0] + mac_imag_carry[0] + mac_imag_sum[1] + mac_imag_carry[1];
-  end
-
-  // MAC stage 3: sum over the pass
-  logic [32:0] sum_real;
-  logic [32:0] sum_imag;
+  // MAC stage 2: sum over the pass, kept in carry-save form
+  //
+  // The real part subtracts WmQ xQ as its inverted rows plus two, and the
+  // two ones go into the free low bits of the carry rows.
+  logic [32:0] accumulator_real [2];
+  logic [32:0] accumulator_imag [2];
+  logic [32:0] carried_real [2];
+  logic [32:0] carried_imag [2];
   logic [2:0]  mac_valid;
-  logic [1:0]  mac_first;
+  logic        mac_first;
   logic [2:0]  mac_last;
   logic [2:0]  mac_contributing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_valid <= '0;
-      mac_first <= '0;
+      mac_first <= 1'b0;
       mac_last <= '0;
       mac_contributing <= '0;
     end else begin
       mac_valid <= {mac_valid[1:0], tap_beat};
-      mac_first <= {mac_first[0], stage_first[3]};
+      mac_first <= stage_first[3];
       mac_last <= {mac_last[1:0], stage_last[3]};
       mac_contributing <= {mac_contributing[1:0], stage_contributing[3]};
     end
   end
 
+  for (genvar r = 0; r < 2; r++) begin : gen_carried
+    assign carried_real[r] = mac_first ? '0 : accumulator_real[r];
+    assign carried_imag[r] = mac_first ? '0 : accumulator_imag[r];
+  end
+
+  assign tree_rows[42] = {2'b00, mac_real_sum[0]};
+  assign tree_rows[43] = {2'b00, mac_real_carry[0][32:1], 1'b1};
+  assign tree_rows[44] = {2'b00, ~mac_real_sum[1]};
+  assign tree_rows[45] = {2'b00, ~mac_real_carry[1]};
+  assign tree_rows[46] = {2'b00, carried_real[0]};
+  assign tree_rows[47] = {2'b00, carried_real[1][32:1], 1'b1};
+  assign tree_rows[48] = {2'b00, mac_imag_sum[0]};
+  assign tree_rows[49] = {2'b00, mac_imag_carry[0]};
+  assign tree_rows[50] = {2'b00, mac_imag_sum[1]};
+  assign tree_rows[51] = {2'b00, mac_imag_carry[1]};
+  assign tree_rows[52] = {2'b00, carried_imag[0]};
+  assign tree_rows[53] = {2'b00, carried_imag[1]};
+
   always_ff @(posedge clk) begin
-    if (mac_valid[1]) begin
-      if (mac_first[1]) begin
-        sum_real <= {{4{mac_product_real[28]}}, mac_product_real};
-        sum_imag <= {{4{mac_product_imag[28]}}, mac_product_imag};
-      end else begin
-        sum_real <= sum_real + {{4{mac_product_real[28]}}, mac_product_real};
-        sum_imag <= sum_imag + {{4{mac_product_imag[28]}}, mac_product_imag};
-      end
+    if (mac_valid[0]) begin
+      accumulator_real[0] <= tree_output[4][0][32:0];
+      accumulator_real[1] <= tree_output[4][1][32:0];
+      accumulator_imag[0] <= tree_output[5][0][32:0];
+      accumulator_imag[1] <= tree_output[5][1][32:0];
     end
+  end
+
+  // MAC stage 3: carry-propagate sum
+  logic [32:0] sum_real;
+  logic [32:0] sum_imag;
+
+  always_ff @(posedge clk) begin
+    sum_real <= accumulator_real[0] + accumulator_real[1];
+    sum_imag <= accumulator_imag[0] + accumulator_imag[1];
   end
 
   // estimate yc = sat16(asr(sum, 12))
