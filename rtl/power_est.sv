@@ -14,8 +14,13 @@ module power_est (
   localparam int BLOCKS = 32;
 
   // sample and configuration entry
+  //
+  // Step and epsilon pass two registers to stay aligned with the samples,
+  // which pass the energy stage behind the squares.
   logic        sample_valid;
   logic [23:0] sample;
+  logic [15:0] step_entry;
+  logic [15:0] epsilon_entry;
   logic [15:0] step_in;
   logic [15:0] epsilon_in;
 
@@ -23,6 +28,8 @@ module power_est (
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample <= '0;
+      step_entry <= '0;
+      epsilon_entry <= '0;
       step_in <= '0;
       epsilon_in <= '0;
     end else begin
@@ -30,8 +37,10 @@ module power_est (
       if (window_write_valid) begin
         sample <= window_write_data;
       end
-      step_in <= step;
-      epsilon_in <= epsilon;
+      step_entry <= step;
+      epsilon_entry <= epsilon;
+      step_in <= step_entry;
+      epsilon_in <= epsilon_entry;
     end
   end
 
@@ -82,20 +91,47 @@ module power_est (
     square_carry[1] <= square_imag_carry;
   end
 
+  // xI^2 + xQ^2, reduced to two rows a stage ahead of the carry-propagate add
+  logic [24:0] partial_sum;
+  logic [24:0] partial_carry;
+  logic [24:0] reduced_carry;
+  logic        energy_valid;
+  logic [24:0] energy_sum;
+  logic [24:0] energy_carry;
+
+  assign partial_sum = square_sum[0] ^ square_carry[0] ^ square_sum[1];
+  assign partial_carry = {(square_sum[0][23:0] & square_carry[0][23:0]) | (square_sum[0][23:0] & square_sum[1][23:0])
+                          | (square_carry[0][23:0] & square_sum[1][23:0]), 1'b0};
+  assign reduced_carry = {(partial_sum[23:0] & partial_carry[23:0]) | (partial_sum[23:0] & square_carry[1][23:0])
+                          | (partial_carry[23:0] & square_carry[1][23:0]), 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_valid <= 1'b0;
+    end else begin
+      energy_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    energy_sum <= partial_sum ^ partial_carry ^ square_carry[1];
+    energy_carry <= reduced_carry;
+  end
+
   // p = min(65535, (xI^2 + xQ^2) div 128)
   logic [24:0] energy;
   logic        power_valid;
   logic [15:0] power;
 
-  assign energy = square_sum[0] + square_carry[0] + square_sum[1] + square_carry[1];
+  assign energy = energy_sum + energy_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_valid <= 1'b0;
       power <= '0;
     end else begin
-      power_valid <= square_valid;
-      if (square_valid) begin
+      power_valid <= energy_valid;
+      if (energy_valid) begin
         power <= energy[23] ? 16'hffff : energy[22:7];
       end
     end

@@ -31,17 +31,23 @@ module residual_combiner #(
     end
   end
 
-  // cluster estimates, registered where they arrive
-  logic [31:0] estimate_in [NUM_CLUSTERS];
+  // cluster estimates, registered where they arrive and again beside the sum
+  //
+  // An estimate is ready by slot 12 of the frame before its sample, which
+  // leaves room for a second register across the distance from the clusters.
+  logic [31:0] estimate_in    [NUM_CLUSTERS];
+  logic [31:0] estimate_local [NUM_CLUSTERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         estimate_in[c] <= '0;
+        estimate_local[c] <= '0;
       end
     end else begin
       for (int c = 0; c < NUM_CLUSTERS; c++) begin
         estimate_in[c] <= cluster_estimate[c];
+        estimate_local[c] <= estimate_in[c];
       end
     end
   end
@@ -56,8 +62,8 @@ module residual_combiner #(
     echo_sum_real = '0;
     echo_sum_imag = '0;
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
-      echo_sum_real = echo_sum_real + {{3{estimate_in[c][31]}}, estimate_in[c][31:16]};
-      echo_sum_imag = echo_sum_imag + {{3{estimate_in[c][15]}}, estimate_in[c][15:0]};
+      echo_sum_real = echo_sum_real + {{3{estimate_local[c][31]}}, estimate_local[c][31:16]};
+      echo_sum_imag = echo_sum_imag + {{3{estimate_local[c][15]}}, estimate_local[c][15:0]};
     end
   end
 
