@@ -131,38 +131,48 @@ module delay_tracker #(
     end
   end
 
-  // loop error and its two scaled terms
+  // loop error, integrator and proportional term
+  //
+  // The saturation and both shifts share a stage with the integrator, so a
+  // pass whose last beat comes as late as slot 9 still commits at slot 0.
+  // The integral term shifts the balance first and clamps it to the shifted
+  // limits after, which equals asr(err, KI) and keeps the clamp off the
+  // shifter's path.
   logic signed [15:0] error;
+  logic               error_high;
+  logic               error_low;
+  logic signed [15:0] balance_shifted;
+  logic [14:0]        integral_limit;
   logic signed [15:0] error_integral;
-  logic signed [23:0] error_proportional;
-  logic               error_valid;
+  logic signed [24:0] integrator_sum;
+  logic signed [23:0] integrator_next;
+  logic signed [23:0] integrator;
+
+  assign error_high = balance > 21'sd32767;
+  assign error_low  = balance < -21'sd32768;
 
   always_comb begin
-    if (balance > 21'sd32767) begin
+    if (error_high) begin
       error = 16'sh7fff;
-    end else if (balance < -21'sd32768) begin
+    end else if (error_low) begin
       error = 16'sh8000;
     end else begin
       error = 16'(balance);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_integral     <= 16'sd0;
-      error_proportional <= 24'sd0;
-      error_valid        <= 1'b0;
+  assign balance_shifted = 16'(balance >>> cfg_track_ki);
+  assign integral_limit  = 15'h7fff >> cfg_track_ki;
+
+  always_comb begin
+    if (error_high) begin
+      error_integral = {1'b0, integral_limit};
+    end else if (error_low) begin
+      error_integral = {1'b1, ~integral_limit};
     end else begin
-      error_integral     <= error >>> cfg_track_ki;
-      error_proportional <= signed'({error, 8'd0}) >>> cfg_track_kp;
-      error_valid        <= balance_done;
+      error_integral = balance_shifted;
     end
   end
-
-  // integrator
-  logic signed [23:0] integrator;
-  logic signed [24:0] integrator_sum;
-  logic signed [23:0] integrator_next;
 
   assign integrator_sum = 25'(integrator) + 25'(error_integral);
 
@@ -187,8 +197,8 @@ module delay_tracker #(
       integrator_valid <= 1'b0;
     end else begin
       integrator_stage <= integrator_next;
-      proportional     <= error_proportional;
-      integrator_valid <= error_valid;
+      proportional     <= signed'({error, 8'd0}) >>> cfg_track_kp;
+      integrator_valid <= balance_done;
     end
   end
 
@@ -225,12 +235,18 @@ module delay_tracker #(
   end
 
   // new phase and wrap
+  //
+  // The window base after a wrap is prepared with the candidate. Only a
+  // negative step can wrap upward and only a positive one downward, so the
+  // sign of the step chooses between one less and one more, and the commit
+  // has no carry chain.
   logic signed [25:0] phase_next;
 
   assign phase_next = 26'({2'b00, phase}) - 26'(step);
 
   logic [23:0]        candidate_phase;
   logic signed [23:0] candidate_integrator;
+  logic [31:0]        candidate_base;
   logic               candidate_up;
   logic               candidate_down;
   logic               candidate_ready;
@@ -239,6 +255,7 @@ module delay_tracker #(
     if (!rst_n) begin
       candidate_phase      <= 24'd0;
       candidate_integrator <= 24'sd0;
+      candidate_base       <= 32'd0;
       candidate_up         <= 1'b0;
       candidate_down       <= 1'b0;
       candidate_ready      <= 1'b0;
@@ -246,6 +263,7 @@ module delay_tracker #(
       if (step_valid) begin
         candidate_phase      <= phase_next[23:0];
         candidate_integrator <= step_integrator;
+        candidate_base       <= step[23] ? window_base - 32'd1 : window_base + 32'd1;
         candidate_up         <= !phase_next[25] && phase_next[24];
         candidate_down       <= phase_next[25];
       end
@@ -256,12 +274,22 @@ module delay_tracker #(
   // commit at the boundary into slot 0
   //
   // A frame that reaches slot 15 is never cut, so the update of frame f is
-  // committed at the end of slot 15 of frame f-1. An updating pass f-2 means
-  // that frame f-1 holds no restart sample, and that excludes a late stream
-  // of pass f-3 behind a cut frame.
+  // committed at the end of slot 15 of frame f-1. The decision is armed in
+  // slot 14 and dropped if a strobe makes the next cycle slot 0. An updating
+  // pass f-2 means that frame f-1 holds no restart sample, and that excludes
+  // a late stream of pass f-3 behind a cut frame.
+  logic commit_armed;
   logic commit;
 
-  assign commit = frame_slot == 4'd15 && !frame_restart && candidate_ready && cfg_track_enable && main_present;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_armed <= 1'b0;
+    end else begin
+      commit_armed <= frame_slot == 4'd14 && !frame_restart && (candidate_ready || step_valid);
+    end
+  end
+
+  assign commit = commit_armed && !frame_first && cfg_track_enable && main_present;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,10 +303,10 @@ module delay_tracker #(
         integrator <= candidate_integrator;
         phase      <= candidate_phase;
         if (candidate_up) begin
-          window_base <= window_base - 32'd1;
+          window_base <= candidate_base;
           take_count  <= 2'd2;
         end else if (candidate_down) begin
-          window_base <= window_base + 32'd1;
+          window_base <= candidate_base;
           take_count  <= 2'd0;
         end
       end
