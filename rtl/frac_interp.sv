@@ -25,24 +25,29 @@ module frac_interp (
   endfunction
 
   // multiplicand times mu plus addend, left in carry-save form
-  function automatic logic [49:0] product_tree(input logic [16:0] multiplicand, input logic [7:0] multiplier,
+  //
+  // Row i holds booth digit i of mu times the multiplicand, shifted by 2i. A
+  // negative row is inverted and its +1 goes into bit 2i of the addend, which
+  // is free because every addend is a multiple of 2^8.
+  function automatic logic [49:0] product_tree(input logic [16:0] multiplicand, input logic [4:0] digit_one,
+                                               input logic [3:0] digit_two, input logic [3:0] digit_negative,
                                                input logic [24:0] addend);
-    logic [24:0] row    [9];
-    logic [24:0] level1 [6];
-    logic [24:0] level2 [4];
-    logic [24:0] level3 [3];
-    for (int i = 0; i < 8; i++) begin
-      row[i] = multiplier[i] ? 25'(signed'(multiplicand)) << i : 25'd0;
+    logic [24:0] extended;
+    logic [24:0] selected;
+    logic [24:0] row    [6];
+    logic [24:0] level1 [4];
+    logic [24:0] level2 [2];
+    extended = 25'(signed'(multiplicand));
+    for (int i = 0; i < 4; i++) begin
+      selected = digit_one[i] ? extended : digit_two[i] ? extended << 1 : 25'd0;
+      row[i]   = (digit_negative[i] ? ~selected : selected) << (2 * i);
     end
-    row[8] = addend;
+    row[4] = digit_one[4] ? extended << 8 : 25'd0;
+    row[5] = addend | {18'd0, digit_negative[3], 1'b0, digit_negative[2], 1'b0, digit_negative[1], 1'b0, digit_negative[0]};
     {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
     {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
-    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
     {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
-    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    return compress(level3[0], level3[1], level3[2]);
+    return compress(level2[0], level2[1], level1[3]);
   endfunction
 
   // reference port
@@ -143,7 +148,9 @@ module frac_interp (
   // parts. The in-phase part uses them in odd slots and the quadrature part
   // in even slots, from slot 1 to slot 8. The step decodes are registered a
   // slot ahead, which is safe because a cut frame never loads its result.
-  logic inphase;
+  // Each history word has its own copy of the part select, which keeps the
+  // select off a buffer tree in the coefficient stage.
+  logic inphase [4];
   logic load_coefficients;
   logic add_difference;
   logic hold_inphase;
@@ -151,13 +158,17 @@ module frac_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inphase           <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        inphase[i] <= 1'b0;
+      end
       load_coefficients <= 1'b0;
       add_difference    <= 1'b0;
       hold_inphase      <= 1'b0;
       hold_quadrature   <= 1'b0;
     end else begin
-      inphase           <= !frame_slot[0];
+      for (int i = 0; i < 4; i++) begin
+        inphase[i] <= !frame_slot[0];
+      end
       load_coefficients <= frame_slot <= 4'd1;
       add_difference    <= frame_slot == 4'd2 || frame_slot == 4'd3;
       hold_inphase      <= frame_slot == 4'd6;
@@ -175,14 +186,52 @@ module frac_interp (
   logic signed [15:0] a2;
   logic signed [12:0] a1;
 
-  assign h0          = 16'(signed'(inphase ? history[0][23:12] : history[0][11:0]));
-  assign h1          = 16'(signed'(inphase ? history[1][23:12] : history[1][11:0]));
-  assign h2          = 16'(signed'(inphase ? history[2][23:12] : history[2][11:0]));
-  assign h3          = 16'(signed'(inphase ? history[3][23:12] : history[3][11:0]));
+  assign h0          = 16'(signed'(inphase[0] ? history[0][23:12] : history[0][11:0]));
+  assign h1          = 16'(signed'(inphase[1] ? history[1][23:12] : history[1][11:0]));
+  assign h2          = 16'(signed'(inphase[2] ? history[2][23:12] : history[2][11:0]));
+  assign h3          = 16'(signed'(inphase[3] ? history[3][23:12] : history[3][11:0]));
   assign h1_minus_h2 = h1 - h2;
   assign a3          = h3 - h0 + (h1_minus_h2 <<< 1) + h1_minus_h2;
   assign a2          = (h0 <<< 1) - (h1 <<< 2) - h1 + (h2 <<< 2) - h3;
   assign a1          = 13'(h2 - h0);
+
+  // booth digits of mu
+  //
+  // Digit i is -2 mu[2i+1] + mu[2i] + mu[2i-1], and the top digit is mu[7]
+  // alone. The digits are loaded with the coefficients from the phase of the
+  // running frame, which also keeps their registers beside the tree, far
+  // from the phase register. The tree first uses them in slot 2.
+  logic [10:0] mu_window;
+  logic [4:0]  digit_one_next;
+  logic [3:0]  digit_two_next;
+  logic [3:0]  digit_negative_next;
+  logic [4:0]  digit_one;
+  logic [3:0]  digit_two;
+  logic [3:0]  digit_negative;
+
+  assign mu_window = {2'b00, mu, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      digit_one_next[i] = mu_window[2*i+1] ^ mu_window[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      digit_two_next[i]      = mu_window[2*i+2] ? !mu_window[2*i+1] && !mu_window[2*i] : mu_window[2*i+1] && mu_window[2*i];
+      digit_negative_next[i] = mu_window[2*i+2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      digit_one      <= 5'd0;
+      digit_two      <= 4'd0;
+      digit_negative <= 4'd0;
+    end else if (load_coefficients) begin
+      digit_one      <= digit_one_next;
+      digit_two      <= digit_two_next;
+      digit_negative <= digit_negative_next;
+    end
+  end
 
   // product tree
   //
@@ -198,7 +247,7 @@ module frac_interp (
       tree_sum   <= 25'd0;
       tree_carry <= 25'd0;
     end else begin
-      {tree_sum, tree_carry} <= product_tree(multiplicand, mu, addend);
+      {tree_sum, tree_carry} <= product_tree(multiplicand, digit_one, digit_two, digit_negative, addend);
     end
   end
 
