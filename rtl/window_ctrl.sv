@@ -126,9 +126,15 @@ module window_ctrl #(
   //
   // The request is prepared one cycle ahead and issued only if the frame goes
   // on, because a strobe can turn the next cycle into slot 0 of a new frame.
+  // The slot decode that picks the cluster is registered from the slot of
+  // the following cycle, so the offset select starts at a register.
+  logic [3:0]  slot_following;
+  logic        following_second;
+  logic [3:0]  following_request_slot;
   logic        second_read;
-  logic [3:0]  request_slot;
+  logic [2:0]  request_slot;
   logic        request_slot_used;
+  logic        pick [NUM_CLUSTERS];
   logic        cluster_present;
   logic [11:0] selected_offset;
   logic        selected_behind;
@@ -140,9 +146,34 @@ module window_ctrl #(
   logic        read_first [NUM_CLUSTERS];
   logic        read_second [NUM_CLUSTERS];
 
-  assign second_read       = frame_slot >= 4'd6;
-  assign request_slot      = second_read ? frame_slot - 4'd6 : frame_slot;
-  assign request_slot_used = frame_run && frame_slot <= 4'd11;
+  assign slot_following         = frame_run ? frame_slot + 4'd1 : frame_slot;
+  assign following_second       = slot_following >= 4'd6;
+  assign following_request_slot = following_second ? slot_following - 4'd6 : slot_following;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_read       <= 1'b0;
+      request_slot      <= 3'd0;
+      request_slot_used <= 1'b0;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= c == 0;
+      end
+    end else if (frame_start) begin
+      second_read       <= 1'b0;
+      request_slot      <= 3'd0;
+      request_slot_used <= 1'b1;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= c == 0;
+      end
+    end else begin
+      second_read       <= following_second;
+      request_slot      <= following_request_slot[2:0];
+      request_slot_used <= frame_run && slot_following <= 4'd11;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= following_request_slot == 4'(c);
+      end
+    end
+  end
 
   always_comb begin
     cluster_present     = 1'b0;
@@ -150,7 +181,7 @@ module window_ctrl #(
     selected_behind     = 1'b0;
     selected_load_first = 1'b0;
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
-      if (request_slot == 4'(c)) begin
+      if (pick[c]) begin
         cluster_present     = 1'b1;
         selected_offset     = cluster_offset[c];
         selected_behind     = behind[c];
@@ -182,7 +213,7 @@ module window_ctrl #(
     end else begin
       request_valid      <= request_slot_used && cluster_present && (!second_read || selected_behind);
       request_second     <= second_read;
-      request_cluster    <= request_slot[2:0];
+      request_cluster    <= request_slot;
       request_load_start <= !second_read && selected_load_first;
       request_zero       <= !window_filled && !frame_number[12] && sample_index[12];
       request_bank       <= sample_index[2:0];
