@@ -363,6 +363,7 @@ module echo_canceller #(
   );
 
   // window
+  logic        window_bank_reset_n [8];
   logic        window_port0_csb  [8];
   logic        window_port0_web  [8];
   logic [8:0]  window_port0_addr [8];
@@ -374,6 +375,7 @@ module echo_canceller #(
   ) u_window_ctrl (
     .clk                 (core_clk),
     .rst_n               (window_ctrl_reset_n),
+    .bank_rst_n          (window_bank_reset_n),
     .rx_valid            (rx_valid),
     .interp_sample       (interp_sample),
     .cfg_cluster_enable  (cfg_cluster_enable),
@@ -403,7 +405,17 @@ module echo_canceller #(
   );
 
   for (genvar j = 0; j < 8; j++) begin : gen_window
+    logic        local_reset_n;
     logic [31:0] port0_dout;
+
+    reset_stage u_reset_stage (
+      .clk       (core_clk),
+      .rst_n_in  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_n_out (local_reset_n)
+    );
+
+    assign window_bank_reset_n[j] = local_reset_n;
 
     sram_512x32 u_window_bank (
       .clk0   (core_clk),

@@ -3,6 +3,7 @@ module window_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n [8],
 
   input  logic        rx_valid,
   input  logic [23:0] interp_sample,
@@ -275,48 +276,49 @@ module window_ctrl #(
   // port 0 of the window banks
   //
   // The bank registers sit next to each macro. Slot 0 writes x[f], and every
-  // other slot issues the read prepared in the cycle before.
-  logic       write_issue;
-  logic       access_valid;
-  logic [2:0] access_bank;
-  logic [8:0] access_address;
+  // other slot issues the read prepared in the cycle before. Each bank's
+  // registers, with the read data captured next to the macro, take the reset
+  // from a stage of their own beside the bank, because one reset net to all
+  // eight banks would cross the whole core.
+  logic        write_issue;
+  logic        access_valid;
+  logic [2:0]  access_bank;
+  logic [8:0]  access_address;
+  logic [23:0] bank_read_data [8];
 
   assign write_issue    = frame_first;
   assign access_valid   = write_issue || (read_issue && !request_zero);
   assign access_bank    = write_issue ? frame_number[2:0] : request_bank;
   assign access_address = write_issue ? frame_number[11:3] : request_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        window_port0_csb[j]  <= 1'b1;
-        window_port0_web[j]  <= 1'b1;
-        window_port0_addr[j] <= 9'd0;
-        window_port0_din[j]  <= 24'd0;
-      end
-    end else begin
-      for (int j = 0; j < 8; j++) begin
-        window_port0_csb[j]  <= !(access_valid && access_bank == 3'(j));
-        window_port0_web[j]  <= !write_issue;
-        window_port0_addr[j] <= access_address;
-        window_port0_din[j]  <= interp_sample;
+  for (genvar j = 0; j < 8; j++) begin : gen_bank
+    logic        select_n;
+    logic        write_n;
+    logic [8:0]  address;
+    logic [23:0] write_data;
+    logic [23:0] read_data;
+
+    always_ff @(posedge clk or negedge bank_rst_n[j]) begin
+      if (!bank_rst_n[j]) begin
+        select_n   <= 1'b1;
+        write_n    <= 1'b1;
+        address    <= 9'd0;
+        write_data <= 24'd0;
+        read_data  <= 24'd0;
+      end else begin
+        select_n   <= !(access_valid && access_bank == 3'(j));
+        write_n    <= !write_issue;
+        address    <= access_address;
+        write_data <= interp_sample;
+        read_data  <= window_port0_dout[j];
       end
     end
-  end
 
-  // read data captured next to each macro
-  logic [23:0] bank_read_data [8];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        bank_read_data[j] <= 24'd0;
-      end
-    end else begin
-      for (int j = 0; j < 8; j++) begin
-        bank_read_data[j] <= window_port0_dout[j];
-      end
-    end
+    assign window_port0_csb[j]  = select_n;
+    assign window_port0_web[j]  = write_n;
+    assign window_port0_addr[j] = address;
+    assign window_port0_din[j]  = write_data;
+    assign bank_read_data[j]    = read_data;
   end
 
   // feed tags, aligned with the captured read data
