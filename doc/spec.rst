@@ -44,7 +44,7 @@ Module                 Instances        Function
 ``cdc_handshake``      2                request and response crossings
 ``sync_2ff``           several          two-flop synchronizers
 ``reset_sync``         2                reset synchronizers
-``reset_stage``        20               one stage of the core reset for each unit
+``reset_stage``        28               one stage of the core reset for each unit and window bank
 ``sram_512x32``        12               wrapper of the SRAM macro
 ``clock_gate``         1                wrapper of ``sky130_fd_sc_hd__sdlclkp`` for the search datapath
 =====================  ===============  =============================================================
