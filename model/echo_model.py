@@ -21,9 +21,10 @@ MAX_CLUSTERS = 8
 CORE_LATENCY = 64
 
 # the specification leaves these durations to the implementation, so they are only used for
-# busy and done status and must be covered by polls
-SEARCH_DRAIN_FRAMES = 8
-PLACER_OVERHEAD_CYCLES = 64
+# busy and done status and must be covered by polls; both lie a little after the design's
+SEARCH_DONE_CYCLES = 160
+PLACER_PASS_CYCLES = 2053
+PLACER_START_CYCLES = 16
 
 ID_VALUE = 0x454301
 
@@ -324,6 +325,7 @@ class CorrelationSearch:
     def __init__(self):
         self.busy_from = None
         self.done_at = None
+        self.changes = []
         self.first_frame = None
         self.length = 3
         self.block = 0
@@ -401,7 +403,8 @@ class CorrelationSearch:
         self.block += 1
         self.clear_block()
         if self.block == LAG_BLOCKS:
-            self.done_at = frame.start + SEARCH_DRAIN_FRAMES * FRAME_CYCLES
+            self.done_at = frame.start + SEARCH_DONE_CYCLES
+            self.changes.append((self.done_at, self.done_at, False))
 
     def map_word(self, index):
         low = self.energy_map[2 * index]
@@ -416,6 +419,7 @@ class ClusterPlacer:
         self.num_clusters = num_clusters
         self.busy_from = None
         self.done_at = None
+        self.changes = []
         self.results = [0] * num_clusters
         self.pending = None
 
@@ -428,9 +432,12 @@ class ClusterPlacer:
     def start(self, cycle, energy_map, threshold):
         if any(energy is None for energy in energy_map):
             raise ModelError("placer started on a map that no search has completed")
-        self.busy_from = cycle
-        self.done_at = cycle + self.num_clusters * (WINDOW_SAMPLES // 2) + PLACER_OVERHEAD_CYCLES
         self.pending = self.place(energy_map, threshold)
+        # the placer stops after the pass that finds the first invalid result
+        valid = sum(1 for word in self.pending if word & 1 << 15)
+        passes = min(self.num_clusters, valid + 1)
+        self.busy_from = cycle
+        self.done_at = cycle + PLACER_START_CYCLES + passes * PLACER_PASS_CYCLES
 
     def place(self, energy_map, threshold):
         results = [0] * self.num_clusters
@@ -705,6 +712,7 @@ class EchoCanceller:
             self.search.start_before_frame_zero(cycle, self.search_length)
         else:
             self.search.start(frame, self.search_length)
+        self.search.changes.append((time, cycle, True))
 
     def placer_start(self, frame, time):
         cycle = frame.start if frame else time
@@ -712,6 +720,7 @@ class EchoCanceller:
             self.sticky |= START_IGNORED
             return
         self.placer.start(cycle, self.search.energy_map, self.placer_threshold)
+        self.placer.changes += [(time, cycle, True), (self.placer.done_at, self.placer.done_at, False)]
 
     # registers
 
@@ -833,7 +842,7 @@ def replay(directory, num_clusters):
 def main():
     parser = argparse.ArgumentParser(description="Replay case folders and compare the expected outputs.")
     parser.add_argument("folders", nargs="+", type=Path)
-    parser.add_argument("--clusters", type=int, default=4, help="NUM_CLUSTERS of the design")
+    parser.add_argument("--clusters", type=int, default=2, help="NUM_CLUSTERS of the design")
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.folders:

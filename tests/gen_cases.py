@@ -25,17 +25,23 @@ FRAME = em.FRAME_CYCLES
 FIRST_RX = 2000
 TAIL_CYCLES = 1000
 
-# APB records are spaced by an upper bound of one access (about 3 apb_clk and 6 core_clk
-# cycles, plus the return of the four-phase handshake), so that the bench runs each at its time
-OP_CYCLES = 32
+# an access to a core register that follows another at once takes about 26 core cycles and
+# READ_DATA adds the map or tap latency; records are spaced by 48 so that each starts at its time
+OP_CYCLES = 48
+ACCESS_CYCLES = 32
+APB_EDGE_CYCLES = 3
 
 # writes sit in receive gaps with at least this many frames before the next sample, which
 # also covers the 18 loading passes of a reconfigured cluster under any start frame
 GAP_BEFORE_WRITE = 4
 GAP_AFTER_WRITE = 40
 
-# every read is repeated with all APB times shifted by these amounts and must give the same
-JITTER_CYCLES = (-40, 40)
+# every read is repeated with all APB times 40 cycles early and 40 cycles after the latest
+# start that the bench can give them, and must give the same
+JITTER_CYCLES = 40
+
+# live busy and done bits are read at least this far from a start or a completion
+LIVE_MARGIN = 192
 
 ENABLE = 1 << 16
 ALL = 0xFFFFFFFF
@@ -103,7 +109,7 @@ class Script:
 
     def settle(self):
         # a command acts at a frame start after it reaches the core
-        self.time += em.CORE_LATENCY + 4 * FRAME
+        self.time += em.CORE_LATENCY + FRAME + LIVE_MARGIN
 
     def read(self, address, mask=ALL, step=OP_CYCLES):
         self.add(READ, address, None, mask, step)
@@ -114,12 +120,12 @@ class Script:
     def error(self, address):
         self.add(ERROR, address)
 
-    def burst(self, address, count, mask=ALL):
+    def burst(self, address, count, mask=ALL, spacing=OP_CYCLES):
         # back-to-back reads of values that stay fixed, so their times need no spacing
         start = self.time
         for _ in range(count):
             self.read(address, mask, step=0)
-        self.time = start + count * OP_CYCLES
+        self.time = start + count * spacing
 
 
 @dataclass
@@ -154,7 +160,11 @@ class Case:
 
     @property
     def cycles(self):
-        return max(self.traffic.last, self.script.time) + TAIL_CYCLES
+        # the bench stops a fixed time after the last record ends, and a closing burst ends
+        # before its reserved time
+        records = self.script.records
+        end = latest_starts(records)[-1] + ACCESS_CYCLES if records else 0
+        return max(self.traffic.last, end) + TAIL_CYCLES
 
 
 # link synthesis
@@ -254,11 +264,12 @@ def frame_indices(cycles):
 
 # model runs
 
-def run_model(case, num_clusters, shift=0, rx=None, observer=None):
+def run_model(case, num_clusters, times=None, rx=None, observer=None):
     model = case.model_class(num_clusters)
     model.observer = observer
-    operations = [(record.time + shift, record.op, record.address, record.data)
-                  for record in case.script.records]
+    times = times or [record.time for record in case.script.records]
+    operations = [(time, record.op, record.address, record.data)
+                  for time, record in zip(times, case.script.records)]
     _, replies = model.run(rx or case.rx, case.reference, operations, case.cycles)
     return model, replies
 
@@ -284,26 +295,61 @@ def expected_reads(case, replies):
     return values
 
 
-def check_determinism(case):
+def latest_starts(records):
+    # a record starts at the first apb_clk edge after its time or after the previous one ends
+    starts = []
+    free = 0
+    for record in records:
+        start = max(record.time, free) + APB_EDGE_CYCLES
+        starts.append(start)
+        free = start + ACCESS_CYCLES
+    return starts
+
+
+def check_determinism(case, starts):
     cycles = case.traffic.cycles
     first = cycles[0]
-    for record in case.script.records:
+    for record, start in zip(case.script.records, starts):
         if record.op != WRITE or record.address == READ_ADDRESS:
             continue
-        if record.time + OP_CYCLES + em.CORE_LATENCY + 4 * FRAME < first:
+        arrival = start + ACCESS_CYCLES
+        if arrival + em.CORE_LATENCY + 4 * FRAME < first:
             continue
         before = max((c for c in cycles if c <= record.time), default=None)
         after = min((c for c in cycles if c > record.time), default=None)
         if before is not None and record.time < before + GAP_BEFORE_WRITE * FRAME:
             raise StimulusError(f"{case.name}: write to {record.address:#05x} at {record.time} "
                               f"follows the sample at {before} too closely")
-        if after is not None and after < record.time + em.CORE_LATENCY + GAP_AFTER_WRITE * FRAME:
+        if after is not None and after < arrival + em.CORE_LATENCY + GAP_AFTER_WRITE * FRAME:
             raise StimulusError(f"{case.name}: write to {record.address:#05x} at {record.time} "
                               f"lies too close before the sample at {after}")
 
 
+def check_live_status(case, model, starts):
+    # a start runs from its command to the frame in which the model takes it, and only reads
+    # after the command can see it
+    records = case.script.records
+    units = (("search", LIVE_SEARCH, model.search.changes),
+             ("placer", LIVE_PLACER, model.placer.changes))
+    for name, live, changes in units:
+        for record, start in zip(records, starts):
+            if record.op not in (READ, POLL):
+                continue
+            results = name == "placer" and PLACER_RESULT <= record.address < PLACER_RESULT + 32
+            if not results and (record.address != STATUS or not record.mask & live):
+                continue
+            for first, last, commanded in changes:
+                if commanded and record.time < first:
+                    continue
+                if record.time - LIVE_MARGIN < last and first < start + ACCESS_CYCLES + LIVE_MARGIN:
+                    raise StimulusError(f"{case.name}: read of {record.address:#05x} at {record.time} "
+                                      f"lies too close to a {name} start or completion at {first}")
+
+
 def build(case, num_clusters):
-    check_determinism(case)
+    records = case.script.records
+    starts = latest_starts(records)
+    check_determinism(case, starts)
 
     model, replies = run_model(case, num_clusters, observer=case.observer)
     case.model = model
@@ -311,16 +357,19 @@ def build(case, num_clusters):
     case.residuals = model.residuals
     if any(r is None for r in case.residuals):
         raise StimulusError(f"{case.name}: a receive sample has no residual")
+    check_live_status(case, model, starts)
 
-    for shift in JITTER_CYCLES:
-        other, other_replies = run_model(case, num_clusters, shift)
+    timings = (("early", [record.time - JITTER_CYCLES for record in records]),
+               ("late", [start + JITTER_CYCLES for start in starts]))
+    for label, times in timings:
+        other, other_replies = run_model(case, num_clusters, times)
         if other.residuals != case.residuals:
             first = next(i for i, (a, b) in enumerate(zip(other.residuals, case.residuals)) if a != b)
-            raise StimulusError(f"{case.name}: residual {first} depends on APB timing ({shift:+d})")
+            raise StimulusError(f"{case.name}: residual {first} depends on APB timing ({label})")
         if expected_reads(case, other_replies) != case.expected:
             first = next(i for i, (a, b) in enumerate(zip(expected_reads(case, other_replies),
                                                           case.expected)) if a != b)
-            raise StimulusError(f"{case.name}: APB record {first} depends on APB timing ({shift:+d})")
+            raise StimulusError(f"{case.name}: APB record {first} depends on APB timing ({label})")
 
     if case.inject:
         position, value = case.inject
@@ -389,15 +438,16 @@ def setup_clusters(script, placements):
         script.write(CLUSTER_CONFIG + 4 * c, ENABLE | offset)
 
 
-def read_taps(script, clusters):
+def read_taps(script, clusters, spacing=OP_CYCLES):
     for c in clusters:
         script.write(READ_ADDRESS, 1 << 16 | c << 5)
-        script.burst(READ_DATA, 32)
+        script.burst(READ_DATA, 32, spacing=spacing)
 
 
-def read_map(script):
-    script.write(READ_ADDRESS, 0)
-    script.burst(READ_DATA, 2048)
+def read_map(script, stretches=((0, 2048),)):
+    for first, count in stretches:
+        script.write(READ_ADDRESS, first)
+        script.burst(READ_DATA, count)
 
 
 def reference_length(traffic, script):
@@ -406,8 +456,19 @@ def reference_length(traffic, script):
     return cycles // FRAME + 200
 
 
-def placer_wait(num_clusters):
-    return em.CORE_LATENCY + 3 * (num_clusters * 2048 + em.PLACER_OVERHEAD_CYCLES) // 2
+def after_writes(script):
+    # the first receive sample after a gap that holds writes
+    return script.time + em.CORE_LATENCY + GAP_AFTER_WRITE * FRAME
+
+
+def search_poll(traffic):
+    # SEARCH_DONE follows the last frame of block 31, which is at most the last sample's
+    return traffic.last + FRAME + em.SEARCH_DONE_CYCLES + LIVE_MARGIN
+
+
+def placer_poll(start, num_clusters):
+    return (start + em.CORE_LATENCY + FRAME + em.PLACER_START_CYCLES
+            + num_clusters * em.PLACER_PASS_CYCLES + LIVE_MARGIN)
 
 
 def reference_words(samples):
@@ -441,41 +502,53 @@ def report(case, text):
 
 # workload
 
+WORKLOAD = {
+    "samples": 1600,
+    "offsets": (293, 900),
+    "length": 5,
+}
+
+
 def case_workload(num_clusters, faults):
     rng = random.Random(11)
+    near, far = WORKLOAD["offsets"]
     script = Script()
     script.write(STEP, 16384)
-    setup_clusters(script, [(0, 293), (1, 1500)])
-    script.write(SEARCH_LENGTH, 3)
+    setup_clusters(script, [(0, near), (1, far)])
+    script.write(SEARCH_LENGTH, WORKLOAD["length"])
     script.write(COMMAND, 1)
 
     traffic = Traffic(max(FIRST_RX, script.time + 256))
-    traffic.samples(4499)
+    traffic.samples(WORKLOAD["samples"] - 1)
 
     if "gap" in faults:
-        script.at(traffic.cycles[2000])
+        script.at(traffic.cycles[1000])
         script.write(STEP, 8192)
     if "timing" in faults:
-        script.at(traffic.cycles[2000])
+        script.at(traffic.cycles[1000])
         script.write(READ_ADDRESS, 1 << 16 | 7 << 1)
         script.read(READ_DATA)
 
-    script.at(traffic.last + 6 * FRAME)
+    script.at(search_poll(traffic))
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
     script.read(STATUS)
     read_taps(script, [0, 1])
 
     frames = reference_length(traffic, script)
     reference = reference_words(qam16(rng, 1200) for _ in range(frames))
-    paths = [(300, polar(0.45, 35)), (1505, polar(0.3, -120))]
+    paths = [(near + 7, polar(0.45, 35)), (far + 5, polar(0.3, -120))]
     link = WhiteLink(reference, paths, 3, 12)
     case = Case("workload", traffic, script, reference, link)
 
     def converged(case):
-        echo = receive_power(case, 3000, 4500)
-        residual = residual_power(case, 3000, 4500)
+        last = len(case.rx)
+        echo = receive_power(case, last - 400, last)
+        residual = residual_power(case, last - 400, last)
         report(case, f"residual {decibels(residual, echo)} dB below the echo")
         require(residual < echo / 100, "workload: the clusters did not converge")
+        blocks = case.model.search.completed_blocks
+        require(len(blocks) == em.LAG_BLOCKS, "workload: the search did not complete")
+        report(case, f"search done at sample {blocks[-1][1]}")
 
     case.checks.append(converged)
     return case
@@ -483,10 +556,24 @@ def case_workload(num_clusters, faults):
 
 # adapt
 
+ADAPT = {
+    "start": 3950,
+    "samples": 450,
+    "step": 16384,
+    "before": 100,
+    "after": 40,
+}
+
+
 def case_adapt(num_clusters, faults):
     rng = random.Random(21)
     script = Script()
     script.read(STATUS)
+    script.write(CLUSTER_CONFIG + 4, 0xFFF)
+    script.read(CLUSTER_CONFIG + 4)
+    script.read(STATUS, em.OFFSET_CLAMPED)
+    script.write(STATUS, em.OFFSET_CLAMPED)
+    script.read(STATUS, em.OFFSET_CLAMPED)
     script.write(CLUSTER_CONFIG + 4, ENABLE | 4078)
     script.read(CLUSTER_CONFIG + 4)
     script.read(STATUS, em.OFFSET_CLAMPED)
@@ -495,24 +582,21 @@ def case_adapt(num_clusters, faults):
     script.read(STATUS, em.OFFSET_CLAMPED)
     script.write(STATUS, em.OFFSET_CLAMPED)
     script.read(STATUS, em.OFFSET_CLAMPED)
-    if num_clusters > 2:
-        script.write(CLUSTER_CONFIG + 8, 0xFFF)
-        script.read(CLUSTER_CONFIG + 8)
-        script.read(STATUS, em.OFFSET_CLAMPED)
-    script.write(STEP, 16384)
+    script.write(STEP, ADAPT["step"])
     script.write(PNLMS_THRESHOLD, 1024)
 
+    # the far cluster sees its echo once the window holds 4,085 samples
     traffic = Traffic(max(FIRST_RX, script.time + 256))
-    traffic.resume_after(traffic.last + 4000 * FRAME)
-    traffic.samples(1099)
+    traffic.resume_after(traffic.last + ADAPT["start"] * FRAME)
+    traffic.samples(ADAPT["samples"] - 1)
     converged_until = traffic.count
 
     script.at(traffic.last + 6 * FRAME)
-    read_taps(script, [0, 1])
+    read_taps(script, [0, 1], spacing=8 if "late" in faults else OP_CYCLES)
     script.read(STATUS)
     traffic.resume_after(script.time + 8 * FRAME)
-    traffic.samples(299)
-    inject_index = traffic.count - 200
+    traffic.samples(ADAPT["before"] + ADAPT["after"] - 1)
+    inject_index = traffic.count - ADAPT["after"]
 
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS)
@@ -532,12 +616,12 @@ def case_adapt(num_clusters, faults):
         case.inject = (inject_index, value)
 
     def converged(case):
-        first = converged_until - 300
+        first = converged_until - 200
         echo = receive_power(case, first, converged_until)
         residual = residual_power(case, first, converged_until)
         report(case, f"residual {decibels(residual, echo)} dB below the echo before the tap readback")
         require(residual < echo / 300, "adapt: the clusters did not converge")
-        late = residual_power(case, inject_index - 100, inject_index)
+        late = residual_power(case, inject_index - ADAPT["before"], inject_index)
         require(late < echo / 300, "adapt: the residual is not small before the injection")
 
     case.prepare = injection
@@ -554,12 +638,12 @@ DRIFT = {
     "step": 16384,
     "kp": 0,
     "ki": 2,
-    "excursion": 6.0,
-    "settle": 1500,
-    "ramp": 3600,
-    "hold": 300,
-    "tail": 900,
-    "corner": 600,
+    "excursion": 3.0,
+    "settle": 500,
+    "ramp": 1600,
+    "hold": 150,
+    "tail": 200,
+    "corner": 530,
 }
 
 
@@ -583,7 +667,7 @@ def case_drift(num_clusters, faults):
     if "drift" not in faults:
         script.write(TRACK_CONTROL, track)
     script.read(TRACK_CONTROL)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
+    traffic.resume_after(after_writes(script))
     origin = traffic.cycles[0]
     drift_start = (traffic.last - origin) // FRAME + 100
     total = drift_start + 2 * ramp + hold + tail
@@ -675,6 +759,15 @@ class CompletedBlocksOnly(EchoCanceller):
         return max(self.power.completed, default=0)
 
 
+LEVEL = {
+    "drop_block": 3,
+    "quiet_db": -12,
+    "far_start": 4000,
+    "rise_block": 40,
+    "rise_samples": 320,
+}
+
+
 def case_level(num_clusters, faults):
     rng = random.Random(41)
     far_offset, near_offset = 4078, 3
@@ -682,23 +775,30 @@ def case_level(num_clusters, faults):
     script.write(STEP, 32768)
     setup_clusters(script, [(0, far_offset), (1, near_offset)])
 
-    full, drop, quiet = 1100, 1100 * 10 ** (-9 / 20), 1100 * 10 ** (-30 / 20)
-    start_traffic = 4000
-    drop_frame = 36 * 128
-    quiet_frame = 69 * 128
-    rise_frame = 102 * 128
+    full = 1100
+    quiet = full * 10 ** (LEVEL["quiet_db"] / 20)
+    block = em.GAIN_BLOCK_FRAMES
+    drop_frame = LEVEL["drop_block"] * block
+    # the last loud block leaves the power bound 32 blocks after it
+    expiry_frame = (LEVEL["drop_block"] + 1 + em.GAIN_SPAN_BLOCKS) * block
+    rise_frame = LEVEL["rise_block"] * block
 
+    # the near cluster converges before the drop and the far one on the loud samples that it
+    # reads after 4,078 frames, while the power bound still holds them; the traffic starts
+    # once block 0 has completed, so that a bound without the running block shows at the rise
     traffic = Traffic(max(FIRST_RX, script.time + 256))
     origin = traffic.cycles[0]
-    traffic.resume_after(origin + start_traffic * FRAME)
-    traffic.samples(quiet_frame + 40 - start_traffic)
+    traffic.resume_after(origin + (block + 2) * FRAME)
+    traffic.samples(drop_frame + 64 - block - 2)
+    traffic.resume_after(origin + LEVEL["far_start"] * FRAME)
+    traffic.samples(expiry_frame + 64 - LEVEL["far_start"])
     drop_end = traffic.count
 
     script.at(traffic.last + 6 * FRAME)
-    read_taps(script, range(8))
-    traffic.resume_after(origin + (rise_frame - 64) * FRAME)
+    read_taps(script, range(min(8, num_clusters + 1)))
+    traffic.resume_after(max(script.time + 8 * FRAME, origin + (rise_frame - 32) * FRAME))
     rise_first = traffic.count - 1
-    traffic.samples(63 + 700)
+    traffic.samples(LEVEL["rise_samples"] + 31)
 
     script.at(traffic.last + 6 * FRAME)
     read_taps(script, [0, 1])
@@ -707,11 +807,7 @@ def case_level(num_clusters, faults):
     frames = reference_length(traffic, script)
 
     def level(window_index):
-        if window_index < drop_frame:
-            return full
-        if window_index < quiet_frame:
-            return drop
-        if window_index < rise_frame:
+        if drop_frame <= window_index < rise_frame:
             return quiet
         return full
 
@@ -732,24 +828,26 @@ def case_level(num_clusters, faults):
             for c in (0, 1):
                 cluster = model.clusters[c]
                 largest = max(max(abs(w) for w in cluster.taps_i), max(abs(w) for w in cluster.taps_q))
-                key = (c, "drop" if frame.index < quiet_frame else "rise")
+                key = (c, "drop" if frame.index < rise_frame else "rise")
                 peaks[key] = max(peaks.get(key, 0), largest)
 
     case.observer = observe
 
     def bounded(case):
         limit = 1 << 20
-        report(case, "largest tap in the drop phase {:.3f} (far) and {:.3f} (near), after the rise "
+        report(case, "largest tap before the rise {:.3f} (far) and {:.3f} (near), after the rise "
                      "{:.3f} (near)".format(peaks[(0, "drop")] / limit, peaks[(1, "drop")] / limit,
                                             peaks[(1, "rise")] / limit))
         require(peaks[(0, "drop")] < 0.6 * limit and peaks[(1, "drop")] < 0.7 * limit,
                 "level: the taps grow after the level drop")
-        echo = receive_power(case, drop_end - 400, drop_end)
-        residual = residual_power(case, drop_end - 400, drop_end)
-        require(residual < echo / 30, "level: the residual is not small at the end of the drop phase")
+        echo = receive_power(case, drop_end - 200, drop_end)
+        residual = residual_power(case, drop_end - 200, drop_end)
+        report(case, f"residual {decibels(residual, echo)} dB below the echo before the rise")
+        require(residual < echo / 30, "level: the residual is not small before the rise")
         require(peaks[(1, "rise")] < 0.7 * limit, "level: the near cluster is unstable after the rise")
         echo = receive_power(case, rise_first + 100, len(case.rx))
         residual = residual_power(case, rise_first + 100, len(case.rx))
+        report(case, f"residual {decibels(residual, echo)} dB below the echo after the rise")
         require(residual < echo / 30, "level: the residual is not small after the rise")
 
     case.checks.append(bounded)
@@ -758,11 +856,29 @@ def case_level(num_clusters, faults):
 
 # search
 
+SEARCH = {
+    "warmup": 3850,
+    "first": 3,
+    "second": 4,
+    "spare": 16,
+    "paths": ((517, 0.8, 20), (2310, 0.3, 140), (3901, 0.2, -45)),
+}
+
+
+def block_sample(script, peaks):
+    # four words of every block, at a place that walks through the block's 16 lag groups,
+    # and the words around each peak
+    stretches = [(64 * block + 4 * (block % 16), 4) for block in range(em.LAG_BLOCKS)]
+    stretches += [((lag - 4) // 2, 4) for lag in peaks]
+    read_map(script, sorted(stretches))
+
+
 def case_search(num_clusters, faults):
     rng = random.Random(51)
+    first_length, second_length, spare = SEARCH["first"], SEARCH["second"], SEARCH["spare"]
     script = Script()
     script.read(SEARCH_LENGTH)
-    script.write(SEARCH_LENGTH, 3)
+    script.write(SEARCH_LENGTH, first_length)
     script.write(COMMAND, 1)
 
     # the overrun discards the block that sample 0 opened, so the first block starts after the
@@ -778,54 +894,61 @@ def case_search(num_clusters, faults):
     script.read(STATUS)
     script.write(STATUS, em.START_IGNORED)
     script.read(STATUS)
-    traffic.resume_after(traffic.cycles[0] + 4100 * FRAME)
-    traffic.samples(255 + 4)
 
-    script.at(traffic.last + 6 * FRAME + em.SEARCH_DRAIN_FRAMES * FRAME + 256)
+    # block 31 integrates once the window holds every lag
+    traffic.resume_after(traffic.cycles[0] + SEARCH["warmup"] * FRAME)
+    traffic.samples((em.LAG_BLOCKS << first_length) + spare - 1)
+
+    # the placer runs while part of the map is read, and only its first result is valid
+    script.at(search_poll(traffic))
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
     script.write(PLACER_THRESHOLD, 0)
     threshold_record = script.records[-1]
     script.write(COMMAND, 2)
-    placer_start = script.time
-    read_map(script)
-    script.at(max(script.time, placer_start + placer_wait(num_clusters)))
+    placer_start = script.records[-1].time
+    block_sample(script, [lag for lag, _, _ in SEARCH["paths"]])
+    script.at(max(script.time, placer_poll(placer_start, num_clusters)))
     script.poll(STATUS, em.PLACER_DONE, LIVE_PLACER)
     for q in range(8):
         script.read(PLACER_RESULT + 4 * q)
     script.read(STATUS)
 
-    script.write(SEARCH_LENGTH, 4)
+    # the second search keeps its length when SEARCH_LENGTH is written during it
+    script.write(SEARCH_LENGTH, second_length)
     script.write(COMMAND, 1)
     script.read(SEARCH_LENGTH)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
+    traffic.resume_after(after_writes(script))
     traffic.samples(299)
 
     script.at(traffic.last + 6 * FRAME)
     script.write(SEARCH_LENGTH, 5)
     script.read(STATUS, LIVE_SEARCH)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
-    traffic.samples(220)
+    traffic.resume_after(after_writes(script))
+    traffic.samples((em.LAG_BLOCKS << second_length) - 300 + spare - 1)
 
-    script.at(traffic.last + 6 * FRAME + em.SEARCH_DRAIN_FRAMES * FRAME + 256)
+    # every result is valid, the second one at its threshold, and the whole map is read last
+    script.at(search_poll(traffic))
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
     script.read(SEARCH_LENGTH)
     script.write(PLACER_THRESHOLD, 0)
     second_threshold = script.records[-1]
     script.write(COMMAND, 2)
-    read_map(script)
+    placer_start = script.records[-1].time
+    script.at(placer_poll(placer_start, num_clusters))
     script.poll(STATUS, em.PLACER_DONE, LIVE_PLACER)
     for q in range(8):
         script.read(PLACER_RESULT + 4 * q)
+    read_map(script)
 
     frames = reference_length(traffic, script)
     reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
-    paths = [(517, polar(0.8, 20)), (2310, polar(0.3, 140)), (3901, polar(0.2, -45))]
+    paths = [(lag, polar(gain, angle)) for lag, gain, angle in SEARCH["paths"]]
     link = WhiteLink(reference, paths, 3, 52)
     case = Case("search", traffic, script, reference, link)
 
     def placer_thresholds(case):
-        # two valid results and the rest invalid, from the energies of each map
-        for record in (threshold_record, second_threshold):
+        # from the energies of the strongest separated peaks of each map
+        for record, margin in ((threshold_record, 1), (second_threshold, 0)):
             model = EchoCanceller(num_clusters)
             model.load(case.rx, case.reference)
             for earlier in case.script.records[:case.script.records.index(record)]:
@@ -834,8 +957,7 @@ def case_search(num_clusters, faults):
                 else:
                     model.read(earlier.time, earlier.address)
             peaks = em.ClusterPlacer(num_clusters).place(model.search.energy_map, 0)
-            energies = [word >> 16 for word in peaks]
-            record.data = (energies[1] + energies[2] + 1) // 2
+            record.data = (peaks[1] >> 16) + margin
 
     def maps(case):
         blocks = case.model.search.completed_blocks
@@ -843,7 +965,10 @@ def case_search(num_clusters, faults):
         results = case.model.placer.results
         report(case, "second placement " + ", ".join(
             f"offset {word & 0xFFF} energy {word >> 16}" for word in results if word & 1 << 15))
-        require(results[0] & 0xFFF == 517 - 7, "search: the second placement missed the strongest path")
+        require(results[0] & 0xFFF == SEARCH["paths"][0][0] - 7,
+                "search: the second placement missed the strongest path")
+        require(all(word & 1 << 15 for word in results[:2]),
+                "search: a result of the second placement is invalid")
 
     case.prepare = placer_thresholds
     case.checks.append(maps)
@@ -852,84 +977,89 @@ def case_search(num_clusters, faults):
 
 # restart
 
+RESTART = {
+    "offsets": (5, 40),
+    "warmup": 700,
+    "section": 12,
+}
+
+
 def case_restart(num_clusters, faults):
     rng = random.Random(61)
-    clusters = min(num_clusters, 4)
-    offsets = [5, 40, 200, 700][:clusters]
+    offsets = RESTART["offsets"]
+    section = RESTART["section"]
     script = Script()
     script.write(STEP, 16384)
     setup_clusters(script, list(enumerate(offsets)))
     script.write(SEARCH_LENGTH, 3)
 
     traffic = Traffic(max(FIRST_RX, script.time + 256))
-    traffic.samples(1199)
+    traffic.samples(RESTART["warmup"] - 1)
 
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS)
     script.write(COMMAND, 1)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
+    traffic.resume_after(after_writes(script))
 
-    # realignments during the search, one of them on the last sample of a block
+    # realignments in blocks 2 to 5, which carry energy, the first on the last sample of block 2
     if "restart" in faults:
         traffic.samples(320)
     else:
         traffic.samples(23)
         traffic.overrun(7)
-        traffic.samples(30)
+        traffic.samples(14)
         traffic.restart_after(traffic.last + 2 * FRAME, 9)
-        traffic.samples(40)
+        traffic.samples(16)
         traffic.overrun(1)
-        traffic.samples(33)
+        traffic.samples(12)
         traffic.overrun(12)
-        traffic.samples(60)
-        traffic.restart_after(traffic.last + FRAME, 3)
-        traffic.samples(120)
+        traffic.samples(2 + 27 * 8 + 16)
 
-    script.at(traffic.last + 6 * FRAME + em.SEARCH_DRAIN_FRAMES * FRAME + 256)
+    script.at(search_poll(traffic))
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
     script.read(STATUS, STICKY)
     script.write(STATUS, em.RX_RESTART | em.RX_OVERRUN)
     script.read(STATUS, STICKY)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
-    traffic.samples(24)
+    traffic.resume_after(after_writes(script))
+    traffic.samples(section)
 
     # restarts after gaps at every slot
     for slot in range(1, 16):
         traffic.restart_after(traffic.last + (1 + slot % 3) * FRAME, slot)
-        traffic.samples(24)
+        traffic.samples(section)
 
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS, STICKY)
     script.write(STATUS, em.RX_RESTART)
     script.read(STATUS, STICKY)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
-    traffic.samples(24)
+    traffic.resume_after(after_writes(script))
+    traffic.samples(section)
 
     # overruns
     for distance in (1, 2, 4, 10, 15):
         traffic.overrun(distance)
-        traffic.samples(24)
+        traffic.samples(section)
     traffic.overrun(6)
     traffic.overrun(6)
     traffic.overrun(6)
-    traffic.samples(24)
+    traffic.samples(section)
 
     # a missing sample whose return falls on the frame boundary
     traffic.resume_after(traffic.last + 2 * FRAME)
-    traffic.samples(24)
+    traffic.samples(section)
     traffic.resume_after(traffic.last + 4 * FRAME)
-    traffic.samples(24)
+    traffic.samples(section)
 
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS, STICKY)
     script.write(STATUS, em.RX_OVERRUN)
     script.read(STATUS, STICKY)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
-    traffic.samples(24)
+    traffic.resume_after(after_writes(script))
+    traffic.samples(section)
 
-    # a second cut before slot c+7 reloads the clusters that were behind; the gap after it
-    # covers the end of the reload
-    for first_cut, second_cut in ((2, 4), (2, 9), (1, 12)):
+    # a second cut before slot c+7 reloads a cluster that was behind: both clusters, the
+    # second only, and neither; the gap after each covers the end of the reload
+    for first_cut, second_cut in ((1, 7), (1, 8), (2, 9)):
         traffic.restart_after(traffic.last + 2 * FRAME, first_cut)
         if "restart" in faults:
             traffic.samples(1)
@@ -939,10 +1069,13 @@ def case_restart(num_clusters, faults):
         traffic.resume_after(traffic.last + 30 * FRAME)
         traffic.samples(30)
 
+    # a stretch of each block without energy, then the blocks with energy in full
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS)
-    read_taps(script, range(clusters))
-    read_map(script)
+    read_taps(script, range(len(offsets)))
+    energetic = 6
+    stretches = [(64 * block + 2 * block, 2) for block in range(energetic, em.LAG_BLOCKS)]
+    read_map(script, stretches + [(0, 64 * energetic)])
 
     frames = reference_length(traffic, script)
     reference = reference_words(qpsk(rng, 900) for _ in range(frames))
@@ -954,14 +1087,19 @@ def case_restart(num_clusters, faults):
 
     def events(case):
         model = case.model
-        carried = sum(1 for energy in model.search.energy_map if energy)
-        require(carried > 1000, "restart: the map carries too little energy to compare")
+        energy = model.search.energy_map
+        carried = sum(1 for lag in range(energetic * em.BLOCK_LAGS) if energy[lag])
+        discarded = sorted({block for block, _ in model.search.discards + model.search.discards_on_last})
+        require(carried > 600, "restart: the map carries too little energy to compare")
         require(model.search.discards_on_last, "restart: no realignment fell on the last sample of a block")
         require(model.search.discards, "restart: no realignment discarded a running block")
+        require(all(block < energetic for block in discarded),
+                "restart: a discarded block lies outside the blocks that are read in full")
         require(len(model.search.completed_blocks) == em.LAG_BLOCKS, "restart: the search did not complete")
-        report(case, f"{len(model.search.discards)} blocks discarded, "
+        report(case, f"blocks {', '.join(map(str, discarded))} discarded, "
                      f"{len(model.search.discards_on_last)} of them on their last sample, "
-                     f"{sum(model.reloads)} cluster reloads, {carried} lags with energy")
+                     f"{sum(model.reloads)} cluster reloads, {carried} lags with energy in the "
+                     f"blocks read in full")
         require(sum(model.reloads) >= 3, "restart: no cluster reloaded")
 
     case.checks.append(events)
@@ -1015,28 +1153,33 @@ def case_misc(num_clusters, faults):
     script.write(PLACER_THRESHOLD, 1)
 
     traffic = Traffic(max(FIRST_RX, script.time + 256))
-    traffic.samples(599)
+    traffic.samples(299)
 
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS)
     script.read(FRAME_COUNT, 0)
     script.write(COMMAND, 1)
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
+    traffic.resume_after(after_writes(script))
     traffic.samples(100)
     traffic.restart_after(traffic.last + 3 * FRAME, 6)
-    traffic.samples(200)
+    traffic.samples(180)
 
-    script.at(traffic.last + 6 * FRAME + em.SEARCH_DRAIN_FRAMES * FRAME + 256)
+    # a second PLACER_START while the placer runs
+    script.at(search_poll(traffic))
     script.poll(STATUS, em.SEARCH_DONE, LIVE_SEARCH)
     script.read(STATUS)
     script.write(STATUS, em.RX_RESTART)
     script.read(STATUS)
     script.write(COMMAND, 2)
+    placer_start = script.records[-1].time
     script.at(script.time + 200)
     script.write(COMMAND, 2)
     script.at(script.time + 200)
     script.read(STATUS, LIVE_PLACER | STICKY)
-    script.at(script.time + placer_wait(num_clusters))
+    if "poll" in faults:
+        script.at(placer_poll(placer_start, num_clusters) - LIVE_MARGIN)
+    else:
+        script.at(placer_poll(placer_start, num_clusters))
     script.poll(STATUS, em.PLACER_DONE, LIVE_PLACER)
     script.read(STATUS)
     for q in range(num_clusters):
@@ -1057,9 +1200,9 @@ def case_misc(num_clusters, faults):
     script.read(READ_DATA)
 
     # the reference list ends during the last stretch of traffic
-    traffic.resume_after(script.time + (GAP_AFTER_WRITE + 2) * FRAME)
-    underflow_from = traffic.count + 100
-    traffic.samples(199)
+    traffic.resume_after(after_writes(script))
+    underflow_from = traffic.count + 60
+    traffic.samples(119)
     script.at(traffic.last + 6 * FRAME)
     script.read(STATUS)
     script.read(WINDOW_BASE)
@@ -1072,6 +1215,7 @@ def case_misc(num_clusters, faults):
 
     def underflow(case):
         require(case.model.sticky & em.REF_UNDERFLOW, "misc: the reference did not underflow")
+        require(len(case.model.search.completed_blocks) == em.LAG_BLOCKS, "misc: the search did not complete")
 
     case.checks.append(underflow)
     return case
@@ -1095,13 +1239,15 @@ BREAKS = {
     "restart": ("restart", CheckFailed),
     "gap": ("workload", StimulusError),
     "timing": ("workload", StimulusError),
+    "late": ("adapt", StimulusError),
+    "poll": ("misc", StimulusError),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases and their expected outputs.")
     parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
-    parser.add_argument("--clusters", type=int, default=4, help="NUM_CLUSTERS of the design")
+    parser.add_argument("--clusters", type=int, default=2, help="NUM_CLUSTERS of the design")
     parser.add_argument("--output", type=Path, default=CASES_DIR)
     parser.add_argument("--verify", action="store_true",
                         help="compare with the files in the output folder instead of writing them")
@@ -1126,7 +1272,7 @@ def main():
         parser.error(f"unknown case {unknown[0]}, choose from {', '.join(CASES)}")
 
     failures = 0
-    frames = cycles = 0
+    frames = cycles = replays = 0
     for name in names:
         began = time.time()
         case = CASES[name](arguments.clusters, set())
@@ -1144,13 +1290,14 @@ def main():
             size = sum(len(text) for text in case_files(case).values())
         frames += case.frames
         cycles += case.cycles
+        replays += case.cycles if case.inject else 0
         print(f"{name}: {len(case.rx)} samples, {case.frames} frames, {case.cycles} cycles, "
               f"{len(case.script.records)} APB records, {size // 1024} kB, {time.time() - began:.1f} s. "
               + " ".join(note[0].upper() + note[1:] + "." for note in case.notes))
     if failures:
         print(f"{failures} failed, {len(names) - failures} passed")
         return 1
-    print(f"{frames} frames and at most {cycles} cycles in all")
+    print(f"{frames} frames and at most {cycles} cycles in all, {cycles + replays} with the replay")
     return 0
 
 
