@@ -177,3 +177,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+-include checks.mk
