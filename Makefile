@@ -7,7 +7,7 @@ FUNC_SDC ?= $(wildcard constraints/func.sdc)
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
+.PHONY: all synth floorplan place cts clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
 
@@ -119,6 +119,22 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.odb.sha256
 	$(call run_stage,3_place,$(PNR_RUN) flow/place.tcl)
 
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+
+# clock trees, with setup and hold repair in both modes and at both corners
+
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CTS_INPUTS = flow/cts.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) \
+  $(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(SRAM_VIEWS)
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb.sha256: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.odb.sha256
+	$(call run_stage,4_cts,$(PNR_RUN) flow/cts.tcl)
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
 
 # pictures
 #

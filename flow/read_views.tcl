@@ -18,3 +18,24 @@ proc read_constraints {} {
     read_sdc $::env(FUNC_SDC)
   }
 }
+
+# From the clock tree on, timing covers both modes, and the fast corner for
+# hold. The constraints are read again once the tree is built, which gives
+# the port budgets their reference pins.
+proc read_scene_constraints {} {
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode scan_shift $::shift_sdc
+  set_mode func
+}
+
+proc read_scenes {} {
+  read_liberty $::fast_lib
+  read_scene_constraints
+  set ::timing_scenes {}
+  foreach mode {func scan_shift} {
+    define_scene ${mode}_slow -mode $mode -liberty [list $::slow_lib $::sram_lib]
+    define_scene ${mode}_fast -mode $mode -liberty [list $::fast_lib $::sram_lib]
+    lappend ::timing_scenes ${mode}_slow ${mode}_fast
+  }
+  set_mode func
+}

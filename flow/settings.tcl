@@ -10,6 +10,7 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/make_tracks.tcl
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # run-time copies of the SRAM views, made by the Makefile
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -156,3 +157,13 @@ set synchronizer_first_stages {*sync_stage1_reg* *reset_stage1_reg*}
 # placement
 set place_density 0.62
 set tie_padding 1
+
+# clock tree
+#
+# The hold margin keeps 20 ps for the extended-temperature ECO, whose hold
+# uncertainty is 60 ps against 40 ps now, and 30 ps for the step from
+# estimated to extracted wires.
+set shift_sdc constraints/scan_shift.sdc
+set clock_skew_limit 0.6
+set clock_buffer sky130_fd_sc_hd__clkbuf_8
+set hold_margin 0.05
