@@ -3,6 +3,7 @@ module window_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_rst_n [8],
 
   input  logic        rx_valid,
   input  logic [23:0] interp_sample,
@@ -126,9 +127,15 @@ module window_ctrl #(
   //
   // The request is prepared one cycle ahead and issued only if the frame goes
   // on, because a strobe can turn the next cycle into slot 0 of a new frame.
+  // The slot decode that picks the cluster is registered from the slot of
+  // the following cycle, so the offset select starts at a register.
+  logic [3:0]  slot_following;
+  logic        following_second;
+  logic [3:0]  following_request_slot;
   logic        second_read;
-  logic [3:0]  request_slot;
+  logic [2:0]  request_slot;
   logic        request_slot_used;
+  logic        pick [NUM_CLUSTERS];
   logic        cluster_present;
   logic [11:0] selected_offset;
   logic        selected_behind;
@@ -140,9 +147,34 @@ module window_ctrl #(
   logic        read_first [NUM_CLUSTERS];
   logic        read_second [NUM_CLUSTERS];
 
-  assign second_read       = frame_slot >= 4'd6;
-  assign request_slot      = second_read ? frame_slot - 4'd6 : frame_slot;
-  assign request_slot_used = frame_run && frame_slot <= 4'd11;
+  assign slot_following         = frame_run ? frame_slot + 4'd1 : frame_slot;
+  assign following_second       = slot_following >= 4'd6;
+  assign following_request_slot = following_second ? slot_following - 4'd6 : slot_following;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_read       <= 1'b0;
+      request_slot      <= 3'd0;
+      request_slot_used <= 1'b0;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= c == 0;
+      end
+    end else if (frame_start) begin
+      second_read       <= 1'b0;
+      request_slot      <= 3'd0;
+      request_slot_used <= 1'b1;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= c == 0;
+      end
+    end else begin
+      second_read       <= following_second;
+      request_slot      <= following_request_slot[2:0];
+      request_slot_used <= frame_run && slot_following <= 4'd11;
+      for (int c = 0; c < NUM_CLUSTERS; c++) begin
+        pick[c] <= following_request_slot == 4'(c);
+      end
+    end
+  end
 
   always_comb begin
     cluster_present     = 1'b0;
@@ -150,7 +182,7 @@ module window_ctrl #(
     selected_behind     = 1'b0;
     selected_load_first = 1'b0;
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
-      if (request_slot == 4'(c)) begin
+      if (pick[c]) begin
         cluster_present     = 1'b1;
         selected_offset     = cluster_offset[c];
         selected_behind     = behind[c];
@@ -182,7 +214,7 @@ module window_ctrl #(
     end else begin
       request_valid      <= request_slot_used && cluster_present && (!second_read || selected_behind);
       request_second     <= second_read;
-      request_cluster    <= request_slot[2:0];
+      request_cluster    <= request_slot;
       request_load_start <= !second_read && selected_load_first;
       request_zero       <= !window_filled && !frame_number[12] && sample_index[12];
       request_bank       <= sample_index[2:0];
@@ -244,48 +276,49 @@ module window_ctrl #(
   // port 0 of the window banks
   //
   // The bank registers sit next to each macro. Slot 0 writes x[f], and every
-  // other slot issues the read prepared in the cycle before.
-  logic       write_issue;
-  logic       access_valid;
-  logic [2:0] access_bank;
-  logic [8:0] access_address;
+  // other slot issues the read prepared in the cycle before. Each bank's
+  // registers, with the read data captured next to the macro, take the reset
+  // from a stage of their own beside the bank, because one reset net to all
+  // eight banks would cross the whole core.
+  logic        write_issue;
+  logic        access_valid;
+  logic [2:0]  access_bank;
+  logic [8:0]  access_address;
+  logic [23:0] bank_read_data [8];
 
   assign write_issue    = frame_first;
   assign access_valid   = write_issue || (read_issue && !request_zero);
   assign access_bank    = write_issue ? frame_number[2:0] : request_bank;
   assign access_address = write_issue ? frame_number[11:3] : request_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        window_port0_csb[j]  <= 1'b1;
-        window_port0_web[j]  <= 1'b1;
-        window_port0_addr[j] <= 9'd0;
-        window_port0_din[j]  <= 24'd0;
-      end
-    end else begin
-      for (int j = 0; j < 8; j++) begin
-        window_port0_csb[j]  <= !(access_valid && access_bank == 3'(j));
-        window_port0_web[j]  <= !write_issue;
-        window_port0_addr[j] <= access_address;
-        window_port0_din[j]  <= interp_sample;
+  for (genvar j = 0; j < 8; j++) begin : gen_bank
+    logic        select_n;
+    logic        write_n;
+    logic [8:0]  address;
+    logic [23:0] write_data;
+    logic [23:0] read_data;
+
+    always_ff @(posedge clk or negedge bank_rst_n[j]) begin
+      if (!bank_rst_n[j]) begin
+        select_n   <= 1'b1;
+        write_n    <= 1'b1;
+        address    <= 9'd0;
+        write_data <= 24'd0;
+        read_data  <= 24'd0;
+      end else begin
+        select_n   <= !(access_valid && access_bank == 3'(j));
+        write_n    <= !write_issue;
+        address    <= access_address;
+        write_data <= interp_sample;
+        read_data  <= window_port0_dout[j];
       end
     end
-  end
 
-  // read data captured next to each macro
-  logic [23:0] bank_read_data [8];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 8; j++) begin
-        bank_read_data[j] <= 24'd0;
-      end
-    end else begin
-      for (int j = 0; j < 8; j++) begin
-        bank_read_data[j] <= window_port0_dout[j];
-      end
-    end
+    assign window_port0_csb[j]  = select_n;
+    assign window_port0_web[j]  = write_n;
+    assign window_port0_addr[j] = address;
+    assign window_port0_din[j]  = write_data;
+    assign bank_read_data[j]    = read_data;
   end
 
   // feed tags, aligned with the captured read data
