@@ -6,10 +6,12 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: function early check-flow-results test
 
-# the flow's last stage, routing once the Makefile has it
+# the flow's last stage among those that the Makefile has
 
-FLOW_LAST_STAGE := $(if $(shell grep -s '^route:' $(firstword $(MAKEFILE_LIST))),route,place)
+FLOW_STAGES := $(foreach stage,place cts route,$(if $(shell grep -s '^$(stage):' $(firstword $(MAKEFILE_LIST))),$(stage)))
+FLOW_LAST_STAGE := $(lastword $(FLOW_STAGES))
 FLOW_DATABASE_place := $(BUILD_DIR)/3_place.odb
+FLOW_DATABASE_cts := $(BUILD_DIR)/4_cts.odb
 FLOW_DATABASE_route := $(BUILD_DIR)/5_route.odb
 FLOW_DATABASE := $(FLOW_DATABASE_$(FLOW_LAST_STAGE))
 
@@ -23,14 +25,18 @@ function:
 	echo "function took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# setup slack, unrouted nets and router DRC of the last stage
+# slack, unrouted nets and router DRC
 #
-# A miss passes only under a row of signoff/pending with the same key. The
-# route stage must write route_slack.rpt (report_wns) and route_drc.rpt
-# (the router's DRC report) beside the placed reports.
+# The placed setup slack and that of the last stage are checked, with hold
+# from the clock tree on. A miss passes only under a row of signoff/pending
+# with the same key. The route stage must write route_slack.rpt as the
+# earlier stages do, and route_drc.rpt (the router's DRC report).
 
 FLOW_RESULTS_place := --slack placed_setup_slack=$(REPORT_DIR)/place_slack.rpt
+FLOW_RESULTS_cts := $(FLOW_RESULTS_place) --slack cts_setup_slack=$(REPORT_DIR)/cts_slack.rpt \
+  --hold-slack cts_hold_slack=$(REPORT_DIR)/cts_slack.rpt
 FLOW_RESULTS_route := $(FLOW_RESULTS_place) --slack routed_setup_slack=$(REPORT_DIR)/route_slack.rpt \
+  --hold-slack routed_hold_slack=$(REPORT_DIR)/route_slack.rpt \
   --unrouted unrouted_nets=$(BUILD_DIR)/5_route.def --drc router_drc_violations=$(REPORT_DIR)/route_drc.rpt
 
 check-flow-results: $(FLOW_DATABASE)

@@ -1,10 +1,12 @@
-"""Hold the flow's setup slack, unrouted nets and router DRC to zero misses, or to a pending row."""
+"""Hold the flow's slack, unrouted nets and router DRC to zero misses, or to a pending row."""
 
 import argparse
 import re
 import sys
 
-WORST_SLACK = re.compile(r"^(?:wns|worst slack)(?:\s+max)?\s+(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)\s*$")
+NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
+WORST_SETUP = re.compile(r"^(?:wns|worst slack)(?:\s+max)?\s+" + NUMBER + r"\s*$")
+WORST_HOLD = re.compile(r"^worst slack\s+min\s+" + NUMBER + r"\s*$")
 
 
 class CheckError(Exception):
@@ -25,11 +27,19 @@ def read_pending(path):
     return pending
 
 
-def worst_slack(path):
-    values = [float(match.group(1)) for match in map(WORST_SLACK.match, open(path)) if match]
+def worst_slack(path, pattern, kind):
+    values = [float(match.group(1)) for match in map(pattern.match, open(path)) if match]
     if len(values) != 1:
-        raise CheckError(f"{path} holds {len(values)} lines of worst setup slack, not one")
-    return values[0], f"worst setup slack {values[0]:.3f} ns in {path}"
+        raise CheckError(f"{path} holds {len(values)} lines of worst {kind} slack, not one")
+    return values[0], f"worst {kind} slack {values[0]:.3f} ns in {path}"
+
+
+def worst_setup(path):
+    return worst_slack(path, WORST_SETUP, "setup")
+
+
+def worst_hold(path):
+    return worst_slack(path, WORST_HOLD, "hold")
 
 
 def router_violations(path):
@@ -70,14 +80,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pending", default="signoff/pending", help="list of open misses, a row each")
     parser.add_argument("--slack", action="append", default=[], metavar="KEY=REPORT",
-                        help="worst setup slack (a 'wns' or 'worst slack' line) that must not be negative")
+                        help="worst setup slack (a 'wns' or 'worst slack max' line) that must not be negative")
+    parser.add_argument("--hold-slack", action="append", default=[], metavar="KEY=REPORT",
+                        help="worst hold slack (a 'worst slack min' line) that must not be negative")
     parser.add_argument("--unrouted", action="append", default=[], metavar="KEY=DEF",
                         help="routed DEF, in which every signal net must be routed")
     parser.add_argument("--drc", action="append", default=[], metavar="KEY=REPORT",
                         help="DRC report of the router, which must hold no violation")
     args = parser.parse_args()
 
-    checks = [(item, worst_slack, lambda value: value >= 0) for item in args.slack]
+    checks = [(item, worst_setup, lambda value: value >= 0) for item in args.slack]
+    checks += [(item, worst_hold, lambda value: value >= 0) for item in args.hold_slack]
     checks += [(item, unrouted_nets, lambda value: value == 0) for item in args.unrouted]
     checks += [(item, router_violations, lambda value: value == 0) for item in args.drc]
     if not checks:
