@@ -1,2 +1,5 @@
-# timing and repairs of the placer read setup as sign-off will
-set_signoff_aim
+# Sign-off times by the Liberty tables on extracted wires, without crosstalk.
+# On the first routed layout the default aim read setup 1.89 ns worse than
+# sign-off (crosstalk about 1.1 ns of it, the late-data share of 1.15 the
+# rest), where -placed read it 0.08 ns better.
+set_signoff_aim -placed
