@@ -71,6 +71,12 @@ foreach {y1 y2} [list $core_lly $south_row_y $north_band_lly $core_ury] {
   create_blockage -region [list $core_llx $y1 $core_urx $y2] -max_density $band_max_density
 }
 
+# cluster section, the center from the west edge to the channel east of the map banks
+set map_slots [llength [lsearch -all $north_row gen_map*]]
+set cluster_section_urx [expr {$macro_west_x + $map_slots * $macro_pitch_x - ($macro_pitch_x - $macro_width) / 2}]
+create_blockage -region [list $core_llx $center_lly $cluster_section_urx $center_ury] \
+  -max_density $cluster_section_density
+
 # pins
 proc channel_span {channel} {
   lassign $channel row slot

@@ -98,8 +98,14 @@ set center_ury $north_row_y
 set utilization_target 55.0
 set utilization_tolerance 5.0
 
-# bands
+# bands and the cluster section
+#
+# The tap clusters fill the center under the map banks, and their rings run
+# along it, so global routing found that section 480 horizontal tracks over
+# the adjusted capacity. Held to 52% density, up to the middle of the
+# channel east of the map banks, the same netlist ran 30 tracks over.
 set band_max_density 20
+set cluster_section_density 52
 
 # pins
 #
@@ -167,3 +173,7 @@ set shift_sdc constraints/scan_shift.sdc
 set clock_skew_limit 0.6
 set clock_buffer sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.05
+
+# Setup repair keeps 0.1 ns in hand at every stage, since the routed layout
+# read 0.08 ns better in the flow than at sign-off.
+set setup_margin 0.1
