@@ -47,11 +47,9 @@ set ::clock_tree_built 1
 read_scene_constraints
 
 # repair
-#
-# scan_en and test_mode are constant in both modes, so their trees are
-# repaired only on request
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+repair_static_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

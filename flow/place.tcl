@@ -34,12 +34,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# every port that switches gets a buffer of its own
+buffer_ports -inputs -outputs
+
 # repair and legalization
 #
 # legalization moves a few cells far enough to break a slew or load limit
 # again, so repair and legalization run a second time
 estimate_parasitics -placement
 repair_design
+repair_static_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

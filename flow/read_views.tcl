@@ -39,3 +39,22 @@ proc read_scenes {} {
   }
   set_mode func
 }
+
+# The test ports are constant in every mode, so no mode checks the slew on
+# the trees behind them. Those are repaired with the case analysis lifted,
+# and the constraints are read again after.
+proc repair_static_nets {} {
+  set modes [expr {[info exists ::timing_scenes] ? {func scan_shift} : {default}}]
+  foreach mode $modes {
+    if {$mode ne "default"} {
+      set_mode $mode
+    }
+    unset_case_analysis [get_ports $::static_ports]
+  }
+  repair_design
+  if {[info exists ::timing_scenes]} {
+    read_scene_constraints
+  } else {
+    read_constraints
+  }
+}

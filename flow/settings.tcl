@@ -163,6 +163,7 @@ set synchronizer_first_stages {*sync_stage1_reg* *reset_stage1_reg*}
 # placement
 set place_density 0.62
 set tie_padding 1
+set static_ports {scan_en test_mode}
 
 # clock tree
 #
