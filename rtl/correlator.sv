@@ -139,31 +139,31 @@ module correlator #(
   assign product_used = schedule_active && frame_add && !(frame_early && sample_index[10]);
 
   // control pipeline
-  logic       use_stage     [1:ADD_DELAY];
-  logic       first_stage   [1:ADD_DELAY];
-  logic       capture_stage [1:CAPTURE_DELAY];
-  logic [3:0] step_stage    [1:CAPTURE_DELAY];
+  logic       use_stage     [ADD_DELAY];
+  logic       first_stage   [ADD_DELAY];
+  logic       capture_stage [CAPTURE_DELAY];
+  logic [3:0] step_stage    [CAPTURE_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= ADD_DELAY; s++) begin
+      for (int s = 0; s < ADD_DELAY; s++) begin
         use_stage[s]   <= 1'b0;
         first_stage[s] <= 1'b0;
       end
-      for (int s = 1; s <= CAPTURE_DELAY; s++) begin
+      for (int s = 0; s < CAPTURE_DELAY; s++) begin
         capture_stage[s] <= 1'b0;
         step_stage[s]    <= 4'd0;
       end
     end else begin
-      use_stage[1]     <= product_used;
-      first_stage[1]   <= schedule_active && frame_first;
-      capture_stage[1] <= schedule_active && frame_last;
-      step_stage[1]    <= schedule_step;
-      for (int s = 2; s <= ADD_DELAY; s++) begin
+      use_stage[0]     <= product_used;
+      first_stage[0]   <= schedule_active && frame_first;
+      capture_stage[0] <= schedule_active && frame_last;
+      step_stage[0]    <= schedule_step;
+      for (int s = 1; s < ADD_DELAY; s++) begin
         use_stage[s]   <= use_stage[s-1];
         first_stage[s] <= first_stage[s-1];
       end
-      for (int s = 2; s <= CAPTURE_DELAY; s++) begin
+      for (int s = 1; s < CAPTURE_DELAY; s++) begin
         capture_stage[s] <= capture_stage[s-1];
         step_stage[s]    <= step_stage[s-1];
       end
@@ -327,10 +327,10 @@ module correlator #(
   logic [25:0] total_i;
   logic [25:0] total_q;
 
-  assign ring_in_i = first_stage[ADD_DELAY] ? 26'd0 : ring_in[51:26];
-  assign ring_in_q = first_stage[ADD_DELAY] ? 26'd0 : ring_in[25:0];
-  assign addend_i  = use_stage[ADD_DELAY] ? {{10{scaled_i[15]}}, scaled_i} : 26'd0;
-  assign addend_q  = use_stage[ADD_DELAY] ? {{10{scaled_q[15]}}, scaled_q} : 26'd0;
+  assign ring_in_i = first_stage[ADD_DELAY-1] ? 26'd0 : ring_in[51:26];
+  assign ring_in_q = first_stage[ADD_DELAY-1] ? 26'd0 : ring_in[25:0];
+  assign addend_i  = use_stage[ADD_DELAY-1] ? {{10{scaled_i[15]}}, scaled_i} : 26'd0;
+  assign addend_q  = use_stage[ADD_DELAY-1] ? {{10{scaled_q[15]}}, scaled_q} : 26'd0;
   assign total_i   = ring_in_i + addend_i;
   assign total_q   = ring_in_q + addend_q;
 
@@ -369,7 +369,7 @@ module correlator #(
     if (!rst_n) begin
       magnitude_i <= '0;
       magnitude_q <= '0;
-    end else if (capture_stage[5]) begin
+    end else if (capture_stage[4]) begin
       magnitude_i <= absolute(average_i);
       magnitude_q <= absolute(average_q);
     end
@@ -410,7 +410,7 @@ module correlator #(
     if (!rst_n) begin
       square_sum_held   <= '0;
       square_carry_held <= '0;
-    end else if (capture_stage[6]) begin
+    end else if (capture_stage[5]) begin
       square_sum_held   <= square_sum;
       square_carry_held <= square_carry;
     end
@@ -425,8 +425,8 @@ module correlator #(
   logic [15:0] energy_buffer [LAGS];
 
   always_ff @(posedge clk) begin
-    if (capture_stage[CAPTURE_DELAY]) begin
-      energy_buffer[step_stage[CAPTURE_DELAY]] <= energy;
+    if (capture_stage[CAPTURE_DELAY-1]) begin
+      energy_buffer[step_stage[CAPTURE_DELAY-1]] <= energy;
     end
   end
 
