@@ -7,7 +7,7 @@ FUNC_SDC ?= $(wildcard constraints/func.sdc)
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
+.PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
 
@@ -36,7 +36,7 @@ KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
-all: place
+all: final
 
 # run-time views of the SRAM
 
@@ -136,6 +136,44 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.odb.sha256
 
 $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
 
+# global and detailed routing, antenna repair, filler and decap cells
+
+ROUTE_INPUTS = flow/route.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/route.tcl) \
+  $(BUILD_DIR)/4_cts.odb $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(SRAM_VIEWS)
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb.sha256: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.odb.sha256
+	$(call run_stage,5_route,$(PNR_RUN) flow/route.tcl)
+
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/5_route.odb
+
+# final DEF and netlist, and the GDS merged from the cells' and the SRAM's own layouts
+
+FINAL_INPUTS = flow/final.tcl flow/settings.tcl flow/read_views.tcl $(BUILD_DIR)/5_route.odb $(KIT_FILES) $(SRAM_VIEWS)
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+
+final: $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/final.png
+
+$(BUILD_DIR)/6_final.def.sha256: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION))
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.def.sha256
+	$(call run_stage,6_final,$(PNR_RUN) flow/final.tcl)
+
+$(BUILD_DIR)/6_final.gds.sha256: $(BUILD_DIR)/6_final.def FORCE
+	$(call stamp,scripts/merge_gds.py $(BUILD_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS) $(KIT_FILES) $(SRAM_VIEWS),$(shell klayout -v))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.gds.sha256
+	$(call run_stage,6_final_gds,klayout -zz -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEW_DIR)/$(SRAM).lef)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd in_def=$(BUILD_DIR)/6_final.def -rd top=$(DESIGN) -rd out=$@ -r scripts/merge_gds.py)
+
 # pictures
 #
 # The router's database is no input for the open tools, so a picture is drawn
@@ -154,6 +192,7 @@ endef
 
 $(eval $(call picture,place,3_place,cells))
 $(eval $(call picture,place_congestion,3_place,congestion))
+$(eval $(call picture,final,6_final,cells))
 
 # floorplan and scan targets of the placed design
 

@@ -178,3 +178,20 @@ set hold_margin 0.05
 # Setup repair keeps 0.1 ns in hand at every stage, since the routed layout
 # read 0.08 ns better in the flow than at sign-off.
 set setup_margin 0.1
+
+# routing
+#
+# Global routing leaves part of each layer's tracks to detailed routing,
+# most on met1, where the cells' pins are. The placer must not see these,
+# so they are set only here. On the placement before the cluster section was
+# held back, shares of 0.6, 0.45, 0.2 and 0.15 ran 9,400 tracks over the
+# adjusted capacity, and these 480.
+set routing_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set setup_slack_to_route -0.1
+set detail_route_seconds 3600
+set tie_fill_cell sky130_fd_sc_hd__fill_1
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
