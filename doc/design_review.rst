@@ -21,9 +21,10 @@ R2    A window base step met the clusters at once      high      a phase wrap is
 R3    The search could not start on its own gated      high      start, busy and gate enable on the free          bench ``test=search`` (a full search
       clock, and block 31 never reached the map                  clock, a final drain after block 31, buffers     after reset and a second one, the
                                                                  cleared at each start                            whole map against the model)
-R4    The center could not hold the logic at the       high      center 290 um, west zone 250 um, core about      the placement run record
-      planned utilization                                        4,770 x 1,193 um, utilization over the           (utilization from the floorplan
-                                                                 placeable area                                   check, congestion, layout picture)
+R4    The center could not hold the logic at the       high      center 290 um, west zone 250 um, core about      runs 002 and 003 (utilization
+      planned utilization                                        4,770 x 1,193 um, utilization over the           from the floorplan check,
+                                                                 placeable area, the center later grown to        congestion, layout picture)
+                                                                 356 um for the scan flops
 R5    An extra register on the ring link made 130      medium    every hop exactly 16 registers, link registers   bench ``test=search`` (full map) and
       stages, so accumulators met the wrong bank                 included                                         the ring-length assertion in the RTL
 R6    The adaptation-delay figure read 2 against the   medium    the figure is the LMS delay D, which the         bench ``test=adapt`` (error injected,

@@ -7,7 +7,7 @@ specified in the Interface specification.
 Placement in the chip
 ---------------------
 
-The block is a hard macro of about 4,790 x 1,213 um. The north edge faces the transmit chain and carries the
+The block is a hard macro of 4,789.06 x 1,283.84 um. The north edge faces the transmit chain and carries the
 reference pins over the channel between window banks W1 and W2. The south edge faces the demodulator and
 carries the receive and residual pins under the channel between map bank M3 and window bank W7. The west
 edge carries APB, clocks, resets and scan. Signals use met1 to met4 inside the block. The block's supply

@@ -79,26 +79,26 @@ Registers
 
 All registers are 32 bits. Fields not listed read 0 and ignore writes.
 
-=======  ===================  ======  ============================================================
-Offset   Name                 Access  Fields
-=======  ===================  ======  ============================================================
-0x000    ID                   RO      31:8 0x454301, 7:0 NUM_CLUSTERS
-0x004    STATUS               R/W1C   see below
-0x008    COMMAND              WO      0 SEARCH_START, 1 PLACER_START (write 1), reads 0
-0x00C    SEARCH_LENGTH        RW      3:0 L, clamped to 3..10, reset 3
-0x010    STEP                 RW      15:0 STEP (mu times 65536), reset 0
-0x014    EPSILON              RW      15:0 EPSILON, reset 1
-0x018    PNLMS_THRESHOLD      RW      15:0 T, reset 4096
-0x01C    TRACK_CONTROL        RW      0 ENABLE, 6:4 MAIN_CLUSTER, 11:8 KP, 15:12 KI, reset 0
-0x020    PLACER_THRESHOLD     RW      15:0 minimum peak energy, reset 1
-0x024    WINDOW_BASE          RO      31:0 signed count of integer delay steps, reset 0
-0x028    PHASE                RO      23:0 P, reset 0
-0x02C    FRAME_COUNT          RO      31:0 frames since frame 0, wraps, reset 0
-0x030    READ_ADDRESS         RW      16 SPACE (0 map, 1 taps), 11:0 INDEX, reset 0
-0x034    READ_DATA            RO      the word at READ_ADDRESS, then INDEX advances by one
-0x040+4c CLUSTER_CONFIG[c]    RW      16 ENABLE, 11:0 OFFSET (clamped to 3..4078), reset offset 3
-0x060+4q PLACER_RESULT[q]     RO      31:16 energy, 15 VALID, 11:0 offset, reset 0
-=======  ===================  ======  ============================================================
+========  ===================  ======  ============================================================
+Offset    Name                 Access  Fields
+========  ===================  ======  ============================================================
+0x000     ID                   RO      31:8 0x454301, 7:0 NUM_CLUSTERS
+0x004     STATUS               R/W1C   see below
+0x008     COMMAND              WO      0 SEARCH_START, 1 PLACER_START (write 1), reads 0
+0x00C     SEARCH_LENGTH        RW      3:0 L, clamped to 3..10, reset 3
+0x010     STEP                 RW      15:0 STEP (mu times 65536), reset 0
+0x014     EPSILON              RW      15:0 EPSILON, reset 1
+0x018     PNLMS_THRESHOLD      RW      15:0 T, reset 4096
+0x01C     TRACK_CONTROL        RW      0 ENABLE, 6:4 MAIN_CLUSTER, 11:8 KP, 15:12 KI, reset 0
+0x020     PLACER_THRESHOLD     RW      15:0 minimum peak energy, reset 1
+0x024     WINDOW_BASE          RO      31:0 signed count of integer delay steps, reset 0
+0x028     PHASE                RO      23:0 P, reset 0
+0x02C     FRAME_COUNT          RO      31:0 frames since frame 0, wraps, reset 0
+0x030     READ_ADDRESS         RW      16 SPACE (0 map, 1 taps), 11:0 INDEX, reset 0
+0x034     READ_DATA            RO      the word at READ_ADDRESS, then INDEX advances by one
+0x040+4c  CLUSTER_CONFIG[c]    RW      16 ENABLE, 11:0 OFFSET (clamped to 3..4078), reset offset 3
+0x060+4q  PLACER_RESULT[q]     RO      31:16 energy, 15 VALID, 11:0 offset, reset 0
+========  ===================  ======  ============================================================
 
 Writes to read-only registers are ignored and end without error. FRAME_COUNT reads the number of the
 running frame. An invalid PLACER_RESULT reads 0 in every field. CLUSTER_CONFIG[c] and PLACER_RESULT[q]

@@ -9,8 +9,8 @@ the residual combiner subtracts it from every receive sample. A correlation sear
 energy map that shows where the echo paths lie, a placer proposes cluster offsets from the map, and a
 delay-tracking loop steers the interpolator phase to follow satellite drift.
 
-The block is one flat level, ``echo_canceller``, in sky130hd. The core runs at 110.592 MHz, 16 cycles per
-complex sample (6.912 MS/s). It holds ``NUM_CLUSTERS`` tap clusters and twelve
+The block is one flat level, ``echo_canceller``, in sky130hd, with ``NUM_CLUSTERS`` = 2. The core runs at
+110.592 MHz, 16 cycles per complex sample (6.912 MS/s). It holds ``NUM_CLUSTERS`` tap clusters and twelve
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (eight window banks and four map banks). Ports and registers
 are specified in the Interface specification, whose rules are binding for verification.
 
@@ -242,7 +242,7 @@ Cluster placer
 --------------
 
 On a start command the placer reads the whole map NUM_CLUSTERS times. Pass q finds the lag l_q of the
-largest energy, excluding lags within 15 of an earlier peak (|l - l_p| < 16), with ties to the lowest lag.
+largest energy, excluding lags within 15 of an earlier peak, with ties to the lowest lag.
 If that energy is below PLACER_THRESHOLD, result q and all later results are invalid. Otherwise result q
 holds offset clamp(l_q - 7, 3, 4078), so that the peak lies at tap 7, and the energy. Firmware copies
 results into the cluster configuration.
@@ -319,31 +319,36 @@ feeds, error and gain broadcast, ring crossings) are registered in every channel
 Floorplan
 ---------
 
-The core is about 4,770 x 1,193 um (aspect 4.0), long edge east-west, and the die adds 10 um on each side
-(about 5.81 mm2, within 7 mm2). The macros stand in two rows along the length.
+The core is 4,768.82 x 1,262.08 um (aspect 3.8), long edge east-west, and the die adds 10.12 um on the
+west and east and 10.88 um on the south and north, 4,789.06 x 1,283.84 um (6.15 mm2, within 7 mm2). The
+outline is fixed at RTL freeze (below). The macros stand in two rows along the length.
 
 ==========================  ==========  ============================================================
 Region, south to north      Height      Contents
 ==========================  ==========  ============================================================
-South band                  35 um       receive and residual port registers, port-0 registers of W4 to W7
+South band                  35.68 um    receive and residual port registers, port-0 registers of W4 to W7
 South macro row             416.54 um   M2, M3, W7, W6, W5, W4 from west to east
-Center                      290 um      correlators, clusters, interpolator, combiner, tracker, search
+Center                      356.26 um   correlators, clusters, interpolator, combiner, tracker, search
 North macro row             416.54 um   M0, M1, W0, W1, W2, W3 from west to east
-North band                  35 um       reference port registers, port-0 registers of W0 to W3
+North band                  37.06 um    reference port registers, port-0 registers of W0 to W3
 ==========================  ==========  ============================================================
 
 Wn is window bank n and Mk map bank k. Window banks face port 1 to the center (R0 in the south row, MX in
 the north row) and map banks face port 0 to the center (MX in the south row, R0 in the north row). A west
-zone of 250 um holds the APB slave, the crossings, the reset synchronizers, the clock entry and part of
-the west clusters. An east zone of about 120 um carries the ring link from correlator 3 to correlator 4.
-Macros stand 60 um apart, and the channels carry soft blockages.
+zone of 250.24 um holds the APB slave, the crossings, the reset synchronizers, the clock entry and part of
+the west clusters. An east zone of 118.68 um carries the ring link from correlator 3 to correlator 4.
+Macros stand 60.26 um apart (a pitch of 808 met4 tracks), each top edge 0.8 um above a multiple of 6.9 um,
+and the channels carry soft blockages. The bands carry placement blockages at 20% density, so that only
+port and capture registers settle there.
 
-The height is 2 x 416.54 um of macros, 290 um of center and 2 x 35 um of bands, 1,193 um in all. The
-width is six macros and five channels (4,399 um), the west zone and the east zone. Utilization is the
-standard-cell area over the placeable area, the center and the two end zones. The bands and the channels
-between macros hold only port and pipeline registers and are not counted. About 0.9 mm2 of cells over
-about 1.65 mm2 gives the starting utilization of 55%. Counted over the whole core, 55% would need more
-than 7 mm2. The figures of the placed design are in the run records.
+The width is six macros and five channels (4,399.9 um), the west zone and the east zone. Utilization is
+the standard-cell area over the placeable area, the center and the two end zones (taps not counted). The
+bands and the channels between macros hold only port and pipeline registers and are not counted. The
+plan's center of 290 um gave 55% for about 0.9 mm2 of cells, but the scan flops alone add about 0.13 mm2.
+With two clusters the floorplan holds 1.098 mm2 of cells after the scan swap, which needs 1.997 mm2 of
+placeable area for 55%. The center therefore grew by 62.10 um (nine steps of the 6.9 um macro grid) to
+356.26 um, which gives 55.2% at the floorplan and about 59% after placement, clock tree and routing. Counted
+over the whole core, 55% would need more than 7 mm2. The figures of each layout are in the run records.
 
 Pins: ``ref_*`` on the north edge over the channel between W1 and W2, ``rx_*`` and ``res_*`` on the south
 edge under the channel between M3 and W7, everything else on the west edge. Signals use met1 to met4.
@@ -363,3 +368,10 @@ Full scan uses mux-D flops, swapped after the floorplan and stitched by location
 Chains 0 to 7 hold the ``core_clk`` flops, including those behind the search clock gate, and chain 8 the
 ``apb_clk`` flops. Chains are balanced within each domain, and none ends on a synchronizer's first stage.
 The SRAMs are not in chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline above (die 4,789.06 x
+1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
+and is recorded in the run records.

@@ -27,7 +27,7 @@ apb_regs               1          99       1          92       1,298
 top level glue         1          646      1          487      3,149
 synchronizers, gate    3          5        3          5        119
 SRAM macros            12         12       12         12       3,414,462
-Total                             109,306           82,699
+Total                  -          109,306  -          82,699   -
 =====================  =========  =======  =========  =======  ==============
 
 A cluster takes about 13,300 cells, close to the plan's 13,500, but the correlators are about 5,200 cells
