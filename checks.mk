@@ -20,7 +20,7 @@ FLOW_DATABASE := $(FLOW_DATABASE_$(FLOW_LAST_STAGE))
 function:
 	@mkdir -p $(CHECKS_DIR)
 	@start=$$(date +%s); status=0; \
-	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CHECKS_THREADS) \
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECKS_THREADS) \
 	  --out $(CHECKS_DIR)/function || status=$$?; \
 	echo "function took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -96,3 +96,12 @@ test:
 	echo "test took $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the whole sign-off run on the final layout, outside CI; its failures are the
+# next work
+
+.PHONY: signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS_DIR)/signoff
+	$(MAKE) --no-print-directory scan-shift-sim
+	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff/report.json
