@@ -9,4 +9,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
 001  2026-12-23  e556fa2   synthesis        est. met  -         -         -         -      0.949 mm2
 002  2026-12-23  2d373b4   placement        -0.96     -790      -         -         -      0.95 mm2 (synth)
+003  2026-12-24  a8f172c   sign-off         +0.433    0         +0.083    -         0      1.179 mm2
+004  2026-12-24  096ac4e   sign-off         +0.433    0         +0.083    141 adj.  0      1.179 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
