@@ -33,8 +33,8 @@ R7    The per-stage budget undercounted the scan flop  medium    about 7.3 ns pe
                                                                  four where a stage crosses a channel             with scan flops (placement run record)
 R8    A receive restart cut a frame to two cycles and  medium    realignment, repeated feed reads, restart        bench ``test=restart`` (restarts at
       the next estimate was never issued                         samples without update or search product         every slot, pulses closer than 16)
-R9    One gain could make a far cluster unstable       medium    the gain follows the largest short-term power    bench ``test=level`` (9 dB drop, a
-      after a level drop                                         over the window's span                           cluster at offset 4,078, taps against
+R9    One gain could make a far cluster unstable       medium    the gain follows the largest short-term power    bench ``test=level`` (12 dB drop,
+      after a level drop                                         over the window's span                           a cluster at offset 4,078, taps against
                                                                                                                   the model)
 ====  ===============================================  ========  ==============================================  =====================================
 
@@ -48,7 +48,7 @@ No.  Failing case                                      Severity  Fix            
      ring out of phase with the banks, so the rest               accumulators and count cleared, and it is        during a search, final map against
      of the block adds products to the wrong lags                integrated again from the third sample after     the model)
                                                                  the realignment
-2    The gain lags a rise in level, so a cluster at    high      the short-term energy is taken in every frame,   bench ``test=level`` (30 dB rise at a
+2    The gain lags a rise in level, so a cluster at    high      the short-term energy is taken in every frame,   bench ``test=level`` (12 dB rise at a
      a small offset sees a step far above 2 when the             and its maximum over the running block and the   block start, STEP 0.5, cluster at
      carrier starts                                              32 blocks before it sets the gain for the next   offset 3)
                                                                  pass
