@@ -13,7 +13,7 @@ EQUIVALENCE_JOB = $(PYTHON) tools/eqcheck_job.py
 equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
-$(EQUIVALENCE_DIR)/in/reference.v: $(RTL_FILES) $(EQUIVALENCE_LIBS) design.json tools/eqcheck.mk
+$(EQUIVALENCE_DIR)/in/reference.v: $(RTL_FILES) $(EQUIVALENCE_LIBS) design.json tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(PIN) gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	  $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
@@ -26,7 +26,7 @@ $(EQUIVALENCE_DIR)/in/netlist.v: $(EQUIVALENCE_NETLIST) tools/eqcheck_job.py
 	$(EQUIVALENCE_JOB) netlist --top $(DESIGN) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) $< $@
 
 $(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/netlist.v \
-  $(BUILD_DIR)/1_synth.v design.json tools/eqcheck_job.py tools/eqcheck.mk
+  $(BUILD_DIR)/1_synth.v design.json tools/eqcheck_job.py tools/equivalence.mk
 	$(EQUIVALENCE_JOB) job --design design.json --reference in/reference.v --candidate in/netlist.v \
 	  --findings $(EQUIVALENCE_DIR)/in/findings.txt $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	  --hints $(EQUIVALENCE_HINTS) $(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) \
