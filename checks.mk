@@ -57,12 +57,12 @@ $(EQUIVALENCE_NETLIST): $(FLOW_DATABASE) scripts/write_netlist.tcl
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(PIN) $(PNR_RUN) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	  || { tail -n 20 $(@:.v=.log); exit 1; }
 
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 
 ifndef EQUIVALENCE_RUN
 .PHONY: equivalence equivalence-selftest
 equivalence equivalence-selftest:
-	@echo "$@: no equivalence checker is configured (tools/eqcheck.mk is missing)"; exit 1
+	@echo "$@: no equivalence checker is configured (tools/equivalence.mk is missing)"; exit 1
 endif
 
 # constraints and taps of the placed design, before routing

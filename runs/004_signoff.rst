@@ -32,7 +32,7 @@ drc                pass    3 of 3, density not checked, SRAMs as black boxes
 
 The rtl check still fails after the stage arrays were indexed from zero (2d3bf61), now with every
 capture stage paired by name and differing, so the cause was not the names. The project's own equivalence
-run (``make eqcheck``) proves the routed netlist of the same build equal to the RTL (exit 0, EQUIVALENT),
+run (``make equivalence``) proves the routed netlist of the same build equal to the RTL (exit 0, EQUIVALENT),
 and the testbench passes on the synthesized and the final netlist (gatesim), so the difference lies in how
 sign-off's RTL reader takes some expressions of the correlator and the interpolator. It stands in
 ``signoff/pending`` until it is traced.

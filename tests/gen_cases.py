@@ -431,7 +431,7 @@ def verify_case(case, directory):
     return stale
 
 
-# helpers for the cases
+# building blocks of the cases
 
 def setup_clusters(script, placements):
     for c, offset in placements:
