@@ -375,3 +375,8 @@ RTL freeze
 The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline above (die 4,789.06 x
 1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
+
+One change followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
+the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
+wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
+order to synthesis. Those arrays became packed vectors, which changes no logic and no cell.

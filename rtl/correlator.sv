@@ -139,10 +139,14 @@ module correlator #(
   assign product_used = schedule_active && frame_add && !(frame_early && sample_index[10]);
 
   // control pipeline
-  logic       use_stage     [ADD_DELAY];
-  logic       first_stage   [ADD_DELAY];
-  logic       capture_stage [CAPTURE_DELAY];
-  logic [3:0] step_stage    [CAPTURE_DELAY];
+  //
+  // The one-bit stages are packed vectors: readers differ in how they number
+  // the bits of an unpacked array of single bits, and a packed vector gives
+  // every register the same name in the RTL and the netlist.
+  logic [ADD_DELAY-1:0]     use_stage;
+  logic [ADD_DELAY-1:0]     first_stage;
+  logic [CAPTURE_DELAY-1:0] capture_stage;
+  logic [3:0]               step_stage [CAPTURE_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,7 +446,7 @@ module correlator #(
   if (DRAIN_POSITION == 0) begin : gen_drain_now
     assign drain_local_start = drain_start;
   end else begin : gen_drain_delay
-    logic drain_delay [DRAIN_POSITION];
+    logic [DRAIN_POSITION-1:0] drain_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -149,8 +149,9 @@ module frac_interp (
   // in even slots, from slot 1 to slot 8. The step decodes are registered a
   // slot ahead, which is safe because a cut frame never loads its result.
   // Each history word has its own copy of the part select, which keeps the
-  // select off a buffer tree in the coefficient stage.
-  logic inphase [4];
+  // select off a buffer tree in the coefficient stage. The selects are a
+  // packed vector, so that every reader numbers its bits alike.
+  logic [3:0] inphase;
   logic load_coefficients;
   logic add_difference;
   logic hold_inphase;
