@@ -379,4 +379,5 @@ and is recorded in the run records.
 One change followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
-order to synthesis. Those arrays became packed vectors, which changes no logic and no cell.
+order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis, whose
+result follows the order of the names, now maps 85,731 cells in place of 85,951.
