@@ -228,6 +228,51 @@ scan-shift-sim: $(SCAN_SIM_DIR)/3_place.v
 scan-shift-sim-selftest: $(SCAN_SIM_DIR)/3_place.v
 	scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)/selftest
 
+# clock trees of the final layout at every corner, from the one routed
+# extraction and the SRAM's typical view
+
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).tsv)
+CHECK_CLOCK_REPORT = $(PYTHON) scripts/check_clock_report.py
+
+.PHONY: clock-report clock-report-selftest
+
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb
+
+$(REPORT_DIR)/clock_%.tsv: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/5_route.spef $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+  scripts/clock_report.tcl flow/settings.tcl $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+	$(call run_stage,clock_$*,env CLOCK_LIBERTY=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT=$@ \
+	  $(PNR_RUN) scripts/clock_report.tcl)
+
+clock-report: $(CLOCK_REPORTS)
+	$(CHECK_CLOCK_REPORT) $(CLOCK_REPORTS)
+
+# Each case copies the real reports, puts one fault into them and must fail
+# with the message of that fault.
+CLOCK_CASES_DIR := $(BUILD_DIR)/clock_report_cases
+CLOCK_CASE_REPORT := clock_$(word 2,$(CLOCK_CORNERS)).tsv
+
+define clock_report_case
+	@rm -rf $(CLOCK_CASES_DIR)/$(1)
+	@mkdir -p $(CLOCK_CASES_DIR)/$(1)
+	@cp $(CLOCK_REPORTS) $(CLOCK_CASES_DIR)/$(1)
+	@cd $(CLOCK_CASES_DIR)/$(1) && $(2)
+	@if $(CHECK_CLOCK_REPORT) $(addprefix $(CLOCK_CASES_DIR)/$(1)/,$(notdir $(CLOCK_REPORTS))) \
+	  > $(CLOCK_CASES_DIR)/$(1).log; then echo "$(1): the checker passed"; exit 1; fi
+	@grep -q '$(3)' $(CLOCK_CASES_DIR)/$(1).log \
+	  || { cat $(CLOCK_CASES_DIR)/$(1).log; echo "$(1): the checker failed for another reason"; exit 1; }
+	@echo "$(1): $$(grep -m 1 '$(3)' $(CLOCK_CASES_DIR)/$(1).log)"
+endef
+
+clock-report-selftest: $(CLOCK_REPORTS)
+	$(CHECK_CLOCK_REPORT) $(CLOCK_REPORTS)
+	$(call clock_report_case,skew,sed -i 's/^\(skew\tcore_clk\t\)[0-9.]*/\10.6500/' $(CLOCK_CASE_REPORT),skew 0.650 ns is over)
+	$(call clock_report_case,missing_corner,rm $(notdir $(lastword $(CLOCK_REPORTS))),is missing)
+	$(call clock_report_case,garbled_line,sed -i '/^pin\tcore_clk\tregister/{s/\t[^\t]*$$//;:rest;n;b rest}' $(CLOCK_CASE_REPORT),does not parse)
+	$(call clock_report_case,missing_clock,sed -i '/\tapb_clk\t/d' $(CLOCK_CASE_REPORT),clock apb_clk is missing)
+	$(call clock_report_case,cut_short,sed -i '$$d' $(CLOCK_CASE_REPORT),no end line)
+
 clean:
 	rm -rf $(BUILD_DIR)
 

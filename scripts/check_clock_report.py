@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""Hold the clock tree reports of the final layout to the clock skew limit."""
+
+import argparse
+import os
+import re
+import sys
+
+# The specification's clock skew limit (Clocks, resets and modes) holds for
+# every clock. It is taken between the latest and earliest sink, a register
+# or SRAM clock pin, on the late arrivals.
+SKEW_LIMIT_NS = 0.6
+CLOCKS = ("core_clk", "apb_clk")
+
+INSERTION_KINDS = ("register", "macro", "clock_gate", "gated", "sinks")
+PIN_KINDS = ("buffer_input", "buffer_output", "inverter_input", "inverter_output",
+             "clock_gate_input", "clock_gate_output", "cell_input", "cell_output", "register", "macro")
+SINK_KINDS = ("register", "macro")
+FIELD_COUNTS = {"corner": 3, "layout": 2, "parasitics": 2, "clock": 4, "insertion": 7, "skew": 5,
+                "clock_skew": 4, "pin": 7, "end": 2}
+
+
+class ReportError(Exception):
+    pass
+
+
+def number(text, where, allow_missing=False):
+    if allow_missing and text == "-":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise ReportError(f"{where}: '{text}' is not a number")
+
+
+def read_report(path):
+    """Return the corner's clocks as dictionaries of their figures."""
+    match = re.fullmatch(r"clock_(.+)\.tsv", os.path.basename(path))
+    if not match:
+        raise ReportError(f"{path}: the file name does not name a corner (clock_CORNER.tsv)")
+    corner = match.group(1)
+    if not os.path.isfile(path):
+        raise ReportError(f"{path}: the report of corner {corner} is missing")
+    with open(path) as file:
+        lines = file.read().splitlines()
+
+    clocks = {}
+    seen_end = False
+    for index, line in enumerate(lines, 1):
+        where = f"{path}:{index}"
+        fields = line.split("\t")
+        record = fields[0]
+        if record not in FIELD_COUNTS or len(fields) != FIELD_COUNTS[record]:
+            raise ReportError(f"{where}: the line does not parse: {line!r}")
+        if seen_end:
+            raise ReportError(f"{where}: a line follows the end line")
+        if index == 1 and record != "corner":
+            raise ReportError(f"{where}: the report does not begin with its corner")
+        if record == "corner":
+            if index != 1:
+                raise ReportError(f"{where}: a second corner line")
+            if fields[1] != corner:
+                raise ReportError(f"{where}: corner {fields[1]} in the report of {corner}")
+            continue
+        if record in ("layout", "parasitics"):
+            continue
+        if record == "end":
+            if fields[1] != corner:
+                raise ReportError(f"{where}: the end line names corner {fields[1]}")
+            seen_end = True
+            continue
+
+        name = fields[1]
+        if record == "clock":
+            if name in clocks:
+                raise ReportError(f"{where}: clock {name} is given twice")
+            clocks[name] = {"period": number(fields[2], where), "tree_pins": int(number(fields[3], where)),
+                            "insertion": {}, "clock_skew": {}, "pins": 0, "sinks": 0, "worst_slew": None}
+            continue
+        if name not in clocks:
+            raise ReportError(f"{where}: clock {name} comes before its clock line")
+        clock = clocks[name]
+        if record == "insertion":
+            kind = fields[2]
+            if kind not in INSERTION_KINDS or kind in clock["insertion"]:
+                raise ReportError(f"{where}: the line does not parse: {line!r}")
+            count = int(number(fields[3], where))
+            figures = [number(field, where, allow_missing=count == 0) for field in fields[4:]]
+            clock["insertion"][kind] = (count, *figures)
+        elif record == "skew":
+            if "skew" in clock:
+                raise ReportError(f"{where}: a second skew line for {name}")
+            clock["skew"] = (number(fields[2], where), fields[3], fields[4])
+        elif record == "clock_skew":
+            if fields[2] not in ("setup", "hold") or fields[2] in clock["clock_skew"]:
+                raise ReportError(f"{where}: the line does not parse: {line!r}")
+            clock["clock_skew"][fields[2]] = number(fields[3], where)
+        elif record == "pin":
+            kind, pin = fields[2], fields[3]
+            if kind not in PIN_KINDS:
+                raise ReportError(f"{where}: unknown pin kind {kind}")
+            arrival = number(fields[4], where, allow_missing=kind not in SINK_KINDS + ("clock_gate_input",))
+            slew, limit = number(fields[5], where), number(fields[6], where)
+            clock["pins"] += 1
+            if kind in SINK_KINDS:
+                clock["sinks"] += 1
+            if clock["worst_slew"] is None or limit - slew < clock["worst_slew"][2] - clock["worst_slew"][1]:
+                clock["worst_slew"] = (pin, slew, limit)
+
+    if not seen_end:
+        raise ReportError(f"{path}: the report has no end line, so it is incomplete")
+    return corner, clocks
+
+
+def check_clock(corner, name, clock):
+    """Return the faults of one clock and its summary line."""
+    faults = []
+    for part in ("sinks", "register", "macro", "clock_gate", "gated"):
+        if part not in clock["insertion"]:
+            faults.append(f"{corner} {name}: no insertion line for {part}")
+    if "skew" not in clock:
+        faults.append(f"{corner} {name}: no skew line")
+    for check in ("setup", "hold"):
+        if check not in clock["clock_skew"]:
+            faults.append(f"{corner} {name}: no {check} figure of the timer's skew report")
+    if faults:
+        return faults, None
+
+    count, earliest, latest, mean = clock["insertion"]["sinks"]
+    if count == 0:
+        faults.append(f"{corner} {name}: the tree reaches no sink")
+    if clock["sinks"] != count:
+        faults.append(f"{corner} {name}: {clock['sinks']} sink pin lines against {count} sinks")
+    if clock["pins"] != clock["tree_pins"]:
+        faults.append(f"{corner} {name}: {clock['pins']} pin lines against {clock['tree_pins']} tree pins")
+    skew, earliest_pin, latest_pin = clock["skew"]
+    if skew > SKEW_LIMIT_NS:
+        faults.append(f"{corner} {name}: skew {skew:.3f} ns is over the limit of {SKEW_LIMIT_NS} ns "
+                      f"({earliest_pin} to {latest_pin})")
+    if faults:
+        return faults, None
+
+    gate_count, gate_arrival = clock["insertion"]["clock_gate"][:2]
+    gates = f", clock gate at {gate_arrival:.3f} ns" if gate_count == 1 else \
+        f", {gate_count} clock gates" if gate_count else ""
+    pin, slew, limit = clock["worst_slew"]
+    summary = (f"{corner} {name}: {count} sinks, insertion {earliest:.3f} to {latest:.3f} ns (mean {mean:.3f}), "
+               f"skew {skew:.3f} ns (limit {SKEW_LIMIT_NS}){gates}, timer's skew setup "
+               f"{clock['clock_skew']['setup']:.3f} hold {clock['clock_skew']['hold']:.3f} ns, "
+               f"tightest slew {slew:.3f} of {limit:.3f} ns at {pin}")
+    return faults, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="clock_CORNER.tsv of every corner")
+    args = parser.parse_args()
+
+    faults = []
+    summaries = []
+    for path in args.reports:
+        try:
+            corner, clocks = read_report(path)
+        except (OSError, ReportError) as error:
+            faults.append(str(error))
+            continue
+        for name in CLOCKS:
+            if name not in clocks:
+                faults.append(f"{corner}: clock {name} is missing from {path}")
+                continue
+            clock_faults, summary = check_clock(corner, name, clocks[name])
+            faults.extend(clock_faults)
+            if summary:
+                summaries.append(summary)
+
+    for summary in summaries:
+        print(summary)
+    if faults:
+        for fault in faults:
+            print(f"FAIL {fault}")
+        return 1
+    print(f"clock trees meet the skew limit at {len(args.reports)} corners")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
