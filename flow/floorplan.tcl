@@ -125,7 +125,10 @@ add_pdn_stripe -grid core_grid -layer met4 -width $strap_met4_width \
   -pitch $strap_met4_pitch -offset $strap_met4_offset
 add_pdn_stripe -grid core_grid -layer met5 -width $strap_met5_width \
   -pitch $strap_met5_pitch -offset $strap_met5_offset -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {met1 met4}
+# A rail lies midway between two met3 tracks, so a full-height via stack on
+# it blocks both where it meets a met4 strap. Held to the minimum height on a
+# track, it blocks one.
+add_pdn_connect -grid core_grid -layers {met1 met4} -ongrid {met3} -min_width_layers {met3}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master \

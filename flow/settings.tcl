@@ -104,7 +104,12 @@ set utilization_tolerance 5.0
 # along it, so global routing found that section 480 horizontal tracks over
 # the adjusted capacity. Held to 52% density, up to the middle of the
 # channel east of the map banks, the same netlist ran 30 tracks over.
-set band_max_density 20
+#
+# Logic in the bands lies behind the macros from the rest of its unit. At 20%
+# one placement put a cluster register there, 430 um from its neighbours, and
+# its reset recovery missed by 0.93 ns. At 10% the bands hold 483 registers
+# in place of 921.
+set band_max_density 10
 set cluster_section_density 52
 
 # pins
@@ -181,12 +186,10 @@ set setup_margin 0.1
 
 # routing
 #
-# Global routing leaves part of each layer's tracks to detailed routing,
-# most on met1, where the cells' pins are. The placer must not see these,
-# so they are set only here. On the placement before the cluster section was
-# held back, shares of 0.6, 0.45, 0.2 and 0.15 ran 9,400 tracks over the
-# adjusted capacity, and these 480.
-set routing_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Global routing leaves part of the tracks on met1 and met2, where the cells'
+# pins are reached, to detailed routing. met3 and met4 hold no pins and keep
+# no share. The placer must not see these, so they are set only here.
+set routing_layer_adjustments {met1 0.45 met2 0.35 met3 0.0 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set setup_slack_to_route -0.1
