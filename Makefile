@@ -213,19 +213,19 @@ check-floorplan-selftest:
 	diff -r -x '*.py' -x __pycache__ $(FLOORPLAN_CASES) $(BUILD_DIR)/floorplan_cases
 	$(PYTHON) $(FLOORPLAN_CASES)/run_cases.py --settings flow/settings.tcl --cases $(FLOORPLAN_CASES)
 
-# scan shift simulation of the placed netlist, and its self-test on a copy with a cut chain
+# scan shift simulation of the final netlist, and its self-test on a copy with a cut chain
 
 SCAN_SIM_DIR := $(BUILD_DIR)/scan_shift_sim
 
-$(SCAN_SIM_DIR)/3_place.v: $(BUILD_DIR)/3_place.def scripts/scan_shift_sim/netlist.tcl $(SRAM_VIEWS)
+$(SCAN_SIM_DIR)/6_final.v: $(BUILD_DIR)/6_final.def scripts/scan_shift_sim/netlist.tcl $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	openroad -no_init -no_splash -exit scripts/scan_shift_sim/netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_SIM_DIR)/netlist.log; exit 1; }
 
-scan-shift-sim: $(SCAN_SIM_DIR)/3_place.v
+scan-shift-sim: $(SCAN_SIM_DIR)/6_final.v
 	scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)
 
-scan-shift-sim-selftest: $(SCAN_SIM_DIR)/3_place.v
+scan-shift-sim-selftest: $(SCAN_SIM_DIR)/6_final.v
 	scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)/selftest
 
 # clock trees of the final layout at every corner, from the one routed
@@ -268,6 +268,8 @@ endef
 clock-report-selftest: $(CLOCK_REPORTS)
 	$(CHECK_CLOCK_REPORT) $(CLOCK_REPORTS)
 	$(call clock_report_case,skew,sed -i 's/^\(skew\tcore_clk\t\)[0-9.]*/\10.6500/' $(CLOCK_CASE_REPORT),skew 0.650 ns is over)
+	$(call clock_report_case,slew,awk -F'\t' -v OFS='\t' '!done && $$1 == "pin" && $$3 == "register" { $$6 = "1.6000"; done = 1 } 1' \
+	  $(CLOCK_CASE_REPORT) > slew.tsv && mv slew.tsv $(CLOCK_CASE_REPORT),is over its limit)
 	$(call clock_report_case,missing_corner,rm $(notdir $(lastword $(CLOCK_REPORTS))),is missing)
 	$(call clock_report_case,garbled_line,sed -i '/^pin\tcore_clk\tregister/{s/\t[^\t]*$$//;:rest;n;b rest}' $(CLOCK_CASE_REPORT),does not parse)
 	$(call clock_report_case,missing_clock,sed -i '/\tapb_clk\t/d' $(CLOCK_CASE_REPORT),clock apb_clk is missing)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the clock tree reports of the final layout to the clock skew limit."""
+"""Hold the clock tree reports of the final layout to the skew and slew limits."""
 
 import argparse
 import os
@@ -75,7 +75,8 @@ def read_report(path):
             if name in clocks:
                 raise ReportError(f"{where}: clock {name} is given twice")
             clocks[name] = {"period": number(fields[2], where), "tree_pins": int(number(fields[3], where)),
-                            "insertion": {}, "clock_skew": {}, "pins": 0, "sinks": 0, "worst_slew": None}
+                            "insertion": {}, "clock_skew": {}, "pins": 0, "sinks": 0, "worst_slew": None,
+                            "slew_over": []}
             continue
         if name not in clocks:
             raise ReportError(f"{where}: clock {name} comes before its clock line")
@@ -102,6 +103,8 @@ def read_report(path):
             arrival = number(fields[4], where, allow_missing=kind not in SINK_KINDS + ("clock_gate_input",))
             slew, limit = number(fields[5], where), number(fields[6], where)
             clock["pins"] += 1
+            if slew > limit:
+                clock["slew_over"].append((pin, slew, limit))
             if kind in SINK_KINDS:
                 clock["sinks"] += 1
             if clock["worst_slew"] is None or limit - slew < clock["worst_slew"][2] - clock["worst_slew"][1]:
@@ -137,6 +140,8 @@ def check_clock(corner, name, clock):
     if skew > SKEW_LIMIT_NS:
         faults.append(f"{corner} {name}: skew {skew:.3f} ns is over the limit of {SKEW_LIMIT_NS} ns "
                       f"({earliest_pin} to {latest_pin})")
+    for pin, slew, limit in clock["slew_over"]:
+        faults.append(f"{corner} {name}: slew {slew:.3f} ns at {pin} is over its limit of {limit:.3f} ns")
     if faults:
         return faults, None
 
@@ -179,7 +184,7 @@ def main():
         for fault in faults:
             print(f"FAIL {fault}")
         return 1
-    print(f"clock trees meet the skew limit at {len(args.reports)} corners")
+    print(f"clock trees meet the skew and slew limits at {len(args.reports)} corners")
     return 0
 
 
