@@ -298,6 +298,11 @@ directly. ``scan_en`` = 1 opens the search clock gate. The search datapath, the 
 the window banks run on the gated clock. The start, busy state and gate enable are on the free-running
 clock.
 
+Each clock tree keeps its skew (latest minus earliest arrival over the register and SRAM clock pins)
+within 0.6 ns at every corner, the gated search branch and the SRAM clock pins included, and every pin of
+a tree keeps its slew within the 1.5 ns limit of the constraints. ``make clock-report`` measures both on
+the final layout.
+
 Memories
 --------
 
@@ -379,5 +384,5 @@ and is recorded in the run records.
 One change followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
-order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis, whose
-result follows the order of the names, now maps 85,731 cells in place of 85,951.
+order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
+85,731 cells in place of 85,951.
