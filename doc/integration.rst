@@ -70,3 +70,60 @@ Supplies and power
 
 The block has one supply pair, which also feeds the SRAMs' ``vccd1`` and ``vssd1`` pins. Static
 IR drop is held within 2% per rail with 8 mW charged to every SRAM.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``handoff`` in the build folder, with
+``manifest.sha256``, which holds the SHA-256 of every file. ``make views-check`` compares them with the final
+netlist and DEF (ports, die size, the corner of each model and the clocks of each mode).
+
+=================================  ==========================  ==========================  ==========================
+File                               Content                     Made from                   Caveats
+=================================  ==========================  ==========================  ==========================
+``echo_canceller.gds``             layout with the cells and   copy of the merged GDS      none
+                                   SRAMs merged in
+``echo_canceller.lef``             abstract of the block       ``write_abstract_lef`` on   obstructions on li1 to
+                                                               the final DEF               met5 and the wells
+``echo_canceller_<corner>.lib``    timing model in func mode   ``write_timing_model``,     SRAM typical only, block
+                                   (ss_100C_1v60,              one session a corner,       derates inside, no scan
+                                   tt_025C_1v80,               with the routed SPEF        mode
+                                   ff_n40C_1v95)
+``echo_canceller.v``               netlist                     ``write_verilog`` on the    no fill, decap or tap
+                                                               final DEF                   cells
+``echo_canceller.pg.v``            netlist with supply pins    ``write_verilog             no fill, decap or tap
+                                                               -include_pwr_gnd``          cells
+``echo_canceller.spef``            parasitics                  copy of the routed          one extraction, nominal
+                                                               extraction                  RC only
+``echo_canceller_func.sdc``,       flat constraints of each    ``write_sdc`` after the     reference pins chosen at
+``echo_canceller_scan_shift.sdc``  mode                        mode's SDC, one session     the slow corner
+                                                               a mode
+=================================  ==========================  ==========================  ==========================
+
+The abstract has the signal pins on met2 and met3 at the die's edge and the supply pins ``VDD`` and ``VSS``
+on the met5 straps. Its obstructions on li1 to met4 follow the block's own shapes, grown until they merge, and
+one obstruction on met5 spans the die between the lowest and the highest strap. The chip's met5 can therefore
+join the block only on its supply pins.
+
+Each corner's model is written in a session that loads that corner alone, because with several corners the
+fast model takes the slow corner's clock-to-output and hides hold misses at the top. The SRAM has a typical
+view only, so its arcs are the same at every corner. The models include the block's own derates (5% on cells
+and nets, 10% on the SRAMs), and the chip must not derate the block's arcs again. ``test_mode`` and
+``scan_en`` are held at 0, so they have no arcs, nor have the unread APB inputs. The model leaves out the
+exceptions that end on the reset synchronizers, so ``core_rst_n`` and ``apb_rst_n`` have setup and hold
+checks against their clocks, which are stricter than the block's own constraints. Shift mode has no model and
+is timed flat from the netlist, the SPEF and its SDC.
+
+The constraints drive every input through ``sky130_fd_sc_hd__buf_4``, named as a cell without a library, so
+each corner's session takes the cell of its own corner. The models do not depend on this drive: written
+without ``set_driving_cell``, they are identical at all three corners.
+
+The flat SDC of each mode is written on the routed layout with the clock tree taken as built, so every port
+budget counts from the register nearest the mean clock arrival (``-reference_pin``). Only the slow corner's
+cells are loaded for it, since with several libraries ``write_sdc`` names the first of them in every
+``set_driving_cell``. The block's own SDC picks the reference register again at each corner. Each flat file
+is read back in a session of its own with nothing else sourced, and written again to the same text.
+
+The SPEF is the flow's one extraction of the routed layout with the platform's RC rules, at nominal values.
+Sign-off extracts again with the kit's minimum, nominal and maximum rules, so timing on this SPEF is an
+estimate at the other corners.
