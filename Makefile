@@ -280,4 +280,5 @@ clean:
 
 FORCE:
 
+-include views.mk
 -include checks.mk

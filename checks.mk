@@ -77,7 +77,8 @@ early: $(BUILD_DIR)/3_place.odb
 # Every step runs even after a failure, so that one run shows all of them.
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
-TEST_STEPS := function $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest
+TEST_STEPS := function $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest \
+  final clock-report clock-report-selftest scan-shift-sim views views-check
 
 test:
 	@rm -rf $(CHECKS_DIR)/test
@@ -103,5 +104,5 @@ test:
 .PHONY: signoff
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS_DIR)/signoff
-	$(MAKE) --no-print-directory scan-shift-sim
+	$(MAKE) --no-print-directory scan-shift-sim clock-report
 	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff/report.json
