@@ -113,9 +113,16 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     if {[get_property $pin is_port]} {
       continue
     }
+
+    # Antenna repair hangs gates with an open output on long nets as loads.
+    # Their outputs are on no net and carry no clock, and the timer hands
+    # back a net object without a name for them.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [catch {get_full_name $net} net_name]} {
+      continue
+    }
     lappend tree $pin
-    set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] $net
+    dict set nets $net_name $net
     if {[get_property $pin direction] eq "output" && [dict exists $unannotated [get_full_name $pin]]} {
       error "$name: the net of [get_full_name $pin] has no parasitics"
     }
