@@ -275,6 +275,25 @@ clock-report-selftest: $(CLOCK_REPORTS)
 	$(call clock_report_case,missing_clock,sed -i '/\tapb_clk\t/d' $(CLOCK_CASE_REPORT),clock apb_clk is missing)
 	$(call clock_report_case,cut_short,sed -i '$$d' $(CLOCK_CASE_REPORT),no end line)
 
+# room for the next stepping's hold and transition limits on the final layout
+
+ROOM_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ROOM_MODES := func scan_shift
+ROOM_REPORTS := $(foreach mode,$(ROOM_MODES),$(foreach corner,$(ROOM_CORNERS),$(REPORT_DIR)/eco_room_$(mode)_$(corner).txt))
+ROOM_INPUTS := $(BUILD_DIR)/6_final.def $(BUILD_DIR)/5_route.spef scripts/eco_room.tcl $(CONSTRAINTS) $(SRAM_VIEWS)
+
+.PHONY: eco-room
+
+define eco_room
+$(REPORT_DIR)/eco_room_$(1)_$(2).txt: $(ROOM_INPUTS)
+	$$(call run_stage,eco_room_$(1)_$(2),env ROOM_LIBERTY=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+	  ROOM_SDC=constraints/$(1).sdc ROOM_REPORT=$$@ $(PNR_RUN) scripts/eco_room.tcl)
+endef
+$(foreach mode,$(ROOM_MODES),$(foreach corner,$(ROOM_CORNERS),$(eval $(call eco_room,$(mode),$(corner)))))
+
+eco-room: $(ROOM_REPORTS)
+	@grep -H -E '^(worst_hold|hold_endpoints|slew_pins)' $(ROOM_REPORTS)
+
 clean:
 	rm -rf $(BUILD_DIR)
 
