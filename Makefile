@@ -10,6 +10,7 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
+-include tools/sim.mk
 
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
@@ -223,10 +224,11 @@ $(SCAN_SIM_DIR)/6_final.v: $(BUILD_DIR)/6_final.def scripts/scan_shift_sim/netli
 	  || { tail -n 20 $(SCAN_SIM_DIR)/netlist.log; exit 1; }
 
 scan-shift-sim: $(SCAN_SIM_DIR)/6_final.v
-	scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)
+	GATE_LEVEL_SIM='$(gate_level_sim)' scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)
 
 scan-shift-sim-selftest: $(SCAN_SIM_DIR)/6_final.v
-	scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt $(SCAN_SIM_DIR)/selftest
+	GATE_LEVEL_SIM='$(gate_level_sim)' scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt \
+	  $(SCAN_SIM_DIR)/selftest
 
 # clock trees of the final layout at every corner, from the one routed
 # extraction and the SRAM's typical view

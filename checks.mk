@@ -78,7 +78,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
 TEST_STEPS := function $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest \
-  final clock-report clock-report-selftest scan-shift-sim views views-check
+  final clock-report clock-report-selftest scan-shift-sim scan-shift-sim-selftest views views-check
 
 test:
 	@rm -rf $(CHECKS_DIR)/test
