@@ -92,7 +92,10 @@ Port 1 of window bank j serves correlator j, which reads it in slots 2 to 17 of 
 are slots 0 and 1 of the next frame). The lag that correlator j handles in slot 2+t of frame n is
 l = 128 B + 8 (15 - t) + ((n - j) mod 8) for the running lag block B, and it reads x[n-l] at address
 ((n - l) div 8) mod 512. Lag 4,095 is read in slot 2, so the sample that x[n+1] replaces is read before
-that write. No port reads an address in the cycle in which the other port writes it.
+that write. No port reads an address in the cycle in which the other port writes it, with one exception.
+When frame n is cut to exactly 2 cycles, its slot-2 read of lag 4,095 falls in slot 0 of frame n+1, on the
+address that the write of x[n+1] takes, and the word it returns is undefined. Frame n+1 is then a
+realignment frame, which discards the running lag block, so the word is never used.
 
 Cluster offsets o lie from 3 to 4,078. The lower bound keeps the feed sample x[f+2-o] written at least one
 frame before its read in frame f. The upper bound keeps the cluster's lags o to o+15 inside the map with
@@ -385,4 +388,4 @@ One change followed the freeze. Sign-off's comparison of the final netlist with 
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
 order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
-85,731 cells in place of 85,951.
+85,719 cells in place of 85,939 (sign-off's count in runs 004 and 005).
