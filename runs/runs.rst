@@ -11,4 +11,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 002  2026-12-23  2d373b4   placement        -0.96     -790      -         -         -      0.95 mm2 (synth)
 003  2026-12-24  a8f172c   sign-off         +0.433    0         +0.083    -         0      1.179 mm2
 004  2026-12-24  096ac4e   sign-off         +0.433    0         +0.083    141 adj.  0      1.179 mm2
+005  2026-12-24  41c9e83   sign-off         +0.291    0         +0.064    50 adj.   0      1.176 mm2
+006  2026-12-24  41c9e83   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
