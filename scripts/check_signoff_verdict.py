@@ -19,7 +19,8 @@ def main():
         print(f"FAIL {args.report}: unreadable report ({error})")
         return 1
 
-    missed = [f"{name} {status}" for name, status in statuses.items() if status != "pass"]
+    # a check with nothing to judge reports n/a with its reason, which the verdict allows
+    missed = [f"{name} {status}" for name, status in statuses.items() if status not in ("pass", "n/a")]
     if not statuses:
         missed.append("no check ran")
     if verdict != args.verdict:
@@ -27,7 +28,9 @@ def main():
     if missed:
         print(f"FAIL {args.report}: " + ", ".join(missed))
         return 1
-    print(f"PASS {args.report}: {verdict}, {len(statuses)} checks passed ({', '.join(statuses)})")
+    passed = [name for name, status in statuses.items() if status == "pass"]
+    print(f"PASS {args.report}: {verdict}, {len(passed)} checks passed ({', '.join(passed)}), "
+          f"{len(statuses) - len(passed)} with nothing to judge")
     return 0
 
 
