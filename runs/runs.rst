@@ -13,4 +13,5 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 004  2026-12-24  096ac4e   sign-off         +0.433    0         +0.083    141 adj.  0      1.179 mm2
 005  2026-12-24  41c9e83   sign-off         +0.291    0         +0.064    50 adj.   0      1.176 mm2
 006  2026-12-24  41c9e83   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
+007  2026-12-24  8b89f0c   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
