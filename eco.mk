@@ -1,0 +1,90 @@
+# extended-temperature timing ECO on the base revision's routed database
+#
+# The ECO reads the base build and writes only into its own folder. This file
+# is included after checks.mk, whose equivalence rules it reuses.
+
+ECO_BUILD_DIR := build/$(DESIGN)_eco
+ECO_REPORT_DIR := $(ECO_BUILD_DIR)/reports
+ECO_CONSTRAINTS := constraints/eco_func.sdc constraints/eco_scan_shift.sdc
+ECO_VIEWS := $(addprefix $(ECO_BUILD_DIR)/views/,$(notdir $(SRAM_VIEWS)))
+
+# The ECO's constraints are no input of the base stages, so they are kept out
+# of the base stamps, which would otherwise rerun the base flow.
+CONSTRAINTS := $(filter-out $(ECO_CONSTRAINTS),$(CONSTRAINTS))
+
+# logs of the ECO's stages go to its own folder
+$(ECO_BUILD_DIR)/%: private LOG_DIR := $(ECO_BUILD_DIR)/logs
+
+.PHONY: eco eco-gds eco-equivalence
+
+eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/base_6_final.v
+
+# run-time views of the SRAM, as the base build made them
+$(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the frozen netlist, the base revision's final one, which sign-off proves the
+# ECO netlist equal to
+$(ECO_BUILD_DIR)/base_6_final.v: $(BUILD_DIR)/6_final.def scripts/views/netlist.tcl flow/settings.tcl $(KIT_FILES) $(SRAM_VIEWS)
+	$(call run_stage,eco_base_netlist,env HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_PINS=0 $(PNR_RUN) scripts/views/netlist.tcl)
+
+# repair, routing, fill, final DEF and netlist, extraction and the report of the changes
+
+ECO_INPUTS = flow/eco.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) \
+  $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(ECO_VIEWS)
+
+$(ECO_BUILD_DIR)/5_route.odb.sha256: $(BUILD_DIR)/5_route.odb $(ECO_VIEWS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION))
+
+$(ECO_BUILD_DIR)/5_route.odb: $(ECO_BUILD_DIR)/5_route.odb.sha256
+	$(call run_stage,eco,env BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) $(PNR_RUN) flow/eco.tcl)
+
+$(ECO_BUILD_DIR)/5_route.def $(ECO_BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/6_final.v $(ECO_BUILD_DIR)/5_route.spef \
+  $(ECO_REPORT_DIR)/eco_changes.txt: $(ECO_BUILD_DIR)/5_route.odb
+
+# GDS merged from the cells' and the SRAM's own layouts, as the base's final stage does
+
+$(ECO_BUILD_DIR)/6_final.gds.sha256: $(ECO_BUILD_DIR)/6_final.def FORCE
+	$(call stamp,scripts/merge_gds.py $(ECO_BUILD_DIR)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS) $(KIT_FILES) \
+	  $(ECO_VIEWS),$(shell klayout -v))
+
+$(ECO_BUILD_DIR)/6_final.gds: $(ECO_BUILD_DIR)/6_final.gds.sha256
+	$(call run_stage,eco_gds,klayout -zz -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ECO_BUILD_DIR)/views/$(SRAM).lef)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd in_def=$(ECO_BUILD_DIR)/6_final.def -rd top=$(DESIGN) -rd out=$@ -r scripts/merge_gds.py)
+
+eco-gds: $(ECO_BUILD_DIR)/6_final.gds
+
+# equivalence of the ECO netlist with the RTL
+#
+# The base revision's job file and reference serve unchanged, since the job
+# names its netlist by a path within its own folder.
+
+ECO_CHECKS_DIR := $(ECO_BUILD_DIR)/checks
+ECO_NETLIST := $(ECO_CHECKS_DIR)/5_route.v
+ECO_EQUIVALENCE_DIR := $(ECO_CHECKS_DIR)/equivalence
+ECO_EQUIVALENCE_RESULT := $(ECO_CHECKS_DIR)/equivalence.txt
+
+$(ECO_NETLIST): $(ECO_BUILD_DIR)/5_route.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(PIN) $(PNR_RUN) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || { tail -n 20 $(@:.v=.log); exit 1; }
+
+ifdef EQUIVALENCE_RUN
+$(ECO_EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/job.yaml
+	@mkdir -p $(@D)/in
+	cp $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/reference.v.boxes $(@D)/in/
+	cp $< $@
+
+$(ECO_EQUIVALENCE_DIR)/in/netlist.v: $(ECO_NETLIST) tools/eqcheck_job.py
+	@mkdir -p $(@D)
+	$(EQUIVALENCE_JOB) netlist --top $(DESIGN) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) $< $@
+
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/job.yaml $(ECO_EQUIVALENCE_DIR)/in/netlist.v
+	@echo "eco-equivalence: $(ECO_NETLIST) against the RTL, log in $(ECO_EQUIVALENCE_DIR)/run.log"
+	@$(call equivalence_proof,$(ECO_EQUIVALENCE_DIR),$(ECO_NETLIST),$(ECO_EQUIVALENCE_RESULT))
+else
+eco-equivalence:
+	@echo "$@: no equivalence checker is configured (tools/equivalence.mk is missing)"; exit 1
+endif

@@ -1,0 +1,569 @@
+source flow/settings.tcl
+source flow/read_views.tcl
+
+# The ECO starts from the base revision's routed database and extraction and
+# writes into its own build folder.
+set base_dir $::env(ECO_BASE_DIR)
+read_db $base_dir/5_route.odb
+set ::clock_tree_built 1
+read_liberty $fast_lib
+
+# both modes under the stepping's constraints, at both corners
+set eco_sdc(func) constraints/eco_func.sdc
+set eco_sdc(scan_shift) constraints/eco_scan_shift.sdc
+proc read_eco_constraints {} {
+  foreach mode {func scan_shift} {
+    read_sdc -mode $mode $::eco_sdc($mode)
+  }
+  set_mode func
+}
+read_eco_constraints
+set timing_scenes {}
+foreach mode {func scan_shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
+  lappend timing_scenes ${mode}_slow ${mode}_fast
+}
+set_mode func
+
+source $rc_script
+set_dont_use $dont_use_cells
+run_hook eco
+read_spef $base_dir/5_route.spef
+source flow/reports.tcl
+report_stage eco_start $timing_scenes
+
+# constants lifted
+#
+# Sign-off times the nets behind tie cells as if they switched, where this
+# timer holds them constant, so the tie outputs are taken off their nets
+# while slew is read or repaired. The test ports are constant in every mode,
+# and their trees are timed with the case analysis lifted, as the base
+# revision repaired them.
+proc lift_ties {} {
+  set ::tie_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::tie_cell} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend ::tie_nets $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+proc restore_ties {} {
+  foreach {iterm net} $::tie_nets {
+    $iterm connect $net
+  }
+}
+
+proc lift_case_analysis {} {
+  foreach mode {func scan_shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::static_ports]
+  }
+}
+
+# pins over the transition limit, in both modes, as sign-off reads them and
+# with the test ports free too
+proc slew_violations {} {
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  return [regexp -all -line {VIOLATED} $slews]
+}
+
+proc slew_figures {} {
+  lift_ties
+  set figures [list [slew_violations]]
+  lift_case_analysis
+  lappend figures [slew_violations]
+  read_eco_constraints
+  restore_ties
+  return $figures
+}
+
+set start_figures [dict create]
+lassign [slew_figures] slew_pins test_slew_pins
+dict set start_figures slew_pins $slew_pins
+dict set start_figures test_slew_pins $test_slew_pins
+foreach scene $timing_scenes {
+  dict set start_figures setup_$scene [sta::worst_slack -max -scene $scene]
+  dict set start_figures hold_$scene [sta::worst_slack -min -scene $scene]
+}
+lift_ties
+foreach mode {func scan_shift} {
+  dict set start_figures signoff_setup_$mode [sta::worst_slack -max -scene ${mode}_slow]
+}
+restore_ties
+
+# fillers
+#
+# Every filler and decap cell is taken out, so that new and resized cells find
+# room, and each is put back after routing where its sites are still free.
+# The fill cells on both sides of a tie cell stay, since a new cell beside
+# conb_1 could break npc.2.
+set block [ord::get_db_block]
+set removed_fills {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells || [string match TIE_FILL_* [$inst getName]]} {
+    continue
+  }
+  lappend removed_fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  odb::dbInst_destroy $inst
+}
+
+# frozen parts
+#
+# Registers, clock gates, macros, clock buffers and clock nets are left as
+# they are, so the repairs only buffer and size the data paths.
+set clock_connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    [$iterm getInst] setDoNotTouch 1
+  }
+  dict set clock_connections [$net getName] [lsort $pins]
+}
+
+# every shape of each clock net's wire
+proc clock_wire_shapes {} {
+  set found [dict create]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net_name [dict keys $::clock_connections] {
+    set wire [[[ord::get_db_block] findNet $net_name] getWire]
+    set boxes {}
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set found $net_name [lsort $boxes]
+  }
+  return $found
+}
+
+set start_clock_wires [clock_wire_shapes]
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    $inst setDoNotTouch 1
+  }
+  dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# repair
+#
+# Slew is repaired with a margin, since sign-off's extraction read up to 8%
+# more slew than the flow's on the base layout and the new nets are only
+# estimated here. Ties and case analysis are lifted for it. The hold margin
+# covers the step from estimated to routed wires on the new nets.
+set slew_margin 15
+set eco_hold_margin 0.03
+global_route -start_incremental
+lift_ties
+lift_case_analysis
+repair_design -slew_margin $slew_margin
+read_eco_constraints
+restore_ties
+
+# setup guard
+#
+# New wires beside a critical path cost it a few ps at sign-off, and a port
+# budget counts from the register nearest the mean clock arrival, so a slight
+# shift that puts another register there can move a port path by 35 ps. The
+# paths of each mode within a guard band of its starting worst slack are
+# therefore repaired to that slack plus the band. Every other cell and net is
+# held meanwhile, so the repair sizes and buffers those paths alone. The ties
+# are lifted for it, since sign-off times paths through gates that a tie
+# holds here.
+set setup_guard 0.1
+lift_ties
+set band [dict create]
+foreach mode {func scan_shift} {
+  set target [expr {[dict get $start_figures signoff_setup_$mode] + $setup_guard}]
+  set objects [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 200 \
+      -endpoint_path_count 10 -slack_max $target] {
+    foreach point [$path_end points] {
+      set pin [$point pin]
+      dict set objects [get_full_name [$pin instance]] 1
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set objects [get_full_name $net] 1
+      }
+    }
+  }
+  dict set band $mode [list $target $objects]
+}
+
+# A cell or net on the paths of both modes is held too, so that one mode's
+# repair costs the other nothing.
+foreach mode {func scan_shift} other {scan_shift func} {
+  lassign [dict get $band $mode] target objects
+  set other_objects [lindex [dict get $band $other] 1]
+  set held {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {(![dict exists $objects $name] || [dict exists $other_objects $name]) && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  repair_timing -setup -setup_margin $target -sequence {size buffer} -skip_last_gasp
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+restore_ties
+
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+
+# new and resized cells
+proc changed_cells {} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      dict set changed $name added
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $::start_cells $name] 0]} {
+      dict set changed $name resized
+    }
+  }
+  return $changed
+}
+
+# The clock wires stay where they are during routing, so a new cell under a
+# clock wire on li1 or met1, or a site from it, could find no way into its
+# pins. Those sites are blocked while the new cells are placed.
+proc clock_wire_blockages {} {
+  set block [ord::get_db_block]
+  set margin [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net_name [dict keys $::clock_connections] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {li1 met1}} {
+        continue
+      }
+      set box [$shape getBox]
+      lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
+        [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
+  }
+  return $blockages
+}
+
+# Only new and resized cells are legalized. Every other cell is locked
+# around the placement and then given back its own status.
+proc place_changed_cells {} {
+  set changed [changed_cells]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockages [clock_wire_blockages]
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+place_changed_cells
+
+# cells touched: added, resized, or moved from where they stood
+proc touched_cells {} {
+  set touched [changed_cells]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $touched $name] && [dict exists $::start_cells $name]
+        && [lrange [dict get $::start_cells $name] 1 2] ne [$inst getLocation]} {
+      dict set touched $name moved
+    }
+  }
+  return $touched
+}
+
+set max_touched 3000
+set touched [touched_cells]
+if {[dict size $touched] > $max_touched} {
+  error "the ECO touches [dict size $touched] instances, more than $max_touched"
+}
+
+# frozen parts unchanged
+foreach {name kind} $touched {
+  set inst [$block findInst $name]
+  if {$kind ne "added" && ([[$inst getMaster] isSequential] || [$inst isDoNotTouch])} {
+    error "frozen instance $name was $kind"
+  }
+}
+dict for {net_name pins} $clock_connections {
+  set now {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    lappend now [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {[lsort $now] ne $pins} {
+    error "clock net $net_name has other pins than in the base revision"
+  }
+}
+
+# The nets of every touched cell are routed anew.
+set rerouted_nets [dict create]
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set rerouted_nets [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# clock wires held
+#
+# The router moves wires that are in its way, clock wires too, whatever
+# their status. While it runs, each clock net is made special and its wire
+# is copied into special wiring, which the router leaves as it is. The net
+# then gets its own wire back.
+proc hold_clock_wires {} {
+  set ::held_clock_wires {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net_name [dict keys $::clock_connections] {
+    set net [[ord::get_db_block] findNet $net_name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $special_wire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend ::held_clock_wires $net $wire $special_wire
+  }
+}
+
+proc release_clock_wires {} {
+  foreach {net wire special_wire} $::held_clock_wires {
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# detailed route and antennas
+#
+# A rerouted long net can break the antenna rules again. Each round repairs
+# the new violations, legalizes the diodes and routes again.
+proc route_changes {} {
+  hold_clock_wires
+  detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_time_limit $::detail_route_seconds \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1]
+  release_clock_wires
+  if {[file size $::report_dir/eco_drc.rpt] > 0} {
+    error "detailed routing left violations, listed in eco_drc.rpt"
+  }
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_changes
+set antenna_rounds 3
+for {set round 1} {[check_antennas] > 0} {incr round} {
+  if {$round > $antenna_rounds} {
+    error "antenna violations are left after $antenna_rounds rounds of repair"
+  }
+  global_route -start_incremental
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  place_changed_cells
+  global_route -end_incremental
+  route_changes
+}
+
+set touched [touched_cells]
+if {[dict size $touched] > $max_touched} {
+  error "the ECO touches [dict size $touched] instances, more than $max_touched"
+}
+dict for {net_name boxes} [clock_wire_shapes] {
+  if {$boxes ne [dict get $start_clock_wires $net_name]} {
+    error "the wire of clock net $net_name was changed"
+  }
+}
+
+# fillers back
+#
+# A removed filler returns where no touched cell took its sites, and the
+# remaining gaps are filled anew.
+set dbu [$block getDbUnitsPerMicron]
+set site_dbu [expr {round($site_width * $dbu)}]
+set taken [dict create]
+foreach name [dict keys $touched] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  for {set site_x $x} {$site_x < $x + $width} {incr site_x $site_dbu} {
+    dict set taken $site_x,$y 1
+  }
+}
+set restored_fills 0
+foreach fill $removed_fills {
+  lassign $fill name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set free 1
+  for {set site_x $x} {$site_x < $x + [$master getWidth]} {incr site_x $site_dbu} {
+    if {[dict exists $taken $site_x,$y]} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored_fills
+}
+set_placement_padding -masters $tie_cell -left 0 -right 0
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
+
+# final DEF and netlist, as the base revision's final stage writes them
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations, listed in eco_antennas.rpt"
+}
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+
+# routed timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_stage eco $timing_scenes
+report_clock_arrivals eco
+
+# report of the changes
+#
+# Hold buffers are the cells that hold repair inserted, in the base revision
+# and here, by their name. Cell area counts the standard cells as the
+# utilization does, without taps, diodes, decap and fill.
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match *decap* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set counts [dict create added 0 resized 0 moved 0]
+foreach kind [dict values $touched] {
+  dict incr counts $kind
+}
+
+set report [open $report_dir/eco_changes.txt w]
+puts $report [format "%-24s %10s %10s" figure start eco]
+lassign [slew_figures] slew_pins test_slew_pins
+puts $report [format "%-24s %10d %10d" slew_pins [dict get $start_figures slew_pins] $slew_pins]
+puts $report [format "%-24s %10d %10d" test_slew_pins [dict get $start_figures test_slew_pins] $test_slew_pins]
+foreach scene $timing_scenes {
+  foreach check {setup hold} side {max min} {
+    puts $report [format "%-24s %10.4f %10.4f" ${check}_$scene [dict get $start_figures ${check}_$scene] \
+      [sta::worst_slack -$side -scene $scene]]
+  }
+}
+lift_ties
+foreach mode {func scan_shift} {
+  puts $report [format "%-24s %10.4f %10.4f" setup_${mode}_ties_lifted [dict get $start_figures signoff_setup_$mode] \
+    [sta::worst_slack -max -scene ${mode}_slow]]
+}
+restore_ties
+puts $report ""
+dict for {kind count} $counts {
+  puts $report [format "instances_%-14s %10d" $kind $count]
+}
+puts $report [format "instances_touched          %8d (at most %d)" [dict size $touched] $max_touched]
+puts $report [format "nets_rerouted              %8d" [dict size $rerouted_nets]]
+puts $report [format "fillers_restored           %8d of %d" $restored_fills [llength $removed_fills]]
+puts $report [format "hold_buffers               %8d" $hold_count]
+puts $report [format "hold_buffer_area_um2       %10.1f" $hold_area]
+puts $report [format "cell_area_um2              %10.1f" $cell_area]
+puts $report [format "hold_buffer_share_pct      %10.3f (under 2)" $hold_share]
+puts $report ""
+foreach name [lsort [dict keys $touched]] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set before [expr {[dict exists $start_cells $name] ? [lindex [dict get $start_cells $name] 0] : "-"}]
+  puts $report [format "%-8s %-60s %-32s %s" [dict get $touched $name] $name $before $master]
+}
+close $report
+
+# the stepping's limits met, as this timer reads them
+if {$slew_pins > 0 || $test_slew_pins > 0} {
+  error "$slew_pins pins, and $test_slew_pins with the test ports free, are over the transition limit"
+}
+foreach scene $timing_scenes {
+  if {[sta::worst_slack -min -scene $scene] < 0} {
+    error "hold is missed in $scene"
+  }
+}
+if {$hold_share >= 2.0} {
+  error "hold buffers take [format %.2f $hold_share]% of the cell area"
+}
