@@ -127,3 +127,50 @@ is read back in a session of its own with nothing else sourced, and written agai
 The SPEF is the flow's one extraction of the routed layout with the platform's RC rules, at nominal values.
 Sign-off extracts again with the kit's minimum, nominal and maximum rules, so timing on this SPEF is an
 estimate at the other corners.
+
+Extended-temperature revision
+-----------------------------
+
+The extended-temperature stepping raises the hold uncertainty of both clocks from 40 ps to 60 ps and, for
+aging, limits transition to 1.0 ns on every net. The base stepping ships without these limits, so both
+databases are handed over. ``constraints/eco_func.sdc`` and ``constraints/eco_scan_shift.sdc`` read the base
+constraints of their mode and then set the two values.
+
+The revision is a timing ECO on the routed base database, which ``make final`` builds unchanged. ``make eco``
+runs ``flow/eco.tcl`` on it and writes ``5_route.odb``, ``6_final.def``, ``6_final.v``, ``5_route.spef``,
+``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``.
+``make eco-gds`` merges its GDS, and ``make eco-equivalence`` proves its netlist equal to the RTL with the
+job of ``make equivalence``. ``signoff/echo_canceller_eco.toml`` signs it off at the same limits, with its
+netlist compared against the frozen one and its layout against the base final DEF.
+
+Function, macros, pins, power grid and clock tree stay as they are, clock wires included. The ECO inserts
+buffers and resizes data-path cells, at most 3,000 instances, and every register keeps its place. The
+script fails when it touches more, leaves a router or antenna violation, changes a clock net, leaves a pin
+over 1.0 ns or a hold miss as the flow times them, or when hold buffers reach 2% of the cell area.
+
+Sign-off times the nets behind tie cells and the trees of ``scan_en`` and ``test_mode`` for slew, which the
+flow holds constant, so the slew repair runs with the ties lifted and the case analysis of the test ports
+removed. The repair keeps 15% of the limit in hand, since sign-off's extraction reads up to 8% more slew on
+long nets. New wires beside a critical path cost it a few ps, and the input budgets count from the register
+nearest the mean clock arrival, which can move a port path by 35 ps. The paths of each mode within 0.1 ns of
+its worst setup slack are therefore sized and buffered to that slack plus 0.1 ns before the new cells are
+placed.
+
+=======================================  ===============  ===============
+Figure                                   Base (run 006)   ECO
+=======================================  ===============  ===============
+hold uncertainty in the constraints      40 ps            60 ps
+setup, func at ss_100C_1v60              +0.291 ns        +0.300 ns
+setup, scan_shift at ss_100C_1v60        +1.743 ns        +1.800 ns
+hold at ff_n40C_1v95, both modes         +0.064 ns        +0.035 ns
+pins over 1.0 ns at ss (flow)            19               0
+with ties and test ports free (flow)     2,105            0
+cells added, resized, moved (sign-off)   -                349, 442, 83
+hold buffers, share of cell area         0.09%            0.09%
+=======================================  ===============  ===============
+
+Sign-off counts a resized cell that the placer shifted as both resized and moved, so its 874 touched
+instances include 83 twice. Sign-off figures of the ECO come from its slack, electrical, frozen and goals
+checks. Hold buffers are the cells that hold repair named ``hold``, 243 of them and all from the base, since
+the ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
+1.177 mm2).
