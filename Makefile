@@ -35,7 +35,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
+# the extended-temperature ECO's constraints belong to its own stage alone
+CONSTRAINTS := $(FUNC_SDC) $(filter-out $(FUNC_SDC) constraints/eco_%.sdc,$(wildcard constraints/*.sdc))
 
 all: final
 
@@ -303,3 +304,4 @@ FORCE:
 
 -include views.mk
 -include checks.mk
+-include eco.mk
