@@ -170,7 +170,6 @@ hold buffers, share of cell area         0.09%            0.09%
 =======================================  ===============  ===============
 
 Sign-off counts a resized cell that the placer shifted as both resized and moved, so its 874 touched
-instances include 83 twice. Sign-off figures of the ECO come from its slack, electrical, frozen and goals
-checks. Hold buffers are the cells that hold repair named ``hold``, 243 of them and all from the base, since
+instances include 83 twice. Sign-off figures of the ECO come from the whole sign-off run 008, which ended SIGNOFF PASS. Hold buffers are the cells that hold repair named ``hold``, 243 of them and all from the base, since
 the ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
 1.177 mm2).
