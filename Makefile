@@ -1,6 +1,9 @@
 DESIGN := echo_canceller
 BUILD_DIR ?= build/$(DESIGN)
-THREADS ?= 6
+# Every build of the layout runs at this thread count, CI's included, since
+# the placer and the routers give another layout at another count. Eight
+# threads fit the 15 cores of the build machine beside one other run.
+override THREADS := 8
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FUNC_SDC ?= $(wildcard constraints/func.sdc)
 

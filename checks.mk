@@ -1,6 +1,6 @@
 CHECKS_DIR := build/checks
-CHECKS_CPUS ?= 0-3
-CHECKS_THREADS ?= 4
+CHECKS_CPUS ?= 0-7
+CHECKS_THREADS ?= $(THREADS)
 PIN = taskset -c $(CHECKS_CPUS)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -86,7 +86,7 @@ test:
 	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
 	  log=$(CHECKS_DIR)/test/$$step.log; start=$$(date +%s); status=0; \
-	  $(PIN) $(MAKE) --no-print-directory $$step THREADS=$(CHECKS_THREADS) > $$log 2>&1 || status=$$?; \
+	  $(PIN) $(MAKE) --no-print-directory $$step > $$log 2>&1 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ]; then \
 	    passed=$$(( passed + 1 )); echo "PASS $$step, $$seconds s: $$(tail -n 1 $$log)"; \

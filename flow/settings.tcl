@@ -2,7 +2,7 @@
 
 set design echo_canceller
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
-set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
