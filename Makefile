@@ -234,7 +234,7 @@ scan-shift-sim-selftest: $(SCAN_SIM_DIR)/6_final.v
 	GATE_LEVEL_SIM='$(gate_level_sim)' scripts/scan_shift_sim/selftest $< $(BUILD_DIR)/scan_chains.txt \
 	  $(SCAN_SIM_DIR)/selftest
 
-# clock trees of the final layout at every corner, from the one routed
+# clock trees of the final layout at every corner, from that corner's routed
 # extraction and the SRAM's typical view
 
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -244,9 +244,14 @@ CHECK_CLOCK_REPORT = $(PYTHON) scripts/check_clock_report.py
 
 .PHONY: clock-report clock-report-selftest
 
-$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb
+RC_CORNERS := max nom min
+RCX_RULES := $(foreach rc,$(RC_CORNERS),$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
+ROUTE_SPEFS := $(foreach rc,$(RC_CORNERS),$(BUILD_DIR)/5_route_$(rc).spef)
+ROUTE_INPUTS += $(RCX_RULES)
 
-$(REPORT_DIR)/clock_%.tsv: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/5_route.spef $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+$(ROUTE_SPEFS): $(BUILD_DIR)/5_route.odb
+
+$(REPORT_DIR)/clock_%.tsv: $(BUILD_DIR)/6_final.def $(ROUTE_SPEFS) $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
   scripts/clock_report.tcl flow/settings.tcl $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 	$(call run_stage,clock_$*,env CLOCK_LIBERTY=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT=$@ \
 	  $(PNR_RUN) scripts/clock_report.tcl)
@@ -286,7 +291,7 @@ clock-report-selftest: $(CLOCK_REPORTS)
 ROOM_CORNERS := ss_100C_1v60 ff_n40C_1v95
 ROOM_MODES := func scan_shift
 ROOM_REPORTS := $(foreach mode,$(ROOM_MODES),$(foreach corner,$(ROOM_CORNERS),$(REPORT_DIR)/eco_room_$(mode)_$(corner).txt))
-ROOM_INPUTS := $(BUILD_DIR)/6_final.def $(BUILD_DIR)/5_route.spef scripts/eco_room.tcl $(CONSTRAINTS) $(SRAM_VIEWS)
+ROOM_INPUTS := $(BUILD_DIR)/6_final.def $(ROUTE_SPEFS) scripts/eco_room.tcl $(CONSTRAINTS) $(SRAM_VIEWS)
 
 .PHONY: eco-room
 

@@ -100,8 +100,17 @@ write_db $build_dir/5_route.odb
 write_def $build_dir/5_route.def
 
 # routed timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+#
+# Each scene takes its own file by read_spef -corner, max RC at the slow
+# corner and min RC at the fast one. A read without -corner would serve
+# every scene.
+dict for {rc_corner rules} $rcx_rules {
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/5_route_$rc_corner.spef
+}
+foreach mode {func scan_shift} {
+  read_spef -corner ${mode}_slow $build_dir/5_route_max.spef
+  read_spef -corner ${mode}_fast $build_dir/5_route_min.spef
+}
 report_stage route $timing_scenes
 report_clock_arrivals route

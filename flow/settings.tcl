@@ -197,4 +197,10 @@ set detail_route_seconds 3600
 set tie_fill_cell sky130_fd_sc_hd__fill_1
 set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The kit's OpenRCX rules by RC corner, and the RC corner of each cell
+# corner. The kit's spef_extractor rules give half the capacitance of these.
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules [dict create max $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
+  nom $rcx_rules_dir/rules.openrcx.sky130A.nom.calibre min $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]
+set rcx_corners [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]

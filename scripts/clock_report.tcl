@@ -4,6 +4,7 @@ set liberty $::env(CLOCK_LIBERTY)
 if {![regexp {__([^_]+_[^_]+_[^_]+)\.lib$} [file tail $liberty] match corner]} {
   error "no corner in the Liberty name $liberty"
 }
+set spef $build_dir/5_route_[dict get $rcx_corners $corner].spef
 set start [clock seconds]
 set_thread_count $thread_count
 
@@ -16,12 +17,12 @@ read_liberty $sram_lib
 read_def $build_dir/6_final.def
 
 # The constraints see a built tree, so the port budgets take their
-# reference pins. The routed extraction serves every corner.
+# reference pins. Each corner reads its own RC corner's extraction.
 set ::clock_tree_built 1
 set sdc_file [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/5_route.spef
+read_spef $spef
 
 # early and late arrival of the clock's rising source edge at a pin, on
 # whichever edge of the pin it arrives
@@ -93,7 +94,7 @@ foreach check {setup hold} {
 
 # trees, sinks and slews of each clock
 set lines [list [join [list corner $corner $liberty] \t] [join [list layout $build_dir/6_final.def] \t] \
-  [join [list parasitics $build_dir/5_route.spef] \t]]
+  [join [list parasitics $spef] \t]]
 set worst_slews {}
 foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set clock [get_clocks $name]
