@@ -32,7 +32,7 @@ $(ECO_BUILD_DIR)/base_6_final.v: $(BUILD_DIR)/6_final.def scripts/views/netlist.
 # repair, routing, fill, final DEF and netlist, extraction and the report of the changes
 
 ECO_INPUTS = flow/eco.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) \
-  $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(ECO_VIEWS)
+  $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(RCX_RULES) $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(ECO_VIEWS)
 
 $(ECO_BUILD_DIR)/5_route.odb.sha256: $(BUILD_DIR)/5_route.odb $(ECO_VIEWS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION))
@@ -40,7 +40,9 @@ $(ECO_BUILD_DIR)/5_route.odb.sha256: $(BUILD_DIR)/5_route.odb $(ECO_VIEWS) FORCE
 $(ECO_BUILD_DIR)/5_route.odb: $(ECO_BUILD_DIR)/5_route.odb.sha256
 	$(call run_stage,eco,env BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) $(PNR_RUN) flow/eco.tcl)
 
-$(ECO_BUILD_DIR)/5_route.def $(ECO_BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/6_final.v $(ECO_BUILD_DIR)/5_route.spef \
+ECO_ROUTE_SPEFS := $(foreach rc,$(RC_CORNERS),$(ECO_BUILD_DIR)/5_route_$(rc).spef)
+
+$(ECO_BUILD_DIR)/5_route.def $(ECO_BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/6_final.v $(ECO_ROUTE_SPEFS) \
   $(ECO_REPORT_DIR)/eco_changes.txt: $(ECO_BUILD_DIR)/5_route.odb
 
 # GDS merged from the cells' and the SRAM's own layouts, as the base's final stage does

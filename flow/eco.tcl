@@ -29,7 +29,10 @@ set_mode func
 source $rc_script
 set_dont_use $dont_use_cells
 run_hook eco
-read_spef $base_dir/5_route.spef
+foreach mode {func scan_shift} {
+  read_spef -corner ${mode}_slow $base_dir/5_route_max.spef
+  read_spef -corner ${mode}_fast $base_dir/5_route_min.spef
+}
 source flow/reports.tcl
 report_stage eco_start $timing_scenes
 
@@ -485,10 +488,16 @@ if {$antenna_violations > 0} {
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
-# routed timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+# routed timing on extracted wires, max RC at the slow corner and min RC at
+# the fast one, as the base revision reads them
+dict for {rc_corner rules} $rcx_rules {
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/5_route_$rc_corner.spef
+}
+foreach mode {func scan_shift} {
+  read_spef -corner ${mode}_slow $build_dir/5_route_max.spef
+  read_spef -corner ${mode}_fast $build_dir/5_route_min.spef
+}
 report_stage eco $timing_scenes
 report_clock_arrivals eco
 
