@@ -8,13 +8,14 @@ HANDOFF_CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 HANDOFF_LIBERTY_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
-HANDOFF_FILES := $(DESIGN).lef $(HANDOFF_LIBERTY_FILES) $(DESIGN).v $(DESIGN).pg.v $(DESIGN).spef \
+HANDOFF_SPEF_FILES := $(foreach rc,$(RC_CORNERS),$(DESIGN)_$(rc).spef)
+HANDOFF_FILES := $(DESIGN).lef $(HANDOFF_LIBERTY_FILES) $(DESIGN).v $(DESIGN).pg.v $(HANDOFF_SPEF_FILES) \
   $(HANDOFF_SDC_FILES) $(DESIGN).gds
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.sha256
 
 HANDOFF_LAYOUT := $(BUILD_DIR)/6_final.def flow/settings.tcl $(KIT_FILES) $(SRAM_VIEWS)
-HANDOFF_PARASITICS := $(BUILD_DIR)/5_route.spef
+HANDOFF_PARASITICS := $(ROUTE_SPEFS)
 HANDOFF_CONSTRAINTS := constraints/common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: views views-check views-check-selftest
@@ -42,9 +43,9 @@ $(HANDOFF_DIR)/$(DESIGN).pg.v: $(HANDOFF_LAYOUT) scripts/views/netlist.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,views_supply_netlist,env HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_PINS=1 $(PNR_RUN) scripts/views/netlist.tcl)
 
-# parasitics of the one routed extraction
+# parasitics of the routed extraction, one file an RC corner
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_PARASITICS)
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/5_route_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,7 +82,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_CONSTRAINTS) $(HANDO
 VIEWS_CLOCKS := func:core_clk=9.042 func:apb_clk=20 scan_shift:core_clk=40 scan_shift:apb_clk=40
 VIEWS_PHYSICAL_CELLS := sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd)_
 CHECK_VIEWS = $(PYTHON) scripts/views/check_views.py --design $(DESIGN) --def $(BUILD_DIR)/6_final.def \
-  --netlist $(DESIGN).v --supply-netlist $(DESIGN).pg.v --lef $(DESIGN).lef --spef $(DESIGN).spef --gds $(DESIGN).gds \
+  --netlist $(DESIGN).v --supply-netlist $(DESIGN).pg.v --lef $(DESIGN).lef $(addprefix --spef ,$(HANDOFF_SPEF_FILES)) --gds $(DESIGN).gds \
   $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(DESIGN)_$(mode).sdc) \
   $(addprefix --clock ,$(VIEWS_CLOCKS)) --manifest $(notdir $(HANDOFF_MANIFEST)) --physical-cells '$(VIEWS_PHYSICAL_CELLS)'
@@ -147,7 +148,7 @@ views-check-selftest: $(HANDOFF_MANIFEST)
 	  clock apb_clk is missing in mode scan_shift)
 	$(call views_check_case,sdc_library,$(call views_edit,$(DESIGN)_func.sdc,\
 	  sed -e '0$(COMMA)/set_driving_cell/s/-lib_cell/-library sky130_fd_sc_hd__ss_100C_1v60 &/'),set_driving_cell names a library)
-	$(call views_check_case,missing_spef,rm $(DESIGN).spef,$(DESIGN).spef is missing)
+	$(call views_check_case,missing_spef,rm $(DESIGN)_min.spef,$(DESIGN)_min.spef is missing)
 	$(call views_check_case,manifest,$(call views_edit,$(notdir $(HANDOFF_MANIFEST)),awk 'NR == 1 { $$1 = sprintf("%064d"$(COMMA) 0) } 1' OFS='  '),\
 	  does not match the file)
 	$(call views_read_back_case,read_back_liberty,$(call views_edit,$(VIEWS_CASE_LIBERTY),sed -e '$$d'),\

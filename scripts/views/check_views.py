@@ -377,7 +377,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILE")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE")
     parser.add_argument("--clock", action="append", default=[], help="MODE:CLOCK=PERIOD_NS")
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", action="append", default=[], help="one file for each RC corner")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--physical-cells", required=True, help="regular expression of the cells left out")
@@ -395,12 +395,14 @@ def main():
             periods.setdefault(mode, {})[clock] = float(value)
         if not liberties or not sdcs or set(periods) != set(sdcs):
             raise ViewError("every mode needs its SDC and clocks, and one corner at least is needed")
+        if not arguments.spef:
+            raise ViewError("one SPEF at least is needed")
     except (ViewError, ValueError) as error:
         print(f"views-check: {error}")
         return 2
 
     names = [arguments.netlist, arguments.supply_netlist, arguments.lef, *liberties.values(), *sdcs.values(),
-             arguments.spef, arguments.gds]
+             *arguments.spef, arguments.gds]
     path = {name: os.path.join(arguments.folder, name) for name in names + [arguments.manifest]}
     present = set()
     for name, file in path.items():
@@ -467,7 +469,8 @@ def main():
             run(check_liberty, name, corner, arguments.design, ports, supplies, clocks)
     for mode, name in sdcs.items():
         run(check_sdc, name, mode, periods[mode])
-    run(check_spef, arguments.spef, arguments.design)
+    for name in arguments.spef:
+        run(check_spef, name, arguments.design)
     run(check_gds, arguments.gds, arguments.design)
     run(check_manifest, arguments.manifest, arguments.folder, names)
 

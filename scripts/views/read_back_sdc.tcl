@@ -9,7 +9,7 @@ read_lef $sram_lef
 read_liberty $slow_lib
 read_liberty $sram_lib
 read_def $build_dir/6_final.def
-read_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route_max.spef
 read_sdc $::env(HANDOFF_FLAT_SDC)
 
 write_sdc $::env(HANDOFF_SDC_COPY)

@@ -10,10 +10,11 @@ read_liberty $slow_lib
 read_liberty $sram_lib
 read_def $build_dir/6_final.def
 
-# port budgets against the routed arrivals, as sign-off reads them
-read_spef $build_dir/5_route.spef
+# port budgets against the routed arrivals, as sign-off reads them, with the
+# slow corner's max RC
+read_spef $build_dir/5_route_max.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-read_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route_max.spef
 
 write_sdc $::env(HANDOFF_FLAT_SDC)
