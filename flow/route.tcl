@@ -108,9 +108,19 @@ dict for {rc_corner rules} $rcx_rules {
   extract_parasitics -ext_model_file $rules
   write_spef $build_dir/5_route_$rc_corner.spef
 }
-foreach mode {func scan_shift} {
-  read_spef -corner ${mode}_slow $build_dir/5_route_max.spef
-  read_spef -corner ${mode}_fast $build_dir/5_route_min.spef
+proc read_route_parasitics {} {
+  foreach mode {func scan_shift} {
+    read_spef -corner ${mode}_slow $::build_dir/5_route_max.spef
+    read_spef -corner ${mode}_fast $::build_dir/5_route_min.spef
+  }
 }
+read_route_parasitics
+
+# The port budgets still count from the clock tree's arrivals before
+# routing. Read again on the extracted wires, they count from the routed
+# arrivals as at sign-off, and the parasitics are read once more since a
+# load set after them is timed wrongly.
+read_scene_constraints
+read_route_parasitics
 report_stage route $timing_scenes
 report_clock_arrivals route
