@@ -87,14 +87,14 @@ File                               Content                     Made from        
                                                                the final DEF               met5 and the wells
 ``echo_canceller_<corner>.lib``    timing model in func mode   ``write_timing_model``,     SRAM typical only, block
                                    (ss_100C_1v60,              one session a corner,       derates inside, no scan
-                                   tt_025C_1v80,               with the routed SPEF        mode
+                                   tt_025C_1v80,               with its corner's SPEF      mode
                                    ff_n40C_1v95)
 ``echo_canceller.v``               netlist                     ``write_verilog`` on the    no fill, decap or tap
                                                                final DEF                   cells
 ``echo_canceller.pg.v``            netlist with supply pins    ``write_verilog             no fill, decap or tap
                                                                -include_pwr_gnd``          cells
-``echo_canceller.spef``            parasitics                  copy of the routed          one extraction, nominal
-                                                               extraction                  RC only
+``echo_canceller_<rc>.spef``       parasitics at each RC       copies of the routed        the flow's extraction, not
+                                   corner (max, nom, min)      extractions                 sign-off's
 ``echo_canceller_func.sdc``,       flat constraints of each    ``write_sdc`` after the     reference pins chosen at
 ``echo_canceller_scan_shift.sdc``  mode                        mode's SDC, one session     the slow corner
                                                                a mode
@@ -124,9 +124,10 @@ cells are loaded for it, since with several libraries ``write_sdc`` names the fi
 ``set_driving_cell``. The block's own SDC picks the reference register again at each corner. Each flat file
 is read back in a session of its own with nothing else sourced, and written again to the same text.
 
-The SPEF is the flow's one extraction of the routed layout with the platform's RC rules, at nominal values.
-Sign-off extracts again with the kit's minimum, nominal and maximum rules, so timing on this SPEF is an
-estimate at the other corners.
+The routed layout is extracted three times with the kit's maximum, nominal and minimum RC rules, which go
+with the slow, typical and fast corners. Each corner's timing model is written on its own SPEF. Sign-off
+extracts again with its own engine, and the flow's maximum extraction holds about 10% more capacitance than
+sign-off's slow one, so the flow reads setup at the slow corner a little pessimistically.
 
 Extended-temperature revision
 -----------------------------
@@ -137,7 +138,7 @@ databases are handed over. ``constraints/eco_func.sdc`` and ``constraints/eco_sc
 constraints of their mode and then set the two values.
 
 The revision is a timing ECO on the routed base database, which ``make final`` builds unchanged. ``make eco``
-runs ``flow/eco.tcl`` on it and writes ``5_route.odb``, ``6_final.def``, ``6_final.v``, ``5_route.spef``,
+runs ``flow/eco.tcl`` on it and writes ``5_route.odb``, ``6_final.def``, ``6_final.v``, the SPEF of each RC corner,
 ``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``.
 ``make eco-gds`` merges its GDS, and ``make eco-equivalence`` proves its netlist equal to the RTL with the
 job of ``make equivalence``. ``signoff/echo_canceller_eco.toml`` signs it off at the same limits, with its

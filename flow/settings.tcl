@@ -180,8 +180,9 @@ set clock_skew_limit 0.6
 set clock_buffer sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.05
 
-# Setup repair keeps 0.1 ns in hand at every stage, since the routed layout
-# read 0.08 ns better in the flow than at sign-off.
+# Setup repair keeps 0.1 ns in hand on estimated wires, since on the
+# platform's nominal extraction the routed layout read 0.08 ns better in the
+# flow than at sign-off.
 set setup_margin 0.1
 
 # routing
