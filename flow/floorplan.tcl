@@ -137,10 +137,8 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 pdngen
 
 # scan flops
-if {[file exists flow/scan_replace.tcl]} {
-  source flow/scan_replace.tcl
-  global_connect
-}
+source flow/scan_replace.tcl
+global_connect
 
 check_power_grid -net $power_net -floorplanning
 check_power_grid -net $ground_net -floorplanning

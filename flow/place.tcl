@@ -16,13 +16,9 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 # Scan chains are stitched by location on a first, untimed placement, while
 # scan_out is still driven by its tie cell alone. The timed placement then
 # goes on from there, and its repairs see the chains.
-if {[file exists flow/scan_stitch.tcl]} {
-  global_placement -density $place_density
-  source flow/scan_stitch.tcl
-  global_placement -incremental -timing_driven -density $place_density
-} else {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
 
 # The legalizer takes a density-limited blockage for a full one and would
 # clear the bands, so the band blockages turn soft once the cells have been
