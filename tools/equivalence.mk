@@ -8,6 +8,9 @@ EQUIVALENCE_HINTS := $(BUILD_DIR)/synth/stages
 EQUIVALENCE_WALL_S ?= 1200
 EQUIVALENCE_JOB = $(PYTHON) tools/eqcheck_job.py
 
+# the ECO's rules need its folders, so eco.mk includes them after defining those
+ECO_EQUIVALENCE_RULES := tools/eco_equivalence.mk
+
 .PHONY: eqcheck eqcheck-selftest equivalence equivalence-selftest
 
 equivalence: eqcheck
