@@ -56,35 +56,19 @@ $(ECO_BUILD_DIR)/6_final.gds: $(ECO_BUILD_DIR)/6_final.gds.sha256
 
 eco-gds: $(ECO_BUILD_DIR)/6_final.gds
 
-# equivalence of the ECO netlist with the RTL
-#
-# The base revision's job file and reference serve unchanged, since the job
-# names its netlist by a path within its own folder.
+# equivalence of the ECO netlist
 
 ECO_CHECKS_DIR := $(ECO_BUILD_DIR)/checks
 ECO_NETLIST := $(ECO_CHECKS_DIR)/5_route.v
-ECO_EQUIVALENCE_DIR := $(ECO_CHECKS_DIR)/equivalence
-ECO_EQUIVALENCE_RESULT := $(ECO_CHECKS_DIR)/equivalence.txt
 
 $(ECO_NETLIST): $(ECO_BUILD_DIR)/5_route.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(PIN) $(PNR_RUN) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	  || { tail -n 20 $(@:.v=.log); exit 1; }
 
-ifdef EQUIVALENCE_RUN
-$(ECO_EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/job.yaml
-	@mkdir -p $(@D)/in
-	cp $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/reference.v.boxes $(@D)/in/
-	cp $< $@
-
-$(ECO_EQUIVALENCE_DIR)/in/netlist.v: $(ECO_NETLIST) tools/eqcheck_job.py
-	@mkdir -p $(@D)
-	$(EQUIVALENCE_JOB) netlist --top $(DESIGN) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED_PORTS)) $< $@
-
-eco-equivalence: $(ECO_EQUIVALENCE_DIR)/job.yaml $(ECO_EQUIVALENCE_DIR)/in/netlist.v
-	@echo "eco-equivalence: $(ECO_NETLIST) against the RTL, log in $(ECO_EQUIVALENCE_DIR)/run.log"
-	@$(call equivalence_proof,$(ECO_EQUIVALENCE_DIR),$(ECO_NETLIST),$(ECO_EQUIVALENCE_RESULT))
+ifdef ECO_EQUIVALENCE_RULES
+include $(ECO_EQUIVALENCE_RULES)
 else
 eco-equivalence:
-	@echo "$@: no equivalence checker is configured (tools/equivalence.mk is missing)"; exit 1
+	@echo "$@: no equivalence checker is configured"; exit 1
 endif
