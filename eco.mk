@@ -56,6 +56,27 @@ $(ECO_BUILD_DIR)/6_final.gds: $(ECO_BUILD_DIR)/6_final.gds.sha256
 
 eco-gds: $(ECO_BUILD_DIR)/6_final.gds
 
+# supply wiring and macros frozen
+#
+# Sign-off compares met5 and via4 only, so the whole of every special net, the
+# special pins and the macro places are compared here with the base DEF.
+
+ECO_FROZEN_CHECK = $(PYTHON) scripts/eco/check_frozen.py --macro $(SRAM) --macro-count 12 --supply VDD --supply VSS
+ECO_FROZEN_RESULT := $(ECO_BUILD_DIR)/checks/frozen.txt
+ECO_FROZEN_SELFTEST_DIR := $(ECO_BUILD_DIR)/checks/frozen_selftest
+
+.PHONY: eco-frozen-check eco-frozen-check-selftest
+
+eco-frozen-check: $(BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/6_final.def
+	@mkdir -p $(dir $(ECO_FROZEN_RESULT))
+	$(ECO_FROZEN_CHECK) --report $(ECO_FROZEN_RESULT) $^
+
+# a moved strap, a dropped via, a moved macro, a truncated file, an unparsed
+# line and a missing file must each fail with its own message
+eco-frozen-check-selftest: $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/eco/check_frozen_selftest.py --check scripts/eco/check_frozen.py --macro $(SRAM) \
+	  --dir $(ECO_FROZEN_SELFTEST_DIR) $<
+
 # equivalence of the ECO netlist
 
 ECO_CHECKS_DIR := $(ECO_BUILD_DIR)/checks
