@@ -5,6 +5,9 @@
 
 ECO_BUILD_DIR := build/$(DESIGN)_eco
 ECO_REPORT_DIR := $(ECO_BUILD_DIR)/reports
+ECO_CHECKS_DIR := $(ECO_BUILD_DIR)/checks
+ECO_HANDOFF_DIR := $(ECO_BUILD_DIR)/handoff
+ECO_BASE_NETLIST := $(ECO_BUILD_DIR)/base_6_final.v
 ECO_CONSTRAINTS := constraints/eco_func.sdc constraints/eco_scan_shift.sdc
 ECO_VIEWS := $(addprefix $(ECO_BUILD_DIR)/views/,$(notdir $(SRAM_VIEWS)))
 
@@ -17,16 +20,16 @@ $(ECO_BUILD_DIR)/%: private LOG_DIR := $(ECO_BUILD_DIR)/logs
 
 .PHONY: eco eco-gds eco-equivalence
 
-eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/base_6_final.v
+eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST)
 
 # run-time views of the SRAM, as the base build made them
 $(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the frozen netlist, the base revision's final one, which sign-off proves the
-# ECO netlist equal to
-$(ECO_BUILD_DIR)/base_6_final.v: $(BUILD_DIR)/6_final.def scripts/views/netlist.tcl flow/settings.tcl $(KIT_FILES) $(SRAM_VIEWS)
+# the frozen netlist, the base revision's final one, which sign-off and
+# make eco-base-equivalence prove the ECO netlist equal to
+$(ECO_BASE_NETLIST): $(BUILD_DIR)/6_final.def scripts/views/netlist.tcl flow/settings.tcl $(KIT_FILES) $(SRAM_VIEWS)
 	$(call run_stage,eco_base_netlist,env HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_PINS=0 $(PNR_RUN) scripts/views/netlist.tcl)
 
 # repair, routing, fill, final DEF and netlist, extraction and the report of the changes
@@ -62,8 +65,8 @@ eco-gds: $(ECO_BUILD_DIR)/6_final.gds
 # special pins and the macro places are compared here with the base DEF.
 
 ECO_FROZEN_CHECK = $(PYTHON) scripts/eco/check_frozen.py --macro $(SRAM) --macro-count 12 --supply VDD --supply VSS
-ECO_FROZEN_RESULT := $(ECO_BUILD_DIR)/checks/frozen.txt
-ECO_FROZEN_SELFTEST_DIR := $(ECO_BUILD_DIR)/checks/frozen_selftest
+ECO_FROZEN_RESULT := $(ECO_CHECKS_DIR)/frozen.txt
+ECO_FROZEN_SELFTEST_DIR := $(ECO_CHECKS_DIR)/frozen_selftest
 
 .PHONY: eco-frozen-check eco-frozen-check-selftest
 
@@ -77,9 +80,8 @@ eco-frozen-check-selftest: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/eco/check_frozen_selftest.py --check scripts/eco/check_frozen.py --macro $(SRAM) \
 	  --dir $(ECO_FROZEN_SELFTEST_DIR) $<
 
-# equivalence of the ECO netlist
+# equivalence of the ECO netlist with the RTL and with the frozen netlist
 
-ECO_CHECKS_DIR := $(ECO_BUILD_DIR)/checks
 ECO_NETLIST := $(ECO_CHECKS_DIR)/5_route.v
 
 $(ECO_NETLIST): $(ECO_BUILD_DIR)/5_route.odb scripts/write_netlist.tcl
@@ -90,6 +92,6 @@ $(ECO_NETLIST): $(ECO_BUILD_DIR)/5_route.odb scripts/write_netlist.tcl
 ifdef ECO_EQUIVALENCE_RULES
 include $(ECO_EQUIVALENCE_RULES)
 else
-eco-equivalence:
+eco-equivalence eco-base-equivalence eco-base-equivalence-selftest:
 	@echo "$@: no equivalence checker is configured"; exit 1
 endif
