@@ -109,6 +109,69 @@ def job(args):
         out.write("\n".join(lines) + "\n")
 
 
+def netlist_job(args):
+    design = json.load(open(args.design))
+    clocks = [clock["port"] for clock in design.get("clocks") or []]
+    if not clocks:
+        fail(f"{args.design} lists no clock")
+
+    def quoted(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    # No mode key, so registers are compared one to one from the first frame,
+    # and no key that lets something off is set.
+    lines = [
+        f"input_paths: {quoted([args.reference, args.candidate])}",
+        f"verilog_design1_top: '{design['top']}'",
+        f"verilog_design2_top: '{design['top']}'",
+        f"liberty_files: {quoted(os.path.realpath(path) for path in args.lib)}",
+        "registers: paired",
+        f"clock: {quoted(clocks)}",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def incomplete(report):
+    """Reasons why a proof leaves part of the design unproved."""
+    reasons = []
+    comparison = report.get("comparison") or {}
+    if comparison.get("compare_points_compared") != comparison.get("compare_points_comparable"):
+        reasons.append(f"{comparison.get('compare_points_compared')} of "
+                       f"{comparison.get('compare_points_comparable')} compare points compared")
+    for design in report.get("designs") or []:
+        points = design.get("compare_points") or {}
+        for key in ("open", "agreed_open", "broken", "one_sided"):
+            if points.get(key) != 0:
+                reasons.append(f"{design.get('role')}: {key} compare points {points.get(key)}")
+        skipped = {key: value for key, value in (points.get("skipped") or {}).items() if value}
+        if skipped:
+            reasons.append(f"{design.get('role')}: compare points skipped {skipped}")
+    unpaired = (report.get("registers") or {}).get("unpaired")
+    if unpaired != [0, 0]:
+        reasons.append(f"unpaired registers {unpaired}")
+    if not report.get("designs"):
+        reasons.append("the report lists no design")
+    return reasons
+
+
+def open_point(args):
+    report = json.load(open(args.report))
+    report["verdict"] = "EQUIVALENT"
+    report["exit_code"] = 0
+    report["registers"] = dict(report.get("registers") or {}, unpaired=[0, 0])
+    for design in report["designs"]:
+        design["compare_points"].update(open=0, agreed_open=0, broken=0, one_sided=0)
+        design["compare_points"]["skipped"] = {}
+    report["designs"][-1]["compare_points"]["agreed_open"] = 1
+    with open(args.output, "w") as out:
+        json.dump(report, out, indent=1)
+
+
 def result(args):
     verdict, claim = None, ""
     try:
@@ -121,7 +184,12 @@ def result(args):
     if verdict is None:
         line = f"NO RESULT (exit {args.status}): {args.candidate} has no readable report, see {args.log}"
     else:
-        line = f"{verdict} (exit {args.status}): {args.candidate} against the RTL, {claim}"
+        line = f"{verdict} (exit {args.status}): {args.candidate} against {args.against}, {claim}"
+    if passed and args.complete:
+        reasons = incomplete(report)
+        if reasons:
+            passed = False
+            line = f"INCOMPLETE (exit {args.status}): {args.candidate} against {args.against}, " + "; ".join(reasons)
     with open(args.output, "w") as out:
         out.write(line + "\n")
     print(line)
@@ -158,8 +226,26 @@ def main():
     command.add_argument("--report", required=True)
     command.add_argument("--candidate", required=True)
     command.add_argument("--log", required=True)
+    command.add_argument("--against", default="the RTL", help="what the reference is, for the result line")
+    command.add_argument("--complete", action="store_true",
+                         help="fail a proof that leaves a compare point or register unproved")
     command.add_argument("output")
     command.set_defaults(run=result)
+
+    command = commands.add_parser("netlist-job", help="write the job file of a netlist against a netlist")
+    command.add_argument("--design", required=True, help="design.json, for the top and the clocks")
+    command.add_argument("--reference", required=True, help="reference netlist, relative to the run folder")
+    command.add_argument("--candidate", required=True, help="netlist, relative to the run folder")
+    command.add_argument("--lib", action="append", required=True)
+    command.add_argument("--threads", type=int, default=4)
+    command.add_argument("--wall", type=int, required=True, help="budget in seconds")
+    command.add_argument("output")
+    command.set_defaults(run=netlist_job)
+
+    command = commands.add_parser("open-point", help="copy a report as a pass with one compare point left open, for the self-test")
+    command.add_argument("report")
+    command.add_argument("output")
+    command.set_defaults(run=open_point)
 
     args = parser.parse_args()
     args.run(args)

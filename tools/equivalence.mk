@@ -36,13 +36,13 @@ $(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR
 	  --threads $(CHECKS_THREADS) --wall $(EQUIVALENCE_WALL_S) $@
 
 # only exit 0 is a proof: 1 is a difference, 2 no answer and above that a refusal
-# $(1) run folder, $(2) netlist named in the result, $(3) result file
+# $(1) run folder, $(2) netlist named in the result, $(3) result file, $(4) more options of the result
 define equivalence_proof
 	status=0; \
 	( cd "$$(realpath $(1))" && rm -f report.json eqcheck.log && \
 	  $(PIN) timeout $$(( $(EQUIVALENCE_WALL_S) + 300 )) eqcheck --config job.yaml > run.log 2>&1 ) || status=$$?; \
 	$(EQUIVALENCE_JOB) result --status $$status --report $(1)/report.json --candidate $(2) \
-	  --log $(1)/run.log $(3)
+	  --log $(1)/run.log $(4) $(3)
 endef
 
 eqcheck: $(EQUIVALENCE_DIR)/job.yaml
