@@ -7,7 +7,8 @@ import re
 import sys
 
 WIRE_STATUS = {"COVER", "FIXED", "ROUTED", "SHIELD"}
-NET_PROPERTIES = {"SOURCE", "USE", "PATTERN", "ESTCAP", "WEIGHT", "PROPERTY", "VOLTAGE", "FIXEDBUMP", "ORIGINAL"}
+NET_PROPERTIES = {"SOURCE": 1, "USE": 1, "PATTERN": 1, "ESTCAP": 1, "WEIGHT": 1, "VOLTAGE": 1, "FIXEDBUMP": 0,
+                  "ORIGINAL": 1, "PROPERTY": None}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 NUMBER = re.compile(r"^-?\d+$")
 
@@ -139,6 +140,9 @@ def parse_segment(tokens, status):
             via = [tokens.take()]
             if via[0] == "MASK":
                 via = [tokens.take()]
+            if NUMBER.match(via[0]) or via[0] in (")", "*"):
+                tokens.index -= 1
+                tokens.fail("via name")
             if tokens.peek() in ORIENTS:
                 via.append(tokens.take())
             if tokens.peek() == "DO":
@@ -187,8 +191,11 @@ def parse_special_net(path, line, words):
             kind, text, vias = "shape", " ".join(shape), []
         elif word == "+" and tokens.peek() in NET_PROPERTIES:
             prop = [tokens.take()]
-            while tokens.peek() not in ("+", ";", None):
+            count = NET_PROPERTIES[prop[0]]
+            while tokens.peek() not in ("+", ";", None) and (count is None or len(prop) <= count):
                 prop.append(tokens.take())
+            if tokens.peek() not in ("+", ";"):
+                tokens.fail(f"{prop[0]} value")
             properties.append(" ".join(prop))
             continue
         else:
@@ -313,7 +320,6 @@ def main():
         problems = compare(base, eco, args.supply, args.macro_count)
     except DefError as error:
         problems = [str(error)]
-        base = eco = None
 
     if problems:
         lines = [f"FROZEN FAIL: {problem}" for problem in problems]
