@@ -99,7 +99,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v.sha256
 
 # floorplan, macros, pins, taps, power grid and scan flops
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl $(wildcard flow/scan_replace.tcl) \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl flow/scan_replace.tcl \
   $(wildcard $(FLOW_HOOKS)/floorplan.tcl) $(BUILD_DIR)/1_synth.v $(KIT_FILES) $(SRAM_VIEWS)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -112,7 +112,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.odb.sha256
 
 # placement, scan stitching, repair and the placed timing
 
-PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard flow/scan_stitch.tcl) \
+PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl flow/scan_stitch.tcl \
   $(wildcard $(FLOW_HOOKS)/place.tcl) $(BUILD_DIR)/2_floorplan.odb $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 
 place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png $(REPORT_DIR)/place_congestion.png
@@ -204,7 +204,7 @@ $(eval $(call picture,final,6_final,cells))
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(CHECK_FLOORPLAN) $(if $(wildcard flow/scan_stitch.tcl),,--unstitched) \
+	$(CHECK_FLOORPLAN) \
 	  --floorplan $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/3_place.def
 
 # The committed cases must match their generator, and each must fail exactly

@@ -103,9 +103,10 @@ test:
 
 .PHONY: signoff
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
 	$(MAKE) --no-print-directory scan-shift-sim clock-report
-	$(MAKE) --no-print-directory eco eco-gds eco-equivalence
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(CHECKS_DIR)/signoff_eco
+	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
+	  eco-frozen-check eco-frozen-check-selftest
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(CHECKS_DIR)/signoff_eco
 	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff/report.json
 	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff_eco/report.json

@@ -536,13 +536,10 @@ class Checker:
                 return None
         return None
 
-    def check_scan(self, unstitched):
+    def check_scan(self):
         components = self.design["components"]
         flops = [name for name, c in components.items() if FLOP.search(c["master"])]
         plain = [name for name in flops if not SCAN_FLOP.search(components[name]["master"])]
-        if unstitched:
-            print(f"SKIP scan chains: the flow does not stitch chains yet ({len(flops) - len(plain)} of {len(flops)} flops are scan flops)")
-            return
         pin_net = self.connectivity()
         self.pin_net = pin_net
         s = self.settings
@@ -600,7 +597,6 @@ def main():
                                      epilog="Exits 1 on any miss and 2 when a check cannot run.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--unstitched", action="store_true", help="the flow has no scan stitching yet")
     parser.add_argument("--floorplan", help="DEF of the floorplan after the scan swap, on which utilization is measured")
     parser.add_argument("--pending", default="signoff/pending",
                         help="list of open misses; rows check_floorplan.NAME make a miss of that check OPEN")
@@ -632,7 +628,7 @@ def main():
     checker.run("utilization", lambda: checker.check_utilization(floorplan))
     checker.run("pin sides", checker.check_pins)
     checker.run("routing layers", checker.check_layers)
-    checker.run("scan chains", lambda: checker.check_scan(args.unstitched))
+    checker.run("scan chains", lambda: checker.check_scan())
     for key in sorted(set(checker.pending) - checker.reported):
         print(f"FAIL pending: check_floorplan.{key} names no check")
         checker.failed = True
