@@ -15,4 +15,5 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 006  2026-12-24  41c9e83   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 007  2026-12-24  8b89f0c   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 008  2026-12-24  3eb63c0   ECO (PASS)       +0.300    0         +0.035    -         0      1.178 mm2
+009  2026-12-24  fe7ac68   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
