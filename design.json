@@ -69,7 +69,8 @@
       "+test=level",
       "+test=misc",
       "+test=resets",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=apb"
     ]
   },
   "spec": "doc/spec.rst",
