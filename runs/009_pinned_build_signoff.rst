@@ -13,6 +13,9 @@ picture is therefore the one of run 005. The flow was built twice more from synt
 changed the stages' inputs (the kit's RC rules by corner in 033f4dc, a settings comment in 4b6c798), each time
 with the same final DEF.
 
+The CI sequence (``.ci/run`` on a fresh clone of commit 083d339, empty HOME, 8 pinned cores) passed all 14
+steps in 1,046 s and built a final DEF with the same SHA-256, so CI now checks the layout that is signed off.
+
 ``signoff run signoff/echo_canceller.toml -j 6 --record`` ran on it in 44 minutes. ``runs/signoff.csv``
 came out unchanged, since every figure equals that of run 005.
 
