@@ -16,4 +16,5 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 007  2026-12-24  8b89f0c   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 008  2026-12-24  3eb63c0   ECO (PASS)       +0.300    0         +0.035    -         0      1.178 mm2
 009  2026-12-24  fe7ac68   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
+010  2026-12-24  083d339   ECO (FAIL goal)  +0.290    0         +0.046    -         0      1.178 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
