@@ -10,41 +10,19 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 # clock trees
 #
-# The search branch behind u_search_clock_gate and the SRAM clock pins are
-# sinks of the core_clk tree, balanced with the registers around them. Skew is
-# bounded, or the tree builder would trade it for slack.
-clock_tree_synthesis -max_skew $clock_skew_limit
-
-# A clock of a few registers can be left without a tree, its root net driving
-# the clock pins itself. One buffer then takes that load.
-set block [ord::get_db_block]
-set root_nets {}
-foreach clock [all_clocks] {
-  lappend root_nets [[$block findBTerm [get_name $clock]] getNet]
-}
-foreach inst [$block getInsts] {
-  if {[string match $clock_gate_cell [[$inst getMaster] getName]]} {
-    lappend root_nets [[$inst findITerm GCLK] getNet]
-  }
-}
-foreach net $root_nets {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
-      incr sinks
-    }
-  }
-  if {$sinks > 0} {
-    puts "clock root [$net getName] drives $sinks clock pins without a tree"
-    insert_buffer -net [$net getName] -buffer_cell $clock_buffer \
-      -buffer_name [$net getName]_root -net_name [$net getName]_root
-  }
-}
+# The structure's own buffers carry the clocks to the taps, and the tree
+# builder builds below the taps only, bounded in skew, since it would trade
+# skew for slack.
+source flow/clock_structure.tcl
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_tap_buffer -buf_list $clock_leaf_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_leaf_skew
 
 # constraints against the built tree
 set ::clock_tree_built 1
 read_scene_constraints
+source flow/reports.tcl
+source flow/clock_balance.tcl
 
 # repair
 estimate_parasitics -placement
@@ -58,7 +36,6 @@ detailed_placement
 check_placement -verbose
 
 # timing of both modes at both corners, and the clock arrivals
-source flow/reports.tcl
 estimate_parasitics -placement
 report_stage cts $timing_scenes
 report_clock_arrivals cts

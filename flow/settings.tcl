@@ -177,7 +177,37 @@ set static_ports {scan_en test_mode}
 # estimated to extracted wires.
 set shift_sdc constraints/scan_shift.sdc
 set clock_skew_limit 0.6
-set clock_buffer sky130_fd_sc_hd__clkbuf_8
+
+# clock structure
+#
+# A trunk of repeaters runs along the center line from the west pin to the
+# middle of the die, where a binary spine of three levels spreads it to eight
+# sections. The search clock gate starts a spine of two levels over the
+# window slots. Each tap drives one unit group in one section, and the tree
+# builder clusters below the taps.
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_spine_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_repeater_spacing 1200.0
+set clock_spine_levels 3
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set clock_leaf_skew 0.25
+set clock_unit_groups {
+  cluster_0 {^gen_cluster\\?\[0\\?\]}
+  cluster_1 {^gen_cluster\\?\[1\\?\]}
+  correlators_north {^gen_correlator\\?\[[0-3]\\?\]}
+  correlators_south {^gen_correlator\\?\[[4-7]\\?\]}
+}
+set clock_ndr_layers {met3 met4}
+set clock_ndr_width *1
+set clock_ndr_spacing *2
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.2
+set clock_balance_rounds 4
+set clock_balance_samples 40
 set hold_margin 0.05
 
 # Setup repair keeps 0.1 ns in hand on estimated wires, since on the
