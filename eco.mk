@@ -20,7 +20,7 @@ $(ECO_BUILD_DIR)/%: private LOG_DIR := $(ECO_BUILD_DIR)/logs
 
 .PHONY: eco eco-gds eco-equivalence
 
-eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST)
+eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST) eco-setup-check
 
 # run-time views of the SRAM, as the base build made them
 $(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
@@ -60,6 +60,25 @@ $(ECO_BUILD_DIR)/6_final.gds: $(ECO_BUILD_DIR)/6_final.gds.sha256
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd in_def=$(ECO_BUILD_DIR)/6_final.def -rd top=$(DESIGN) -rd out=$@ -r scripts/merge_gds.py)
 
 eco-gds: $(ECO_BUILD_DIR)/6_final.gds
+
+# setup at the slow corner as the flow reads it before and after the ECO
+#
+# The worst slack of each mode and of each path group that the setup guard
+# repaired must not fall. A fall, a missing or garbled figure and a cut table
+# must each fail the self-test with its own message.
+
+ECO_SETUP_CHECK = $(PYTHON) scripts/eco/check_setup.py
+ECO_SETUP_RESULT := $(ECO_CHECKS_DIR)/setup.txt
+
+.PHONY: eco-setup-check eco-setup-check-selftest
+
+eco-setup-check: $(ECO_REPORT_DIR)/eco_changes.txt
+	@mkdir -p $(dir $(ECO_SETUP_RESULT))
+	$(ECO_SETUP_CHECK) --report $(ECO_SETUP_RESULT) $<
+
+eco-setup-check-selftest: $(ECO_REPORT_DIR)/eco_changes.txt
+	$(PYTHON) scripts/eco/check_setup_selftest.py --check scripts/eco/check_setup.py \
+	  --dir $(ECO_CHECKS_DIR)/setup_selftest $<
 
 # supply wiring and macros frozen
 #

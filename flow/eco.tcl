@@ -188,40 +188,64 @@ restore_ties
 # New wires beside a critical path cost it a few ps at sign-off, and a port
 # budget counts from the register nearest the mean clock arrival, so a slight
 # shift that puts another register there can move a port path by 35 ps. The
-# paths of each mode within a guard band of its starting worst slack are
-# therefore repaired to that slack plus the band. Every other cell and net is
-# held meanwhile, so the repair sizes and buffers those paths alone. The ties
-# are lifted for it, since sign-off times paths through gates that a tie
-# holds here.
+# flow's timer also ranks paths of different groups otherwise than sign-off:
+# it reads register paths up to 0.3 ns worse, the reset input's unclocked
+# path only 0.06 ns worse, and that path is sign-off's worst in both modes.
+# Every path group within that reach of a mode's worst slack is therefore
+# taken on its own, and its paths within the guard band of the group's worst
+# are repaired to that slack plus the band. Every other cell and net is held
+# meanwhile, so the repair sizes and buffers those paths alone. A cell or
+# net on the paths of both modes is repaired with the lower target only, so
+# that the higher one costs the other mode nothing. The ties are lifted for
+# it, since sign-off times paths through gates that a tie holds here.
 set setup_guard 0.1
+set setup_reach 0.3
 lift_ties
-set band [dict create]
+set bands {}
 foreach mode {func scan_shift} {
-  set target [expr {[dict get $start_figures signoff_setup_$mode] + $setup_guard}]
-  set objects [dict create]
-  foreach path_end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 200 \
-      -endpoint_path_count 10 -slack_max $target] {
-    foreach point [$path_end points] {
-      set pin [$point pin]
-      dict set objects [get_full_name [$pin instance]] 1
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set objects [get_full_name $net] 1
+  set scene ${mode}_slow
+  set mode_worst [dict get $start_figures signoff_setup_$mode]
+  foreach group [sta::path_group_names] {
+    set worst_end [find_timing_paths -path_delay max -scenes $scene -path_group [list $group] -group_path_count 1]
+    if {![llength $worst_end]} {
+      continue
+    }
+    set group_worst [expr {[[lindex $worst_end 0] slack] * 1e9}]
+    if {$group_worst > $mode_worst + $setup_reach} {
+      continue
+    }
+    set target [expr {$group_worst + $setup_guard}]
+    set objects [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -path_group [list $group] \
+        -group_path_count 200 -endpoint_path_count 10 -slack_max $target] {
+      foreach point [$path_end points] {
+        set pin [$point pin]
+        dict set objects [get_full_name [$pin instance]] 1
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set objects [get_full_name $net] 1
+        }
       }
     }
+    lappend bands [list $target $mode $group $objects $group_worst]
+    puts "setup guard: $mode, group $group from [format %.4f $group_worst] ns to [format %.4f $target] ns,\
+      [dict size $objects] cells and nets"
   }
-  dict set band $mode [list $target $objects]
 }
 
-# A cell or net on the paths of both modes is held too, so that one mode's
-# repair costs the other nothing.
-foreach mode {func scan_shift} other {scan_shift func} {
-  lassign [dict get $band $mode] target objects
-  set other_objects [lindex [dict get $band $other] 1]
+# worst slack of a path group at the slow corner
+proc band_worst {mode group} {
+  set ends [find_timing_paths -path_delay max -scenes ${mode}_slow -path_group [list $group] -group_path_count 1]
+  return [expr {[[lindex $ends 0] slack] * 1e9}]
+}
+
+set repaired [dict create]
+foreach band [lsort -real -index 0 $bands] {
+  lassign $band target mode group objects
   set held {}
   foreach object [concat [$block getInsts] [$block getNets]] {
     set name [$object getName]
-    if {(![dict exists $objects $name] || [dict exists $other_objects $name]) && ![$object isDoNotTouch]} {
+    if {(![dict exists $objects $name] || [dict exists $repaired $name]) && ![$object isDoNotTouch]} {
       $object setDoNotTouch 1
       lappend held $object
     }
@@ -230,6 +254,7 @@ foreach mode {func scan_shift} other {scan_shift func} {
   foreach object $held {
     $object setDoNotTouch 0
   }
+  set repaired [dict merge $repaired $objects]
 }
 restore_ties
 
@@ -542,6 +567,10 @@ lift_ties
 foreach mode {func scan_shift} {
   puts $report [format "%-24s %10.4f %10.4f" setup_${mode}_ties_lifted [dict get $start_figures signoff_setup_$mode] \
     [sta::worst_slack -max -scene ${mode}_slow]]
+}
+foreach band $bands {
+  lassign $band target mode group objects group_worst
+  puts $report [format "%-24s %10.4f %10.4f" guard_${mode}_[string map {" " _} $group] $group_worst [band_worst $mode $group]]
 }
 restore_ties
 puts $report ""
