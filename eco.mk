@@ -116,3 +116,13 @@ else
 eco-equivalence eco-base-equivalence eco-base-equivalence-selftest:
 	@echo "$@: no equivalence checker is configured"; exit 1
 endif
+
+# hand-off views of the ECO revision, made from its final database as the
+# base revision's are, with the ECO's constraints
+
+.PHONY: eco-views eco-views-check eco-views-check-selftest
+
+$(eval $(call handoff_views,eco-,$(ECO_BUILD_DIR),constraints/eco_,constraints/func.sdc constraints/scan_shift.sdc,$(ECO_VIEWS)))
+
+eco-views-check eco-views-check-selftest: private VIEWS_BUILD_DIR := $(ECO_BUILD_DIR)
+eco-views-check eco-views-check-selftest: $(ECO_BUILD_DIR)/handoff/manifest.sha256
