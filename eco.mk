@@ -126,3 +126,18 @@ $(eval $(call handoff_views,eco-,$(ECO_BUILD_DIR),constraints/eco_,constraints/f
 
 eco-views-check eco-views-check-selftest: private VIEWS_BUILD_DIR := $(ECO_BUILD_DIR)
 eco-views-check eco-views-check-selftest: $(ECO_BUILD_DIR)/handoff/manifest.sha256
+
+# clock trees of the ECO layout at every corner, as make clock-report gives
+# the base revision's
+
+ECO_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(ECO_REPORT_DIR)/clock_$(corner).tsv)
+
+.PHONY: eco-clock-report
+
+$(ECO_REPORT_DIR)/clock_%.tsv: $(ECO_BUILD_DIR)/6_final.def $(ECO_ROUTE_SPEFS) $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+  scripts/clock_report.tcl flow/settings.tcl $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(ECO_VIEWS)
+	$(call run_stage,eco_clock_$*,env BUILD_DIR=$(ECO_BUILD_DIR) FUNC_SDC=constraints/eco_func.sdc \
+	  CLOCK_LIBERTY=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT=$@ $(PNR_RUN) scripts/clock_report.tcl)
+
+eco-clock-report: $(ECO_CLOCK_REPORTS)
+	$(CHECK_CLOCK_REPORT) $(ECO_CLOCK_REPORTS)
