@@ -14,6 +14,22 @@ edge carries APB, clocks, resets and scan. Signals use met1 to met4 inside the b
 pins are met5 straps on a regular pitch, so the chip's met5 straps can land on them, and the chip must not
 route signals over the block on met5 or below.
 
+The pins are the same in both revisions. Positions are along the edge from the die's lower left corner.
+
+=====  ==================================================================  =====  =====  ==================
+Edge   Ports                                                               Pins   Layer  Position (um)
+=====  ==================================================================  =====  =====  ==================
+west   ``scan_in``, ``scan_out``, ``core_clk``, ``core_rst_n``,            105    met3   y 20.74 to 1262.42
+       ``test_mode``, ``scan_en``, ``apb_rst_n``, ``apb_clk`` and every
+       ``apb_*`` port
+north  ``ref_data``, ``ref_ready``, ``ref_valid``                          26     met2   x 3174.23 to 3197.23
+south  ``rx_data``, ``rx_valid``, ``res_data``, ``res_valid``              50     met2   x 1687.51 to 1746.39
+east   none                                                                0
+=====  ==================================================================  =====  =====  ==================
+
+The clock and reset pins sit together on the west edge: ``core_clk`` at y = 632.74 um, ``core_rst_n`` at
+636.82 um, ``apb_rst_n`` at 922.42 um and ``apb_clk`` at 970.02 um.
+
 Reference source
 ----------------
 
@@ -42,6 +58,66 @@ asynchronously and must be held low for at least 8 cycles of both clocks (160 ns
 running. After a core reset alone the configuration is at its reset values and firmware must program it
 again. An APB reset alone leaves the core running.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
+delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
+(maximum RC at ss, nominal at tt, minimum at ff). Base figures are from ``make clock-report`` on the layout
+of run 009. ECO figures are from ``make eco-clock-report`` on the ECO layout of commit 83e314b.
+
+============  ========  ============================  ============================  =========  =========
+Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
+============  ========  ============================  ============================  =========  =========
+ss_100C_1v60  core_clk  4.235 to 4.516 ns (4.410)     4.296 to 4.576 ns (4.464)     0.281 ns   0.281 ns
+ss_100C_1v60  apb_clk   0.465 to 0.471 ns (0.469)     0.465 to 0.471 ns (0.469)     0.006 ns   0.006 ns
+tt_025C_1v80  core_clk  2.338 to 2.503 ns (2.441)     2.376 to 2.526 ns (2.476)     0.166 ns   0.150 ns
+tt_025C_1v80  apb_clk   0.266 to 0.270 ns (0.269)     0.266 to 0.271 ns (0.269)     0.004 ns   0.004 ns
+ff_n40C_1v95  core_clk  1.547 to 1.678 ns (1.631)     1.572 to 1.691 ns (1.650)     0.131 ns   0.119 ns
+ff_n40C_1v95  apb_clk   0.186 to 0.189 ns (0.187)     0.186 to 0.189 ns (0.187)     0.003 ns   0.003 ns
+============  ========  ============================  ============================  =========  =========
+
+Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree reads
+about 54 ps later at ss because the ECO's new wires run beside clock nets: the clock nets of ``core_clk``
+hold 28.998 pF in the ECO's maximum extraction against 28.710 pF in the base's. Sign-off's mean
+``core_clk`` arrival on the ECO layout is 4.279 ns at ss (``signoff run`` with ``--only electrical,clocks``
+on the ECO of commit 83e314b), where its own extraction is lighter than the flow's.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers of its clock, so the chip must launch
+inputs and capture outputs against that arrival, not against the clock pin. The constraints take the
+register whose arrival is nearest the mean as the reference pin of every budget (``-reference_pin`` in
+the flat SDC), at each corner anew. Budgets are the largest external delay of the port, and the least
+external delay is 0 for every port.
+
+============================================  ========  ============  ============  ==========
+Ports                                         Clock     func in       func out      scan_shift
+============================================  ========  ============  ============  ==========
+``ref_data``, ``ref_valid``, ``ref_ready``    core_clk  4.5 ns        4.5 ns        10.0 ns
+``rx_data``, ``rx_valid``                     core_clk  3.6 ns                      10.0 ns
+``res_data``, ``res_valid``                   core_clk                4.1 ns        10.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``           core_clk  4.521 ns      4.521 ns      10.0 ns
+``apb_*``                                     apb_clk   8.0 ns        8.0 ns        10.0 ns
+``scan_in[8]``, ``scan_out[8]``               apb_clk   10.0 ns       10.0 ns       10.0 ns
+``core_rst_n``                                core_clk  9.042 ns max                10.0 ns
+``apb_rst_n``                                 apb_clk   20.0 ns max                 10.0 ns
+============================================  ========  ============  ============  ==========
+
+In func the reset inputs have no budget against a clock but a largest delay from the pin to their
+synchronizer (``max``). In scan_shift they drive the flops directly and count from the mean arrival like
+the other inputs.
+
+The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved:
+
+==========  ======================================================  ======================================
+Clock       Base (run 009 layout)                                   ECO (commit 83e314b)
+==========  ======================================================  ======================================
+core_clk    ``gen_correlator[7].u_correlator.digits_i[4][2]``        ``u_power_est.block_maximum[20][14]``
+apb_clk     ``u_response_cdc.captured_q[11]``                        ``u_response_cdc.captured_q[23]``
+==========  ======================================================  ======================================
+
 Firmware sequence
 -----------------
 
@@ -63,20 +139,53 @@ Test
 ----
 
 In ``scan_shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz and the resets act
-directly. Scan has nine chains, eight on ``core_clk`` and one on ``apb_clk``. The SRAMs are not in the chains.
+directly, since ``test_mode`` bypasses the reset synchronizers. In func both ports are held at 0. Scan has
+nine chains, eight on ``core_clk`` and one on ``apb_clk``. The SRAMs are not in the chains.
+
+=======  ==========  ========  ==================  =====================
+Chain    Clock       Flops     In, out             Shift period
+=======  ==========  ========  ==================  =====================
+0 to 7   core_clk    2,665 or  ``scan_in[n]``,     40 ns
+                     2,666     ``scan_out[n]``
+8        apb_clk     112       ``scan_in[8]``,     40 ns
+                               ``scan_out[8]``
+=======  ==========  ========  ==================  =====================
+
+Chains 0, 1, 3, 6 and 7 hold 2,666 flops and chains 2, 4 and 5 hold 2,665 (``scan_chains.txt`` of the run
+009 build). The ECO keeps every register and the chain order, since its netlist is proved equal to the
+base netlist register by register. Its chains were not shifted in simulation.
 
 Supplies and power
 ------------------
 
-The block has one supply pair, which also feeds the SRAMs' ``vccd1`` and ``vssd1`` pins. Static
-IR drop is held within 2% per rail with 8 mW charged to every SRAM.
+The block has one supply pair, which also feeds the SRAMs' ``vccd1`` and ``vssd1`` pins. met1 carries
+the rails, met4 carries vertical straps over the logic, and met5 carries horizontal straps across the whole
+die, which are the block's supply pins. The grid is the same in both revisions.
+
+=======  =====  ======  =========  ==========  ====================================================
+Layer    Width  Pitch   Offset     Straps      Use
+=======  =====  ======  =========  ==========  ====================================================
+met4     1.6    40.48   20.24      per net     over the logic, stopping at the macros
+met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, from x = 0 to
+                                   47 VSS      4,789.06 um
+=======  =====  ======  =========  ==========  ====================================================
+
+Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
+IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. Sign-off
+read 0.06% (1.13 mV) at 294.8 mW in run 006 on the same grid, and the ECO's whole sign-off (run 010) passed
+the same budget.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``handoff`` in the build folder, with
-``manifest.sha256``, which holds the SHA-256 of every file. ``make views-check`` compares them with the final
-netlist and DEF (ports, die size, the corner of each model and the clocks of each mode).
+Each revision has its own set of views, made by the same rules from its own final database. ``make views``
+writes the base revision's into ``build/echo_canceller/handoff`` and ``make eco-views`` the ECO
+revision's into ``build/echo_canceller_eco/handoff``, each with ``manifest.sha256``, which holds the
+SHA-256 of every file. ``make views-check`` and ``make eco-views-check`` compare each set with its final
+netlist and DEF (ports, die size, the corner of each model and the clocks of each mode), and
+``make views-check-selftest`` and ``make eco-views-check-selftest`` see the check fail on 13 faulty copies
+of that revision's views. The ECO's views take the ECO's constraints, so its flat SDC holds 60 ps of hold
+uncertainty and the 1.0 ns transition limit.
 
 =================================  ==========================  ==========================  ==========================
 File                               Content                     Made from                   Caveats
@@ -129,6 +238,14 @@ with the slow, typical and fast corners. Each corner's timing model is written o
 extracts again with its own engine, and the flow's maximum extraction holds about 10% more capacitance than
 sign-off's slow one, so the flow reads setup at the slow corner a little pessimistically.
 
+SRAM timing
+-----------
+
+The kit has a typical view only (``TT_1p8V_25C``) of the 512x32 SRAM, so every corner, the hand-off models
+included, times the SRAMs with the same arcs, derated by 10% early and late. Every figure of a path that
+starts or ends at an SRAM is therefore an estimate at ss and ff, and sign-off says so in a note. The
+address and mask pins are held to the SDC's transition limit in place of the view's 0.04 ns.
+
 Extended-temperature revision
 -----------------------------
 
@@ -139,10 +256,11 @@ constraints of their mode and then set the two values.
 
 The revision is a timing ECO on the routed base database, which ``make final`` builds unchanged. ``make eco``
 runs ``flow/eco.tcl`` on it and writes ``5_route.odb``, ``6_final.def``, ``6_final.v``, the SPEF of each RC corner,
-``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``.
-``make eco-gds`` merges its GDS, and ``make eco-equivalence`` proves its netlist equal to the RTL with the
-job of ``make equivalence``. ``signoff/echo_canceller_eco.toml`` signs it off at the same limits, with its
-netlist compared against the frozen one and its layout against the base final DEF.
+``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``,
+and then fails if a setup figure of the change report fell (``make eco-setup-check``). ``make eco-gds``
+merges its GDS, and ``make eco-equivalence`` proves its netlist equal to the RTL with the job of
+``make equivalence``. ``signoff/echo_canceller_eco.toml`` signs it off at the same limits, with its netlist
+compared against the frozen one and its layout against the base final DEF.
 
 Function, macros, pins, power grid and clock tree stay as they are, clock wires included. The ECO inserts
 buffers and resizes data-path cells, at most 3,000 instances, and every register keeps its place. The
@@ -152,25 +270,82 @@ over 1.0 ns or a hold miss as the flow times them, or when hold buffers reach 2%
 Sign-off times the nets behind tie cells and the trees of ``scan_en`` and ``test_mode`` for slew, which the
 flow holds constant, so the slew repair runs with the ties lifted and the case analysis of the test ports
 removed. The repair keeps 15% of the limit in hand, since sign-off's extraction reads up to 8% more slew on
-long nets. New wires beside a critical path cost it a few ps, and the input budgets count from the register
-nearest the mean clock arrival, which can move a port path by 35 ps. The paths of each mode within 0.1 ns of
-its worst setup slack are therefore sized and buffered to that slack plus 0.1 ns before the new cells are
-placed.
+long nets.
 
-=======================================  ===============  ===============
-Figure                                   Base (run 006)   ECO
-=======================================  ===============  ===============
-hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.291 ns        +0.300 ns
-setup, scan_shift at ss_100C_1v60        +1.743 ns        +1.800 ns
-hold at ff_n40C_1v95, both modes         +0.064 ns        +0.035 ns
-pins over 1.0 ns at ss (flow)            19               0
-with ties and test ports free (flow)     2,105            0
-cells added, resized, moved (sign-off)   -                349, 442, 83
-hold buffers, share of cell area         0.09%            0.09%
-=======================================  ===============  ===============
+Setup guard
+~~~~~~~~~~~
 
-Sign-off counts a resized cell that the placer shifted as both resized and moved, so its 874 touched
-instances include 83 twice. Sign-off figures of the ECO come from the whole sign-off run 008, which ended SIGNOFF PASS. Hold buffers are the cells that hold repair named ``hold``, 243 of them and all from the base, since
-the ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
-1.177 mm2).
+The worst path of both modes at sign-off is the reset input's chain of 52 buffers from ``core_rst_n`` to
+``u_core_reset_sync`` (9.18 ns of its 9.042 ns max delay and the recovery time in func, the same chain
+into ``u_apb_regs.u_core_state_sync`` in scan_shift). The ECO of run 010 changed none of the chain's cells
+or wires, yet lost 0.86 ps on it: the slew repairs beside it, which the limit forces, added about 1 fF of
+coupling to the chain's nets. The chain cannot be made faster by sizing, because each of the 204 larger
+drives of its cells reads 0.6 to 214 ps slower in the flow's timer.
+
+The flow's timer ranks paths otherwise than sign-off. It reads register paths about 0.3 ns worse, with less
+credit for the common clock path, and the reset chain only 0.06 ns worse, so at the start of the ECO its
+worst func path is a register path at +0.091 ns and the chain reads +0.227 ns. The setup guard therefore
+takes every path group within 0.3 ns of a mode's worst slack on its own. Its paths within 0.1 ns of the
+group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell on the
+paths of two groups is repaired for the group with the lower target only. The change report gives the
+worst slack of each guarded group before and after, as the flow reads it on its own extractions:
+
+==================================  ==========  ==========
+Figure (``eco_changes.txt``)        Start       ECO
+==================================  ==========  ==========
+``guard_func_core_clk``             +0.0910 ns  +0.2021 ns
+``guard_func_asynchronous``         +0.2268 ns  +0.2277 ns
+``guard_scan_shift_path_delay``     +1.7384 ns  +1.7840 ns
+==================================  ==========  ==========
+
+The func reset chain gains nothing from its repair, which changes none of its cells, but six of its nets
+whose cells the repair tried and took back are routed anew. The chain keeps its setup because its wires and
+those beside it come out no heavier than the base's, which the check reads after routing. A base on which
+that changes makes the ECO fail rather than lose setup. The scan_shift path moves with the reference register of its input budget,
+which sign-off picks anew on each layout.
+
+Figures
+~~~~~~~
+
+Base figures are from sign-off run 009. ECO figures are from the ECO of commit 83e314b: ``make eco``
+(163 s), then ``signoff run signoff/echo_canceller_eco.toml --only slack`` (221 s) and ``--only
+electrical,clocks`` (418 s), both passed. Run 010 is the earlier ECO, whole sign-off.
+
+=======================================  ===============  ===============  ===============
+Figure                                   Base (run 009)   ECO (run 010)    ECO (83e314b)
+=======================================  ===============  ===============  ===============
+hold uncertainty in the constraints      40 ps            60 ps            60 ps
+setup, func at ss_100C_1v60              +0.29094 ns      +0.29008 ns      +0.29108 ns
+setup, scan_shift at ss_100C_1v60        +1.74287 ns      +1.78074 ns      +1.78054 ns
+register setup, func at ss_100C_1v60     +0.372 ns        +0.339 ns        +0.333 ns
+hold at ff_n40C_1v95, both modes         +0.064 ns        +0.046 ns        +0.045 ns
+pins over 1.0 ns at ss (flow)            76               0                0
+with ties and test ports free (flow)     2,592            0                0
+cells added, resized, moved (flow)       -                464, 516, 0      464, 516, 0
+hold buffers, share of cell area         243, 0.091%      243, 0.091%      243, 0.091%
+=======================================  ===============  ===============  ===============
+
+The flow counts a cell as moved only when legalization shifted a cell that it did not resize, where
+sign-off counts the resized cells that moved too, so sign-off's goal of at most 3,000 touched instances read
+1,064 in run 010. Hold buffers are the cells that hold repair named ``hold``, all 243 from the base, since the
+ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
+1.178 mm2). On the ECO of commit 83e314b, ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474
+segments of special wiring, both special pins and the 12 SRAMs' places, and ``make eco-base-equivalence``
+proved the ECO netlist equal to the frozen base netlist (exit 0).
+
+Differences between the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================================  ======================================
+Item                                Base                                    ECO
+==================================  ======================================  ======================================
+hold uncertainty, both clocks       40 ps                                   60 ps
+transition limit                    1.5 ns                                  1.0 ns
+pins, outline, grid, macros         as built                                the base's
+clock tree and clock wires          as built                                the base's
+core_clk insertion at ss (mean)     4.410 ns                                4.464 ns
+reference register, core_clk        ``gen_correlator[7]...digits_i[4][2]``  ``u_power_est.block_maximum[20][14]``
+data-path cells                     as built                                464 buffers and diodes added, 516
+                                                                            cells resized
+hand-off views                      ``make views``                          ``make eco-views``
+==================================  ======================================  ======================================
