@@ -195,8 +195,8 @@ restore_ties
 # taken on its own, and its paths within the guard band of the group's worst
 # are repaired to that slack plus the band. Every other cell and net is held
 # meanwhile, so the repair sizes and buffers those paths alone. A cell or
-# net on the paths of both modes is repaired with the lower target only, so
-# that the higher one costs the other mode nothing. The ties are lifted for
+# net on the paths of two groups is repaired for the lower target only, so
+# that the higher one costs the other group nothing. The ties are lifted for
 # it, since sign-off times paths through gates that a tie holds here.
 set setup_guard 0.1
 set setup_reach 0.3
