@@ -308,8 +308,11 @@ Figures
 ~~~~~~~
 
 Base figures are from sign-off run 009. ECO figures are from the ECO of commit 83e314b: ``make eco``
-(163 s), then ``signoff run signoff/echo_canceller_eco.toml --only slack`` (221 s) and ``--only
-electrical,clocks`` (418 s), both passed. Run 010 is the earlier ECO, whole sign-off.
+(163 s), then ``signoff run signoff/echo_canceller_eco.toml --only slack`` (221 s), ``--only
+electrical,clocks`` (418 s) and ``--only frozen,slack,goals`` (203 s). Each passed its checks, and the last
+passed the frozen table and the ECO's three goals, with 1,064 instances touched. The goals that need
+figures of the bench and of the size check were not judged there. Run 010 is the earlier ECO, whole
+sign-off.
 
 =======================================  ===============  ===============  ===============
 Figure                                   Base (run 009)   ECO (run 010)    ECO (83e314b)
@@ -327,7 +330,7 @@ hold buffers, share of cell area         243, 0.091%      243, 0.091%      243, 
 
 The flow counts a cell as moved only when legalization shifted a cell that it did not resize, where
 sign-off counts the resized cells that moved too, so sign-off's goal of at most 3,000 touched instances read
-1,064 in run 010. Hold buffers are the cells that hold repair named ``hold``, all 243 from the base, since the
+1,064 in run 010 and on the ECO of commit 83e314b. Hold buffers are the cells that hold repair named ``hold``, all 243 from the base, since the
 ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
 1.178 mm2). On the ECO of commit 83e314b, ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474
 segments of special wiring, both special pins and the 12 SRAMs' places, and ``make eco-base-equivalence``
