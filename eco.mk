@@ -20,7 +20,7 @@ $(ECO_BUILD_DIR)/%: private LOG_DIR := $(ECO_BUILD_DIR)/logs
 
 .PHONY: eco eco-gds eco-equivalence
 
-eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST)
+eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST) eco-setup-check
 
 # run-time views of the SRAM, as the base build made them
 $(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
@@ -61,6 +61,25 @@ $(ECO_BUILD_DIR)/6_final.gds: $(ECO_BUILD_DIR)/6_final.gds.sha256
 
 eco-gds: $(ECO_BUILD_DIR)/6_final.gds
 
+# setup at the slow corner as the flow reads it before and after the ECO
+#
+# The worst slack of each mode and of each path group that the setup guard
+# repaired must not fall. A fall, a missing or garbled figure and a cut table
+# must each fail the self-test with its own message.
+
+ECO_SETUP_CHECK = $(PYTHON) scripts/eco/check_setup.py
+ECO_SETUP_RESULT := $(ECO_CHECKS_DIR)/setup.txt
+
+.PHONY: eco-setup-check eco-setup-check-selftest
+
+eco-setup-check: $(ECO_REPORT_DIR)/eco_changes.txt
+	@mkdir -p $(dir $(ECO_SETUP_RESULT))
+	$(ECO_SETUP_CHECK) --report $(ECO_SETUP_RESULT) $<
+
+eco-setup-check-selftest: $(ECO_REPORT_DIR)/eco_changes.txt
+	$(PYTHON) scripts/eco/check_setup_selftest.py --check scripts/eco/check_setup.py \
+	  --dir $(ECO_CHECKS_DIR)/setup_selftest $<
+
 # supply wiring and macros frozen
 #
 # Sign-off compares met5 and via4 only, so the whole of every special net, the
@@ -97,3 +116,28 @@ else
 eco-equivalence eco-base-equivalence eco-base-equivalence-selftest:
 	@echo "$@: no equivalence checker is configured"; exit 1
 endif
+
+# hand-off views of the ECO revision, made from its final database as the
+# base revision's are, with the ECO's constraints
+
+.PHONY: eco-views eco-views-check eco-views-check-selftest
+
+$(eval $(call handoff_views,eco-,$(ECO_BUILD_DIR),constraints/eco_,constraints/func.sdc constraints/scan_shift.sdc,$(ECO_VIEWS)))
+
+eco-views-check eco-views-check-selftest: private VIEWS_BUILD_DIR := $(ECO_BUILD_DIR)
+eco-views-check eco-views-check-selftest: $(ECO_BUILD_DIR)/handoff/manifest.sha256
+
+# clock trees of the ECO layout at every corner, as make clock-report gives
+# the base revision's
+
+ECO_CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(ECO_REPORT_DIR)/clock_$(corner).tsv)
+
+.PHONY: eco-clock-report
+
+$(ECO_REPORT_DIR)/clock_%.tsv: $(ECO_BUILD_DIR)/6_final.def $(ECO_ROUTE_SPEFS) $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+  scripts/clock_report.tcl flow/settings.tcl $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(ECO_VIEWS)
+	$(call run_stage,eco_clock_$*,env BUILD_DIR=$(ECO_BUILD_DIR) FUNC_SDC=constraints/eco_func.sdc \
+	  CLOCK_LIBERTY=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT=$@ $(PNR_RUN) scripts/clock_report.tcl)
+
+eco-clock-report: $(ECO_CLOCK_REPORTS)
+	$(CHECK_CLOCK_REPORT) $(ECO_CLOCK_REPORTS)
