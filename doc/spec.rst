@@ -306,6 +306,76 @@ within 0.6 ns at every corner, the gated search branch and the SRAM clock pins i
 a tree keeps its slew within the 1.5 ns limit of the constraints. ``make clock-report`` measures both on
 the final layout.
 
+Clock structure
+---------------
+
+``core_clk`` enters on the west edge level with the center (y = 632.6 um). A root buffer at the pin drives
+a trunk along the center line (y = 641.2 um) to the middle of the die (x = 2,394.5 um), with one repeater
+at x = 1,202 um, so that no trunk segment is longer than 1,200 um. At the middle a binary spine of three
+levels spreads the clock to eight sections of 596 um. Each spine node holds a pair of buffers, one for
+each half of its span, so that every buffer drives a single wire. All trunk and spine buffers are
+``clkbuf_16``.
+
+Each section node drives one tap (``clkbuf_16``) for each group of sinks that lies nearest to it. The
+groups follow the units: cluster 0 and cluster 1 in the cluster section, the rest of the center
+(control), the registers in the north and south bands, and the SRAM clock pins of the north and south
+macro rows. The taps of a section stand together at its node, so that they all see the same arrival.
+Below each tap the tree builder clusters at most 20 sinks within 60 um under a leaf buffer
+(``clkbuf_4`` to ``clkbuf_16``), with a skew bound of 0.25 ns.
+
+The search clock gate (``sdlclkp_4``) stands at the middle of the window slots (x = 3,203.7 um) on the
+trunk's last net. Its spine of two levels ends at the middle of each window slot (x = 2,088.6 to
+4,318.7 um). There each correlator gets a tap of its own, which also clocks port 1 of the window bank at
+whose edge the correlator sits. The gated control and band registers get taps of their own.
+
+The leaf trees differ in depth, from one buffer under a single SRAM clock pin to four levels under
+2,000 correlator registers. Every tap whose sinks are early therefore gets ``clkbuf_2`` delay buffers
+(about 0.2 ns each at the slow corner) ahead of it, until the mean arrivals of all taps lie within half a
+step of the latest. ``apb_clk`` has a root buffer at its pin and one tap at the middle of its 112
+registers in the west zone.
+
+Clock nets are routed on met3 and met4. The trunk and spine nets carry a non-default rule of double
+spacing at the default width on both layers, because they run for up to 1.2 mm beside signal wires. A
+wider wire would not help, since the 190 ohm of a 1.2 mm met3 wire are small against the output
+resistance of the buffer that drives it.
+
+The expected insertion delay follows from the Liberty delays of the stages at their loads (slow corner,
+estimated wires):
+
+=====================================  ==========  =============
+Stage                                  Load        Delay
+=====================================  ==========  =============
+root, 1,190 um to the repeater         0.24 pF     0.48 ns
+repeater, to the spine and the gate    0.42 pF     0.81 ns
+spine level 1, 1,192 um                0.26 pF     0.73-0.82 ns
+spine level 2, 596 um                  0.13 pF     0.50-0.55 ns
+spine level 3, 298 um and the taps     0.09 pF     0.38-0.40 ns
+tap                                    0.01-0.2    0.26-0.36 ns
+leaf tree                              -           0.3-1.8 ns
+=====================================  ==========  =============
+
+The taps' inputs are reached at 3.1 ns on the free spine and at 2.9 ns behind the clock gate (gate
+0.63 to 0.70 ns, then two levels of 0.39 to 0.44 ns). The latest tap is that of the largest correlator
+group, at about 2.95 + 0.3 + 1.8 = 5.05 ns, and the balance brings every other tap to it, so the
+insertion delay is expected at 5.0 to 5.4 ns at the slow corner. The same cells are 1.8 and 2.7 times
+faster at the typical and fast corners (the ratio of the stock tree's mean insertion in run 009), which
+gives 2.8 to 3.0 ns and 1.85 to 2.0 ns. The skew is half a delay step on each side of the latest tap
+(0.2 ns) and the spread within a tap (up to 0.08 ns), plus the error of the wire estimate on the route
+that each tap's wires take, so about 0.3 to 0.4 ns at the slow corner and 0.2 ns and 0.15 ns at the
+typical and fast corners. The clock report of run 011 gives:
+
+======  ==================  =============  ==================  =============
+Corner  Expected insertion  Expected skew  Measured insertion  Measured skew
+======  ==================  =============  ==================  =============
+ss      5.0-5.4 ns          0.3-0.4 ns     5.129-5.501 ns      0.372 ns
+tt      2.8-3.0 ns          0.2 ns         2.816-3.002 ns      0.186 ns
+ff      1.85-2.0 ns         0.15 ns        1.848-1.973 ns      0.125 ns
+======  ==================  =============  ==================  =============
+
+The clock gate's input sits on the trunk's most loaded net and sees a slew of 0.71 ns at the slow corner
+and 0.44 ns at the typical one (run 011), within the 1.5 ns limit. At the typical corner every register clock pin stays below 0.12 ns and every
+SRAM clock pin below 0.13 ns.
+
 Memories
 --------
 

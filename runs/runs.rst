@@ -17,4 +17,5 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 008  2026-12-24  3eb63c0   ECO (PASS)       +0.300    0         +0.035    -         0      1.178 mm2
 009  2026-12-24  fe7ac68   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 010  2026-12-24  083d339   ECO (FAIL goal)  +0.290    0         +0.046    -         0      1.178 mm2
+011  2026-12-24  a28a7b0   sign-off (PASS)  +0.114    0         +0.076    77 adj.   0      1.199 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
