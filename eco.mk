@@ -20,7 +20,7 @@ $(ECO_BUILD_DIR)/%: private LOG_DIR := $(ECO_BUILD_DIR)/logs
 
 .PHONY: eco eco-gds eco-equivalence
 
-eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST) eco-setup-check
+eco: $(ECO_BUILD_DIR)/6_final.def $(ECO_BASE_NETLIST)
 
 # run-time views of the SRAM, as the base build made them
 $(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
@@ -141,3 +141,17 @@ $(ECO_REPORT_DIR)/clock_%.tsv: $(ECO_BUILD_DIR)/6_final.def $(ECO_ROUTE_SPEFS) $
 
 eco-clock-report: $(ECO_CLOCK_REPORTS)
 	$(CHECK_CLOCK_REPORT) $(ECO_CLOCK_REPORTS)
+
+# scan shift simulation of the ECO's final netlist, through the base's chains
+
+ECO_SCAN_SIM_DIR := $(ECO_BUILD_DIR)/scan_shift_sim
+
+.PHONY: eco-scan-shift-sim
+
+$(ECO_SCAN_SIM_DIR)/6_final.v: $(ECO_BUILD_DIR)/6_final.def scripts/scan_shift_sim/netlist.tcl $(ECO_VIEWS)
+	@mkdir -p $(@D)
+	env BUILD_DIR=$(ECO_BUILD_DIR) openroad -no_init -no_splash -exit scripts/scan_shift_sim/netlist.tcl \
+	  > $(ECO_SCAN_SIM_DIR)/netlist.log 2>&1 || { tail -n 20 $(ECO_SCAN_SIM_DIR)/netlist.log; exit 1; }
+
+eco-scan-shift-sim: $(ECO_SCAN_SIM_DIR)/6_final.v
+	GATE_LEVEL_SIM='$(gate_level_sim)' scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(ECO_SCAN_SIM_DIR)

@@ -256,8 +256,9 @@ constraints of their mode and then set the two values.
 
 The revision is a timing ECO on the routed base database, which ``make final`` builds unchanged. ``make eco``
 runs ``flow/eco.tcl`` on it and writes ``5_route.odb``, ``6_final.def``, ``6_final.v``, the SPEF of each RC corner,
-``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``,
-and then fails if a setup figure of the change report fell (``make eco-setup-check``). ``make eco-gds``
+``base_6_final.v`` (the frozen netlist) and ``reports/eco_changes.txt`` into ``build/echo_canceller_eco``.
+``make eco-setup-check`` fails if a setup figure of the change report fell, and ``make signoff`` runs it
+after the ECO's sign-off, so that a loss leaves the rest of the run to finish. ``make eco-gds``
 merges its GDS, and ``make eco-equivalence`` proves its netlist equal to the RTL with the job of
 ``make equivalence``. ``signoff/echo_canceller_eco.toml`` signs it off at the same limits, with its netlist
 compared against the frozen one and its layout against the base final DEF.

@@ -384,9 +384,28 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # The router moves wires that are in its way, clock wires too, whatever
 # their status. While it runs, each clock net is made special and its wire
 # is copied into special wiring, which the router leaves as it is. The net
-# then gets its own wire back.
+# then gets its own wire back. Special wiring loses the double spacing of
+# the trunk and spine nets, and new wires at the normal spacing beside them
+# slowed every clock pin by 0.14 ns at ss. Their wires on the rule's layers
+# therefore get obstructions beside them while the router runs.
+# metal boxes of a via shape, by layer
+proc via_boxes {shape} {
+  lassign [$shape getViaXY] x y
+  set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+  set boxes {}
+  foreach via_box [$via getBoxes] {
+    set layer [$via_box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
 proc hold_clock_wires {} {
   set ::held_clock_wires {}
+  set ::clock_spacing_obstructions {}
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   foreach net_name [dict keys $::clock_connections] {
@@ -396,16 +415,44 @@ proc hold_clock_wires {} {
       continue
     }
     set special_wire [odb::dbSWire_create $net ROUTED]
+    set ruled {}
+    foreach layer_name $::clock_ndr_layers {
+      set layer_boxes($net_name,$layer_name) {}
+    }
     $shapes begin $wire
     while {[$shapes next $shape]} {
       set box [$shape getBox]
       if {[$shape isVia]} {
+        foreach via_box [via_boxes $shape] {
+          lassign $via_box layer_name x1 y1 x2 y2
+          if {[info exists layer_boxes($net_name,$layer_name)]} {
+            lappend layer_boxes($net_name,$layer_name) [list $x1 $y1 $x2 $y2]
+          }
+        }
         lassign [$shape getViaXY] x y
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
         odb::dbSBox_create $special_wire $via $x $y NONE
       } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        set layer [$shape getTechLayer]
+        if {[info exists layer_boxes($net_name,[$layer getName])]} {
+          lappend layer_boxes($net_name,[$layer getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbSBox_create $special_wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [lsearch $::clock_ndr_layers [$layer getName]] >= 0} {
+          lappend ruled [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
       }
+    }
+    foreach item $ruled {
+      lassign $item layer box
+      set others {}
+      foreach other $layer_boxes($net_name,[$layer getName]) {
+        if {$other ne $box} {
+          lappend others $other
+        }
+      }
+      lappend ::clock_spacing_obstructions {*}[spacing_strips $layer $box $others]
     }
     $wire detach
     $net setSpecial
@@ -413,7 +460,70 @@ proc hold_clock_wires {} {
   }
 }
 
+# Strips one spacing wide and one spacing off the wire run along both sides
+# of each straight piece, and stop two spacings short of every other shape of
+# the same net on the layer (ends, jogs and via pads).
+proc spacing_strips {layer box others} {
+  set spacing [$layer getSpacing]
+  lassign $box x1 y1 x2 y2
+  set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+  if {$horizontal} {
+    set sides [list [expr {$y2 + $spacing}] [expr {$y2 + 2 * $spacing}] [expr {$y1 - 2 * $spacing}] [expr {$y1 - $spacing}]]
+    set span [list [expr {$x1 + 2 * $spacing}] [expr {$x2 - 2 * $spacing}]]
+  } else {
+    set sides [list [expr {$x2 + $spacing}] [expr {$x2 + 2 * $spacing}] [expr {$x1 - 2 * $spacing}] [expr {$x1 - $spacing}]]
+    set span [list [expr {$y1 + 2 * $spacing}] [expr {$y2 - 2 * $spacing}]]
+  }
+  set strips {}
+  foreach {low high} $sides {
+    set pieces [list $span]
+    foreach other $others {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$horizontal} {
+        set across [expr {$oy2 + 2 * $spacing > $low && $oy1 - 2 * $spacing < $high}]
+        lassign [list [expr {$ox1 - 2 * $spacing}] [expr {$ox2 + 2 * $spacing}]] cut_low cut_high
+      } else {
+        set across [expr {$ox2 + 2 * $spacing > $low && $ox1 - 2 * $spacing < $high}]
+        lassign [list [expr {$oy1 - 2 * $spacing}] [expr {$oy2 + 2 * $spacing}]] cut_low cut_high
+      }
+      if {!$across} {
+        continue
+      }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece start end
+        if {$cut_high <= $start || $cut_low >= $end} {
+          lappend kept $piece
+          continue
+        }
+        if {$cut_low > $start} {
+          lappend kept [list $start $cut_low]
+        }
+        if {$cut_high < $end} {
+          lappend kept [list $cut_high $end]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$end - $start < 4 * $spacing} {
+        continue
+      }
+      if {$horizontal} {
+        lappend strips [odb::dbObstruction_create [ord::get_db_block] $layer $start $low $end $high]
+      } else {
+        lappend strips [odb::dbObstruction_create [ord::get_db_block] $layer $low $start $high $end]
+      }
+    }
+  }
+  return $strips
+}
+
 proc release_clock_wires {} {
+  foreach obstruction $::clock_spacing_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach {net wire special_wire} $::held_clock_wires {
     odb::dbSWire_destroy $special_wire
     $net clearSpecial
