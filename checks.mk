@@ -106,9 +106,9 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
 	$(MAKE) --no-print-directory scan-shift-sim clock-report check-floorplan views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
-	$(MAKE) --no-print-directory eco eco-setup-check-selftest eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
+	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
 	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-views eco-views-check
 	-signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(CHECKS_DIR)/signoff_eco
 	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff/report.json
-	$(MAKE) --no-print-directory eco-setup-check
+	$(MAKE) --no-print-directory eco-setup-check eco-setup-check-selftest
 	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff_eco/report.json
