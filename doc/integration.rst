@@ -63,25 +63,25 @@ Clock insertion delay
 
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
-(maximum RC at ss, nominal at tt, minimum at ff). Base figures are from ``make clock-report`` on the layout
-of run 009. ECO figures are from ``make eco-clock-report`` on the ECO layout of commit 83e314b.
+(maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
+``make eco-clock-report`` in the release 1.0 run (``runs/012_release_1_0.rst``), on the designed clock
+structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  4.235 to 4.516 ns (4.410)     4.296 to 4.576 ns (4.464)     0.281 ns   0.281 ns
-ss_100C_1v60  apb_clk   0.465 to 0.471 ns (0.469)     0.465 to 0.471 ns (0.469)     0.006 ns   0.006 ns
-tt_025C_1v80  core_clk  2.338 to 2.503 ns (2.441)     2.376 to 2.526 ns (2.476)     0.166 ns   0.150 ns
-tt_025C_1v80  apb_clk   0.266 to 0.270 ns (0.269)     0.266 to 0.271 ns (0.269)     0.004 ns   0.004 ns
-ff_n40C_1v95  core_clk  1.547 to 1.678 ns (1.631)     1.572 to 1.691 ns (1.650)     0.131 ns   0.119 ns
-ff_n40C_1v95  apb_clk   0.186 to 0.189 ns (0.187)     0.186 to 0.189 ns (0.187)     0.003 ns   0.003 ns
+ss_100C_1v60  core_clk  5.129 to 5.501 ns (5.355)     5.160 to 5.517 ns (5.380)     0.372 ns   0.358 ns
+ss_100C_1v60  apb_clk   1.127 to 1.132 ns (1.130)     1.127 to 1.132 ns (1.130)     0.005 ns   0.005 ns
+tt_025C_1v80  core_clk  2.816 to 3.002 ns (2.931)     2.829 to 3.021 ns (2.948)     0.186 ns   0.192 ns
+tt_025C_1v80  apb_clk   0.635 to 0.639 ns (0.637)     0.635 to 0.639 ns (0.637)     0.004 ns   0.004 ns
+ff_n40C_1v95  core_clk  1.848 to 1.973 ns (1.924)     1.852 to 1.979 ns (1.933)     0.125 ns   0.127 ns
+ff_n40C_1v95  apb_clk   0.433 to 0.436 ns (0.435)     0.433 to 0.436 ns (0.435)     0.003 ns   0.003 ns
 ============  ========  ============================  ============================  =========  =========
 
 Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree reads
-about 54 ps later at ss because the ECO's new wires run beside clock nets: the clock nets of ``core_clk``
-hold 28.998 pF in the ECO's maximum extraction against 28.710 pF in the base's. Sign-off's mean
-``core_clk`` arrival on the ECO layout is 4.279 ns at ss (``signoff run`` with ``--only electrical,clocks``
-on the ECO of commit 83e314b), where its own extraction is lighter than the flow's.
+about 25 ps later at ss, because the ECO's new wires run beside the leaf clock nets. The trunk and spine
+wires keep their double spacing during the ECO's routing. Sign-off's mean ``core_clk`` arrival is
+5.147 ns at ss on the base layout.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -109,14 +109,15 @@ In func the reset inputs have no budget against a clock but a largest delay from
 synchronizer (``max``). In scan_shift they drive the flops directly and count from the mean arrival like
 the other inputs.
 
-The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved:
+The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
+(hand-off SDC of the release 1.0 run):
 
-==========  ======================================================  ======================================
-Clock       Base (run 009 layout)                                   ECO (commit 83e314b)
-==========  ======================================================  ======================================
-core_clk    ``gen_correlator[7].u_correlator.digits_i[4][2]``        ``u_power_est.block_maximum[20][14]``
-apb_clk     ``u_response_cdc.captured_q[11]``                        ``u_response_cdc.captured_q[23]``
-==========  ======================================================  ======================================
+==========  =============================================================  =============================================================
+Clock       Base                                                           ECO
+==========  =============================================================  =============================================================
+core_clk    ``gen_correlator[7].u_correlator.ring_stage[2][49]``           ``gen_correlator[0].u_correlator.square_sum_held[15]``
+apb_clk     ``u_apb_reset_sync.reset_stage2_reg``                          ``u_response_cdc.captured_q[4]``
+==========  =============================================================  =============================================================
 
 Firmware sequence
 -----------------
@@ -308,48 +309,39 @@ which sign-off picks anew on each layout.
 Figures
 ~~~~~~~
 
-Base figures are from sign-off run 009. ECO figures are from the ECO of commit 83e314b: ``make eco``
-(163 s), then ``signoff run signoff/echo_canceller_eco.toml --only slack`` (221 s), ``--only
-electrical,clocks`` (418 s) and ``--only frozen,slack,goals`` (203 s). Each passed its checks, and the last
-passed the frozen table and the ECO's three goals, with 1,064 instances touched. The goals that need
-figures of the bench and of the size check were not judged there. Run 010 is the earlier ECO, whole
-sign-off.
+Figures are from the whole sign-off of both revisions in the release 1.0 run (``runs/012_release_1_0.rst``).
+Earlier ECO figures, on the base with the tree builder's own tree, are in runs 008 and 010.
 
-=======================================  ===============  ===============  ===============
-Figure                                   Base (run 009)   ECO (run 010)    ECO (83e314b)
-=======================================  ===============  ===============  ===============
-hold uncertainty in the constraints      40 ps            60 ps            60 ps
-setup, func at ss_100C_1v60              +0.29094 ns      +0.29008 ns      +0.29108 ns
-setup, scan_shift at ss_100C_1v60        +1.74287 ns      +1.78074 ns      +1.78054 ns
-register setup, func at ss_100C_1v60     +0.372 ns        +0.339 ns        +0.333 ns
-hold at ff_n40C_1v95, both modes         +0.064 ns        +0.046 ns        +0.045 ns
-pins over 1.0 ns at ss (flow)            76               0                0
-with ties and test ports free (flow)     2,592            0                0
-cells added, resized, moved (flow)       -                464, 516, 0      464, 516, 0
-hold buffers, share of cell area         243, 0.091%      243, 0.091%      243, 0.091%
-=======================================  ===============  ===============  ===============
+=======================================  ===============  ===============
+Figure                                   Base             ECO
+=======================================  ===============  ===============
+hold uncertainty in the constraints      40 ps            60 ps
+setup, func at ss_100C_1v60              +0.114 ns        +0.183 ns
+setup, scan_shift at ss_100C_1v60        +0.931 ns        +0.911 ns
+hold at ff_n40C_1v95                     +0.076 ns        +0.056 ns
+cells added, resized, moved (ECO)        -                438, 500, 1
+instances touched (sign-off)             -                TOUCHED
+hold buffers, share of cell area         -                841, 0.391%
+=======================================  ===============  ===============
 
-The flow counts a cell as moved only when legalization shifted a cell that it did not resize, where
-sign-off counts the resized cells that moved too, so sign-off's goal of at most 3,000 touched instances read
-1,064 in run 010 and on the ECO of commit 83e314b. Hold buffers are the cells that hold repair named ``hold``, all 243 from the base, since the
-ECO added none. No sign-off figure counts them, so the ECO report gives their area (1,074 um2 of
-1.178 mm2). On the ECO of commit 83e314b, ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474
-segments of special wiring, both special pins and the 12 SRAMs' places, and ``make eco-base-equivalence``
-proved the ECO netlist equal to the frozen base netlist (exit 0).
+Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO loses 20 ps
+of scan_shift setup at ss against the base, so its sign-off ends on that goal and the revision is not signed
+off. ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special
+pins and the 12 SRAMs' places, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen
+base netlist (exit 0).
 
 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  ======================================  ======================================
-Item                                Base                                    ECO
-==================================  ======================================  ======================================
-hold uncertainty, both clocks       40 ps                                   60 ps
-transition limit                    1.5 ns                                  1.0 ns
-pins, outline, grid, macros         as built                                the base's
-clock tree and clock wires          as built                                the base's
-core_clk insertion at ss (mean)     4.410 ns                                4.464 ns
-reference register, core_clk        ``gen_correlator[7]...digits_i[4][2]``  ``u_power_est.block_maximum[20][14]``
-data-path cells                     as built                                464 buffers and diodes added, 516
-                                                                            cells resized
-hand-off views                      ``make views``                          ``make eco-views``
-==================================  ======================================  ======================================
+==================================  ============================================  ==============================================
+Item                                Base                                          ECO
+==================================  ============================================  ==============================================
+hold uncertainty, both clocks       40 ps                                         60 ps
+transition limit                    1.5 ns                                        1.0 ns
+pins, outline, grid, macros         as built                                      the base's
+clock tree and clock wires          as built                                      the base's
+core_clk insertion at ss (mean)     5.355 ns                                      5.380 ns
+reference register, core_clk        ``gen_correlator[7]...ring_stage[2][49]``     ``gen_correlator[0]...square_sum_held[15]``
+data-path cells                     as built                                      438 added, 500 resized, 1 moved
+hand-off views                      ``make views``                                ``make eco-views``
+==================================  ============================================  ==============================================
