@@ -320,7 +320,7 @@ setup, func at ss_100C_1v60              +0.114 ns        +0.183 ns
 setup, scan_shift at ss_100C_1v60        +0.931 ns        +0.911 ns
 hold at ff_n40C_1v95                     +0.076 ns        +0.056 ns
 cells added, resized, moved (ECO)        -                438, 500, 1
-instances touched (sign-off)             -                TOUCHED
+instances touched (sign-off)             -                1,029
 hold buffers, share of cell area         -                841, 0.391%
 =======================================  ===============  ===============
 

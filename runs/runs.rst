@@ -18,4 +18,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 009  2026-12-24  fe7ac68   sign-off (PASS)  +0.291    0         +0.064    50 adj.   0      1.176 mm2
 010  2026-12-24  083d339   ECO (FAIL goal)  +0.290    0         +0.046    -         0      1.178 mm2
 011  2026-12-24  a28a7b0   sign-off (PASS)  +0.114    0         +0.076    77 adj.   0      1.199 mm2
+012  2026-12-24  d101260   sign-off (PASS)  +0.114    0         +0.076    77 adj.   0      1.199 mm2
+012  2026-12-24  202b930   ECO (FAIL goal)  +0.183    0         +0.056    -         0      1.201 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
