@@ -387,7 +387,12 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # then gets its own wire back. Special wiring loses the double spacing of
 # the trunk and spine nets, and new wires at the normal spacing beside them
 # slowed every clock pin by 0.14 ns at ss. Their wires on the rule's layers
-# therefore get obstructions beside them while the router runs.
+# therefore get obstructions beside them while the router runs. The other
+# clock nets, leaf nets included, keep their neighbours too: a new wire on
+# the next track beside one of their wires on met3 or met4 added up to 15%
+# to a net's capacitance and put the clock pins about 0.03 ns later, which
+# a port path counts from. The next tracks beside every clock wire on those
+# layers are obstructed wherever the base layout left them free.
 # metal boxes of a via shape, by layer
 proc via_boxes {shape} {
   lassign [$shape getViaXY] x y
@@ -406,6 +411,7 @@ proc via_boxes {shape} {
 proc hold_clock_wires {} {
   set ::held_clock_wires {}
   set ::clock_spacing_obstructions {}
+  index_layer_shapes
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   foreach net_name [dict keys $::clock_connections] {
@@ -416,6 +422,7 @@ proc hold_clock_wires {} {
     }
     set special_wire [odb::dbSWire_create $net ROUTED]
     set ruled {}
+    set plain {}
     foreach layer_name $::clock_ndr_layers {
       set layer_boxes($net_name,$layer_name) {}
     }
@@ -439,8 +446,13 @@ proc hold_clock_wires {} {
         }
         odb::dbSBox_create $special_wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [lsearch $::clock_ndr_layers [$layer getName]] >= 0} {
-          lappend ruled [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        if {[lsearch $::clock_ndr_layers [$layer getName]] >= 0} {
+          if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            lappend ruled [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            lappend plain [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 2]
+          } else {
+            lappend plain [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1]
+          }
         }
       }
     }
@@ -454,10 +466,199 @@ proc hold_clock_wires {} {
       }
       lappend ::clock_spacing_obstructions {*}[spacing_strips $layer $box $others]
     }
+    foreach item $plain {
+      lassign $item layer box tracks
+      set others {}
+      foreach other $layer_boxes($net_name,[$layer getName]) {
+        if {$other ne $box} {
+          lappend others $other
+        }
+      }
+      lappend ::clock_spacing_obstructions {*}[neighbour_strips $layer $box $others $net_name $tracks]
+    }
     $wire detach
     $net setSpecial
     lappend ::held_clock_wires $net $wire $special_wire
   }
+}
+
+# Shapes on the clock nets' layers before the router runs, in bins of 10 um:
+# the wires and via pads of every net (the nets to be routed have none
+# yet), the special wiring, the outlines of the macros, and their signal
+# pins with a margin of 1 um, so that every pin keeps its way in. A strip
+# keeps a spacing from the shapes, but may reach a macro's outline, since
+# the macro's own shapes lie inside it.
+set shape_bin [expr {10 * [$block getDbUnitsPerMicron]}]
+proc index_layer_shapes {} {
+  array unset ::layer_shapes
+  array set ::layer_shapes {}
+  set block [ord::get_db_block]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set owner [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          foreach via_box [via_boxes $shape] {
+            lassign $via_box layer_name x1 y1 x2 y2
+            bin_shape $layer_name $owner $x1 $y1 $x2 $y2
+          }
+        } else {
+          set box [$shape getBox]
+          bin_shape [[$shape getTechLayer] getName] $owner [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    foreach special_wire [$net getSWires] {
+      foreach sbox [$special_wire getWires] {
+        set layers [expr {[$sbox isVia] ? $::clock_ndr_layers : [list [[$sbox getTechLayer] getName]]}]
+        foreach layer_name $layers {
+          bin_shape $layer_name $owner [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      }
+    }
+  }
+  set halo [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set boxes [list [$inst getBBox] outline]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        lappend boxes [$iterm getBBox] $halo
+      }
+    }
+    foreach {box margin} $boxes {
+      foreach layer_name $::clock_ndr_layers {
+        set grow [expr {$margin eq "outline" ? -[[[ord::get_db_tech] findLayer $layer_name] getSpacing] : $margin}]
+        bin_shape $layer_name [$inst getName] [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+          [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+      }
+    }
+  }
+}
+
+proc bin_shape {layer_name owner x1 y1 x2 y2} {
+  if {[lsearch $::clock_ndr_layers $layer_name] < 0} {
+    return
+  }
+  for {set bx [expr {$x1 / $::shape_bin}]} {$bx <= $x2 / $::shape_bin} {incr bx} {
+    for {set by [expr {$y1 / $::shape_bin}]} {$by <= $y2 / $::shape_bin} {incr by} {
+      lappend ::layer_shapes($layer_name,$bx,$by) [list $owner $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+# shapes of other owners that come within a spacing of a rectangle
+proc shapes_near {layer_name owner x1 y1 x2 y2 spacing} {
+  set found {}
+  lassign [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]] \
+    x1 y1 x2 y2
+  for {set bx [expr {$x1 / $::shape_bin}]} {$bx <= $x2 / $::shape_bin} {incr bx} {
+    for {set by [expr {$y1 / $::shape_bin}]} {$by <= $y2 / $::shape_bin} {incr by} {
+      if {![info exists ::layer_shapes($layer_name,$bx,$by)]} {
+        continue
+      }
+      foreach item $::layer_shapes($layer_name,$bx,$by) {
+        lassign $item other ox1 oy1 ox2 oy2
+        if {$other ne $owner && $ox1 < $x2 && $ox2 > $x1 && $oy1 < $y2 && $oy2 > $y1} {
+          lappend found [list $ox1 $oy1 $ox2 $oy2]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Strips over the next tracks on both sides of each straight piece of a
+# clock wire, each from one spacing off the track before it to the track's
+# far edge, so that no new wire takes those tracks. The double spacing of
+# the trunk, spine and tap nets keeps the next track free on met3 only,
+# since met4's pitch is wider than a wire and two spacings; those nets drive
+# the most wire, so they keep two tracks on each side, the leaf nets one.
+# The strips stop two spacings short of the net's other shapes on the layer,
+# and one spacing short of any shape that the base layout has there.
+proc neighbour_strips {layer box others owner tracks} {
+  set spacing [$layer getSpacing]
+  set pitch [$layer getPitch]
+  lassign $box x1 y1 x2 y2
+  set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+  lassign [expr {$horizontal ? [list $y1 $y2 $x1 $x2] : [list $x1 $x2 $y1 $y2]}] below above start end
+  set sides {}
+  for {set track 1} {$track <= $tracks} {incr track} {
+    set near [expr {($track - 1) * $pitch + $spacing}]
+    set far [expr {$track * $pitch}]
+    lappend sides [expr {$above + $near}] [expr {$above + $far}] [expr {$below - $far}] [expr {$below - $near}]
+  }
+  set span [list [expr {$start + 2 * $spacing}] [expr {$end - 2 * $spacing}]]
+  if {[lindex $span 1] - [lindex $span 0] < 4 * $spacing} {
+    return {}
+  }
+  set strips {}
+  foreach {low high} $sides {
+    set cuts {}
+    foreach other $others {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$horizontal} {
+        if {$oy2 + 2 * $spacing > $low && $oy1 - 2 * $spacing < $high} {
+          lappend cuts [list [expr {$ox1 - 2 * $spacing}] [expr {$ox2 + 2 * $spacing}]]
+        }
+      } else {
+        if {$ox2 + 2 * $spacing > $low && $ox1 - 2 * $spacing < $high} {
+          lappend cuts [list [expr {$oy1 - 2 * $spacing}] [expr {$oy2 + 2 * $spacing}]]
+        }
+      }
+    }
+    lassign $span start end
+    if {$horizontal} {
+      set near [shapes_near [$layer getName] $owner $start $low $end $high $spacing]
+    } else {
+      set near [shapes_near [$layer getName] $owner $low $start $high $end $spacing]
+    }
+    foreach other $near {
+      lassign $other ox1 oy1 ox2 oy2
+      if {$horizontal} {
+        lappend cuts [list [expr {$ox1 - $spacing}] [expr {$ox2 + $spacing}]]
+      } else {
+        lappend cuts [list [expr {$oy1 - $spacing}] [expr {$oy2 + $spacing}]]
+      }
+    }
+    set pieces [list $span]
+    foreach cut $cuts {
+      lassign $cut cut_low cut_high
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece start end
+        if {$cut_high <= $start || $cut_low >= $end} {
+          lappend kept $piece
+          continue
+        }
+        if {$cut_low > $start} {
+          lappend kept [list $start $cut_low]
+        }
+        if {$cut_high < $end} {
+          lappend kept [list $cut_high $end]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$end - $start < 4 * $spacing} {
+        continue
+      }
+      if {$horizontal} {
+        lappend strips [odb::dbObstruction_create [ord::get_db_block] $layer $start $low $end $high]
+      } else {
+        lappend strips [odb::dbObstruction_create [ord::get_db_block] $layer $low $start $high $end]
+      }
+    }
+  }
+  return $strips
 }
 
 # Strips one spacing wide and one spacing off the wire run along both sides
@@ -537,6 +738,8 @@ proc release_clock_wires {} {
 # the new violations, legalizes the diodes and routes again.
 proc route_changes {} {
   hold_clock_wires
+  puts "clock wires held: [expr {[llength $::held_clock_wires] / 3}] nets,\
+    [llength $::clock_spacing_obstructions] obstructions beside them"
   detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_time_limit $::detail_route_seconds \
     -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
     -top_routing_layer [lindex [split $::signal_layers -] 1]
