@@ -256,6 +256,69 @@ foreach band [lsort -real -index 0 $bands] {
   }
   set repaired [dict merge $repaired $objects]
 }
+
+# chain bypass
+#
+# Sizing and buffering gain nothing where a band's worst path ends in a
+# chain of repeaters that also feeds other loads: the reset input's path in
+# scan_shift reaches the core state synchronizer through three buf_12 of the
+# reset distribution, and the guard left it as it was. Where a band's worst
+# path still ends short of the band's target and its last two cells or more
+# are buffers, its endpoint is taken off the chain and fed from the net
+# ahead of the chain by a buffer of its own, of the chain head's cell and at
+# its place. Only buffers are added, so the function stays the same. The
+# endpoint's old net is routed anew.
+set bypassed_nets {}
+set buffer_cell_pattern sky130_fd_sc_hd__buf_*
+proc is_buffer_cell {inst} {
+  set master [[ord::get_db_block] findInst [get_full_name $inst]]
+  return [string match $::buffer_cell_pattern [[$master getMaster] getName]]
+}
+foreach band [lsort -real -index 0 $bands] {
+  lassign $band target mode group
+  set before [band_worst $mode $group]
+  if {$before >= $target} {
+    continue
+  }
+  set path_end [lindex [find_timing_paths -path_delay max -scenes ${mode}_slow -path_group [list $group] \
+    -group_path_count 1] 0]
+  set pins [lmap point [$path_end points] {$point pin}]
+  set end_pin [lindex $pins end]
+  set chain {}
+  set head_pin ""
+  for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {![is_buffer_cell [$pin instance]]} {
+      set head_pin $pin
+      break
+    }
+    lappend chain [$pin instance]
+  }
+  if {[llength $chain] < 2 || $head_pin eq ""} {
+    puts "chain bypass: $mode, group $group: no chain of buffers at the end of the worst path"
+    continue
+  }
+  set head [$block findInst [get_full_name [lindex $chain end]]]
+  set end_name [get_full_name $end_pin]
+  set end_inst [$block findInst [get_full_name [$end_pin instance]]]
+  set old_net [get_full_name [get_nets -of_objects $end_pin]]
+  set source_net [get_full_name [get_nets -of_objects $head_pin]]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$head getLocation] x y
+  $end_inst setDoNotTouch 0
+  disconnect_pin $old_net $end_name
+  connect_pin $source_net $end_name
+  set bypass [insert_buffer -buffer_cell [[$head getMaster] getName] -load_pins [list $end_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chain_bypass -net_name chain_bypass]
+  $end_inst setDoNotTouch 1
+  lappend bypassed_nets $old_net
+  puts "chain bypass: $mode, group $group: $end_name from $old_net to $source_net behind\
+    [get_full_name $bypass], [llength $chain] buffers left out, worst slack from [format %.4f $before] ns to\
+    [format %.4f [band_worst $mode $group]] ns"
+}
 restore_ties
 
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
@@ -362,8 +425,16 @@ dict for {net_name pins} $clock_connections {
   }
 }
 
-# The nets of every touched cell are routed anew.
+# The nets of every touched cell are routed anew, and those that a bypass
+# took a pin off.
 set rerouted_nets [dict create]
+foreach net_name $bypassed_nets {
+  dict set rerouted_nets $net_name 1
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 foreach name [dict keys $touched] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -579,7 +650,10 @@ proc shapes_near {layer_name owner x1 y1 x2 y2 spacing} {
 # far edge, so that no new wire takes those tracks. The double spacing of
 # the trunk, spine and tap nets keeps the next track free on met3 only,
 # since met4's pitch is wider than a wire and two spacings; those nets drive
-# the most wire, so they keep two tracks on each side, the leaf nets one.
+# the most wire, so they keep two tracks on each side, the other clock nets
+# one. Two tracks beside every net that drives only clock buffers took func
+# setup at ss in the flow from +0.1311 to +0.0799 ns, by the detours of the
+# new nets, and were left out.
 # The strips stop two spacings short of the net's other shapes on the layer,
 # and one spacing short of any shape that the base layout has there.
 proc neighbour_strips {layer box others owner tracks} {
