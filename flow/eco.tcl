@@ -109,14 +109,17 @@ restore_ties
 # The fill cells on both sides of a tie cell stay, since a new cell beside
 # conb_1 could break npc.2.
 set block [ord::get_db_block]
-set removed_fills {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_cells || [string match TIE_FILL_* [$inst getName]]} {
-    continue
+proc take_fillers_out {} {
+  set ::removed_fills {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::fill_cells || [string match TIE_FILL_* [$inst getName]]} {
+      continue
+    }
+    lappend ::removed_fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
   }
-  lappend removed_fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  odb::dbInst_destroy $inst
 }
+take_fillers_out
 
 # frozen parts
 #
@@ -328,6 +331,9 @@ proc changed_cells {} {
   set changed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getName] in $::fill_cells} {
+      continue
+    }
     if {![dict exists $::start_cells $name]} {
       dict set changed $name added
     } elseif {[[$inst getMaster] getName] ne [lindex [dict get $::start_cells $name] 0]} {
@@ -825,16 +831,139 @@ proc route_changes {} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 route_changes
-set antenna_rounds 3
-for {set round 1} {[check_antennas] > 0} {incr round} {
-  if {$round > $antenna_rounds} {
-    error "antenna violations are left after $antenna_rounds rounds of repair"
+proc repair_routed_antennas {} {
+  set antenna_rounds 3
+  for {set round 1} {[check_antennas] > 0} {incr round} {
+    if {$round > $antenna_rounds} {
+      error "antenna violations are left after $antenna_rounds rounds of repair"
+    }
+    global_route -start_incremental
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+    place_changed_cells
+    global_route -end_incremental
+    route_changes
   }
+}
+repair_routed_antennas
+
+# fillers back
+#
+# A removed filler returns where no touched cell took its sites, and the
+# remaining gaps are filled anew.
+proc put_fillers_back {} {
+  set block [ord::get_db_block]
+  set site_dbu [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  set taken [dict create]
+  foreach name [dict keys [touched_cells]] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    for {set site_x $x} {$site_x < $x + $width} {incr site_x $site_dbu} {
+      dict set taken $site_x,$y 1
+    }
+  }
+  set ::restored_fills 0
+  foreach fill $::removed_fills {
+    lassign $fill name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set free 1
+    for {set site_x $x} {$site_x < $x + [$master getWidth]} {incr site_x $site_dbu} {
+      if {[dict exists $taken $site_x,$y]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ::restored_fills
+  }
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+  filler_placement -prefix ECO_FILLER_ $::fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+# setup on the routed layout
+#
+# The guard reads the new nets by estimate, and the router can lay them
+# longer: on one run the func band's worst path, through buffers of the slew
+# repair that drive 0.1 pF, lost 60 ps from the estimate to the routed
+# wires. The routed layout is therefore extracted and timed, with the
+# fillers back since they change the extraction (the same layout read func
+# setup at ss 91 ps worse with them than without), and while a mode's worst
+# setup at ss lies below its start, the fillers are taken out again and the
+# cells of its paths below the start and 20 ps more are sized, with no new
+# cell and so no new net, legalized, and their nets routed again, for at
+# most two rounds.
+proc read_routed_parasitics {} {
+  dict for {rc_corner rules} $::rcx_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build_dir/5_route_$rc_corner.spef
+  }
+  foreach mode {func scan_shift} {
+    read_spef -corner ${mode}_slow $::build_dir/5_route_max.spef
+    read_spef -corner ${mode}_fast $::build_dir/5_route_min.spef
+  }
+}
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+set routed_setup_guard 0.02
+set routed_setup_rounds 2
+for {set round 1} {1} {incr round} {
+  put_fillers_back
+  read_routed_parasitics
+  set margin ""
+  foreach mode {func scan_shift} {
+    set start [dict get $start_figures setup_${mode}_slow]
+    set now [sta::worst_slack -max -scene ${mode}_slow]
+    puts "routed setup, round $round: $mode at ss [format %.4f $now] ns, [format %.4f $start] ns at the start"
+    if {$now < $start && ($margin eq "" || $start + $routed_setup_guard > $margin)} {
+      set margin [expr {$start + $routed_setup_guard}]
+    }
+  }
+  if {$margin eq "" || $round > $routed_setup_rounds} {
+    break
+  }
+  take_fillers_out
+  set before [cell_places]
   global_route -start_incremental
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  lift_ties
+  repair_timing -setup -setup_margin $margin -sequence {size} -skip_last_gasp
+  restore_ties
   place_changed_cells
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr resized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set rerouted_nets [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "routed setup, round $round: $resized cells sized or moved, repaired to [format %.4f $margin] ns"
   global_route -end_incremental
   route_changes
+  repair_routed_antennas
 }
 
 set touched [touched_cells]
@@ -846,46 +975,6 @@ dict for {net_name boxes} [clock_wire_shapes] {
     error "the wire of clock net $net_name was changed"
   }
 }
-
-# fillers back
-#
-# A removed filler returns where no touched cell took its sites, and the
-# remaining gaps are filled anew.
-set dbu [$block getDbUnitsPerMicron]
-set site_dbu [expr {round($site_width * $dbu)}]
-set taken [dict create]
-foreach name [dict keys $touched] {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  for {set site_x $x} {$site_x < $x + $width} {incr site_x $site_dbu} {
-    dict set taken $site_x,$y 1
-  }
-}
-set restored_fills 0
-foreach fill $removed_fills {
-  lassign $fill name master_name x y orient
-  set master [[ord::get_db] findMaster $master_name]
-  set free 1
-  for {set site_x $x} {$site_x < $x + [$master getWidth]} {incr site_x $site_dbu} {
-    if {[dict exists $taken $site_x,$y]} {
-      set free 0
-      break
-    }
-  }
-  if {!$free} {
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored_fills
-}
-set_placement_padding -masters $tie_cell -left 0 -right 0
-filler_placement -prefix ECO_FILLER_ $fill_cells
-global_connect
-check_placement -verbose
 
 write_db $build_dir/5_route.odb
 write_def $build_dir/5_route.def
