@@ -155,3 +155,16 @@ $(ECO_SCAN_SIM_DIR)/6_final.v: $(ECO_BUILD_DIR)/6_final.def scripts/scan_shift_s
 
 eco-scan-shift-sim: $(ECO_SCAN_SIM_DIR)/6_final.v
 	GATE_LEVEL_SIM='$(gate_level_sim)' scripts/scan_shift_sim/run $< $(BUILD_DIR)/scan_chains.txt $(ECO_SCAN_SIM_DIR)
+
+# where the ECO touched cells, drawn from its final DEF and change report
+
+.PHONY: eco-picture
+
+ECO_PICTURE := $(ECO_REPORT_DIR)/eco_changes.png
+
+$(ECO_PICTURE): $(ECO_BUILD_DIR)/6_final.def $(ECO_REPORT_DIR)/eco_changes.txt scripts/eco/changes_picture.py \
+  $(VIEW_DIR)/$(SRAM).lef
+	$(PYTHON) scripts/eco/changes_picture.py --def $(ECO_BUILD_DIR)/6_final.def --changes $(ECO_REPORT_DIR)/eco_changes.txt \
+	  --macro-lef $(VIEW_DIR)/$(SRAM).lef --macro $(SRAM) --out $@
+
+eco-picture: $(ECO_PICTURE)
