@@ -64,24 +64,24 @@ Clock insertion delay
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
 (maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
-``make eco-clock-report`` in the release 1.0 run (``runs/012_release_1_0.rst``), on the designed clock
+``make eco-clock-report`` in the release 1.0 run (``runs/013_release_1_0.rst``), on the designed clock
 structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  5.129 to 5.501 ns (5.355)     5.160 to 5.517 ns (5.380)     0.372 ns   0.358 ns
+ss_100C_1v60  core_clk  5.129 to 5.501 ns (5.355)     5.134 to 5.503 ns (5.354)     0.372 ns   0.369 ns
 ss_100C_1v60  apb_clk   1.127 to 1.132 ns (1.130)     1.127 to 1.132 ns (1.130)     0.005 ns   0.005 ns
-tt_025C_1v80  core_clk  2.816 to 3.002 ns (2.931)     2.829 to 3.021 ns (2.948)     0.186 ns   0.192 ns
-tt_025C_1v80  apb_clk   0.635 to 0.639 ns (0.637)     0.635 to 0.639 ns (0.637)     0.004 ns   0.004 ns
-ff_n40C_1v95  core_clk  1.848 to 1.973 ns (1.924)     1.852 to 1.979 ns (1.933)     0.125 ns   0.127 ns
-ff_n40C_1v95  apb_clk   0.433 to 0.436 ns (0.435)     0.433 to 0.436 ns (0.435)     0.003 ns   0.003 ns
+tt_025C_1v80  core_clk  2.816 to 3.002 ns (2.931)     2.819 to 3.003 ns (2.931)     0.186 ns   0.184 ns
+tt_025C_1v80  apb_clk   0.635 to 0.639 ns (0.636)     0.635 to 0.639 ns (0.637)     0.004 ns   0.004 ns
+ff_n40C_1v95  core_clk  1.848 to 1.973 ns (1.924)     1.848 to 1.974 ns (1.924)     0.125 ns   0.126 ns
+ff_n40C_1v95  apb_clk   0.433 to 0.436 ns (0.434)     0.433 to 0.436 ns (0.434)     0.003 ns   0.003 ns
 ============  ========  ============================  ============================  =========  =========
 
-Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree reads
-about 25 ps later at ss, because the ECO's new wires run beside the leaf clock nets. The trunk and spine
-wires keep their double spacing during the ECO's routing. Sign-off's mean ``core_clk`` arrival is
-5.147 ns at ss on the base layout.
+Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree's least,
+greatest and mean insertion lie within 5 ps of the base's at every corner, since the ECO keeps the tracks beside the clock wires
+free while it routes (see Extended-temperature revision). Sign-off's mean ``core_clk`` arrival at ss is
+5.147 ns on the base layout and 5.151 ns on the ECO's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -110,12 +110,12 @@ synchronizer (``max``). In scan_shift they drive the flops directly and count fr
 the other inputs.
 
 The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
-(hand-off SDC of the release 1.0 run):
+(hand-off SDC of the release 1.0 run, ``runs/013_release_1_0.rst``):
 
 ==========  =============================================================  =============================================================
 Clock       Base                                                           ECO
 ==========  =============================================================  =============================================================
-core_clk    ``gen_correlator[7].u_correlator.ring_stage[2][49]``           ``gen_correlator[0].u_correlator.square_sum_held[15]``
+core_clk    ``gen_correlator[7].u_correlator.ring_stage[2][49]``           ``gen_correlator[7].u_correlator.scaled_i[13]``
 apb_clk     ``u_apb_reset_sync.reset_stage2_reg``                          ``u_response_cdc.captured_q[4]``
 ==========  =============================================================  =============================================================
 
@@ -172,9 +172,9 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 =======  =====  ======  =========  ==========  ====================================================
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
-IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. Sign-off
-read 0.06% (1.13 mV) at 294.8 mW in run 006 on the same grid, and the ECO's whole sign-off (run 010) passed
-the same budget.
+IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.0
+run (``runs/013_release_1_0.rst``) sign-off read 0.06% (1.13 mV) at 306.9 mW on the base layout and
+0.06% (1.13 mV) at 307.0 mW on the ECO's.
 
 Hand-off views
 --------------
@@ -277,58 +277,80 @@ long nets.
 Setup guard
 ~~~~~~~~~~~
 
-The worst path of both modes at sign-off is the reset input's chain of 52 buffers from ``core_rst_n`` to
-``u_core_reset_sync`` (9.18 ns of its 9.042 ns max delay and the recovery time in func, the same chain
-into ``u_apb_regs.u_core_state_sync`` in scan_shift). The ECO of run 010 changed none of the chain's cells
-or wires, yet lost 0.86 ps on it: the slew repairs beside it, which the limit forces, added about 1 fF of
-coupling to the chain's nets. The chain cannot be made faster by sizing, because each of the 204 larger
-drives of its cells reads 0.6 to 214 ps slower in the flow's timer.
-
-The flow's timer ranks paths otherwise than sign-off. It reads register paths about 0.3 ns worse, with less
-credit for the common clock path, and the reset chain only 0.06 ns worse, so at the start of the ECO its
-worst func path is a register path at +0.091 ns and the chain reads +0.227 ns. The setup guard therefore
-takes every path group within 0.3 ns of a mode's worst slack on its own. Its paths within 0.1 ns of the
-group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell on the
-paths of two groups is repaired for the group with the lower target only. The change report gives the
-worst slack of each guarded group before and after, as the flow reads it on its own extractions:
+The flow's timer ranks paths otherwise than sign-off: it reads register paths up to 0.3 ns worse, with less
+credit for the common clock path, and the reset input's paths only about 0.06 ns worse. The setup guard
+therefore takes every path group within 0.3 ns of a mode's worst slack on its own. Its paths within 0.1 ns
+of the group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell
+on the paths of two groups is repaired for the group with the lower target only. The change report gives
+the worst slack of each guarded group before and after, as the flow reads it on its own extractions (ECO
+of the release 1.0 run, ``runs/013_release_1_0.rst``):
 
 ==================================  ==========  ==========
 Figure (``eco_changes.txt``)        Start       ECO
 ==================================  ==========  ==========
-``guard_func_core_clk``             +0.0910 ns  +0.2021 ns
-``guard_func_asynchronous``         +0.2268 ns  +0.2277 ns
-``guard_scan_shift_path_delay``     +1.7384 ns  +1.7840 ns
+``guard_func_core_clk``             +0.0396 ns  +0.1516 ns
+``guard_func_asynchronous``         +0.1338 ns  +0.2256 ns
+``guard_scan_shift_path_delay``     +0.9637 ns  +1.3934 ns
 ==================================  ==========  ==========
 
-The func reset chain gains nothing from its repair, which changes none of its cells, but six of its nets
-whose cells the repair tried and took back are routed anew. The chain keeps its setup because its wires and
-those beside it come out no heavier than the base's, which the check reads after routing. A base on which
-that changes makes the ECO fail rather than lose setup. The scan_shift path moves with the reference register of its input budget,
-which sign-off picks anew on each layout.
+Chain bypass
+~~~~~~~~~~~~
+
+The worst scan_shift path at sign-off runs from ``core_rst_n`` through the reset distribution to
+``u_apb_regs.u_core_state_sync.sync_stage1_reg``, and its last three cells are ``buf_12`` repeaters that also
+drive other reset loads, which no sizing speeds. Where a guarded group's worst path still ends short of its
+target after the repair and its last two cells or more are buffers, the ECO takes the endpoint off the chain
+and feeds it from the net ahead of the chain through a buffer of its own, of the chain head's cell and at its
+place. In the ECO this is ``chain_bypass23571`` (``buf_12``), driven by the output net of the test-mode
+multiplexer ahead of the reset distribution's chain; the synchronizer's D input is the only load that moves.
+Only a buffer is added, and both equivalence runs prove the function unchanged.
+
+Clock wires during routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port budget counts from the register nearest the mean clock arrival, so a clock tree that the ECO makes
+slower costs every input and output path. The ECO changes no clock cell and no clock wire, but new wires on
+the tracks beside a clock wire add capacitance to it: in release run 012 they put the mean ``core_clk``
+arrival about 0.03 ns later and cost the scan_shift input path 20 ps of setup. While the router runs, each
+clock net is held as special wiring, and the next tracks beside every clock wire on met3 and met4 are
+obstructed where the base layout left them free and clear of the SRAMs' signal pins: two tracks on each
+side of the trunk, spine and tap nets, one beside the other clock nets. The trunk and spine wires also keep
+their double spacing.
+
+Routed setup
+~~~~~~~~~~~~
+
+The guard reads the new nets by estimate. After routing, the ECO extracts and times the layout with the
+fillers back in place, since the flow's extraction reads func setup up to 91 ps worse with them than
+without; while a mode's worst setup at ss lies below its start, it sizes the cells of the short paths,
+legalizes them and routes their nets again, for at most two rounds. In the release ECO one round resized
+one cell on the path from ``u_map_ctrl.map_din[3]`` to an SRAM's ``din0[3]``, whose slew repair had added
+``buf_2`` cells driving 0.1 pF, and legalization moved one other cell by 0.5 um.
 
 Figures
 ~~~~~~~
 
-Figures are from the whole sign-off of both revisions in the release 1.0 run (``runs/012_release_1_0.rst``).
-Earlier ECO figures, on the base with the tree builder's own tree, are in runs 008 and 010.
+Figures are from the whole sign-off of both revisions in the release 1.0 run (``runs/013_release_1_0.rst``).
+Earlier ECO figures are in runs 008, 010 and 012.
 
 =======================================  ===============  ===============
 Figure                                   Base             ECO
 =======================================  ===============  ===============
 hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.114 ns        +0.183 ns
-setup, scan_shift at ss_100C_1v60        +0.931 ns        +0.911 ns
+setup, func at ss_100C_1v60              +0.114 ns        +0.168 ns
+setup, scan_shift at ss_100C_1v60        +0.931 ns        +1.342 ns
 hold at ff_n40C_1v95                     +0.076 ns        +0.056 ns
-cells added, resized, moved (ECO)        -                438, 500, 1
-instances touched (sign-off)             -                1,029
+cells added, resized, moved (ECO)        -                440, 500, 1
+instances touched (sign-off)             -                1,030
 hold buffers, share of cell area         -                841, 0.391%
 =======================================  ===============  ===============
 
-Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO loses 20 ps
-of scan_shift setup at ss against the base, so its sign-off ends on that goal and the revision is not signed
-off. ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special
-pins and the 12 SRAMs' places, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen
-base netlist (exit 0).
+Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in both modes at ss against the
+base (func +0.168 against +0.114 ns, scan_shift +1.342 against +0.931 ns), and its whole sign-off ended
+SIGNOFF PASS.
+``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special pins
+and the 12 SRAMs' places, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen base
+netlist (exit 0).
 
 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,8 +362,9 @@ hold uncertainty, both clocks       40 ps                                       
 transition limit                    1.5 ns                                        1.0 ns
 pins, outline, grid, macros         as built                                      the base's
 clock tree and clock wires          as built                                      the base's
-core_clk insertion at ss (mean)     5.355 ns                                      5.380 ns
-reference register, core_clk        ``gen_correlator[7]...ring_stage[2][49]``     ``gen_correlator[0]...square_sum_held[15]``
-data-path cells                     as built                                      438 added, 500 resized, 1 moved
+core_clk insertion at ss (mean)     5.355 ns                                      5.354 ns
+reference register, core_clk        ``gen_correlator[7]...ring_stage[2][49]``     ``gen_correlator[7]...scaled_i[13]``
+data-path cells                     as built                                      440 added, 500 resized, 1 moved
+core state synchronizer's D input   the reset distribution's last ``buf_12``      ``chain_bypass23571`` (``buf_12``)
 hand-off views                      ``make views``                                ``make eco-views``
 ==================================  ============================================  ==============================================
