@@ -119,6 +119,15 @@ Check                            Result
                                  its self-test sees its six bad inputs fail
 ===============================  ==========================================================================
 
+The hand-off file of the proof against the frozen base netlist
+(``build/echo_canceller_eco/handoff/base_equivalence.txt``) reads, in full::
+
+  EQUIVALENT (exit 0): build/echo_canceller_eco/checks/5_route.v against
+  build/echo_canceller_eco/base_6_final.v, the Lean checker accepted the certificate of mode strict,
+  register by register, assuming boxes, compared at their pins alone: 265; instances dropped: 0 in the
+  golden, 184579 in the candidate; cells of the candidate that only load a net let off: 1; the control
+  rule is a best-effort guard, no clock-crossing sign-off
+
 The ECO's whole sign-off (``signoff run signoff/echo_canceller_eco.toml --record``)::
 
   PASS  frozen       8 of 8 items passed
@@ -136,6 +145,7 @@ setup, scan_shift at ss_100C_1v60    +0.931 ns        +1.342 ns
 hold at ff_n40C_1v95                 +0.076 ns        +0.056 ns
 clock skew                           0.355 ns         0.353 ns
 clock slew                           105 ps           106 ps
+max transition (limit)               met (1.5 ns)     met (1.0 ns), electrical 19 of 19
 mean core_clk arrival at ss          5.147 ns         5.151 ns
 instances touched                    -                1,030 (439 added, 500 resized, 91 moved)
 hold buffers, share of cell area     -                841 cells, 0.391% (ECO report)
