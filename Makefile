@@ -112,7 +112,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.odb.sha256
 
 # placement, scan stitching, repair and the placed timing
 
-PLACE_INPUTS = flow/place.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = flow/place.tcl flow/reset_trees.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl flow/scan_stitch.tcl \
   $(wildcard $(FLOW_HOOKS)/place.tcl) $(BUILD_DIR)/2_floorplan.odb $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 
 place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png $(REPORT_DIR)/place_congestion.png
@@ -258,6 +258,25 @@ $(REPORT_DIR)/clock_%.tsv: $(BUILD_DIR)/6_final.def $(ROUTE_SPEFS) $(CLOCK_LIB_D
 
 clock-report: $(CLOCK_REPORTS)
 	$(CHECK_CLOCK_REPORT) $(CLOCK_REPORTS)
+
+# reset distribution of the final layout: depth below each reset root and
+# the worst recovery and removal slack at its loads, on the flow's routed
+# extraction at the slow and the fast corner
+
+RESET_CORNERS := ss_100C_1v60:max ff_n40C_1v95:min
+RESET_REPORTS := $(foreach corner,$(RESET_CORNERS),$(REPORT_DIR)/reset_$(firstword $(subst :, ,$(corner))).tsv)
+.PHONY: reset-report
+
+$(REPORT_DIR)/reset_%.tsv: $(BUILD_DIR)/6_final.def $(ROUTE_SPEFS) $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+  scripts/reset_report.tcl $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+	$(call run_stage,reset_$*,env REPORT_DEF=$(BUILD_DIR)/6_final.def \
+	  REPORT_SPEF=$(BUILD_DIR)/5_route_$(lastword $(subst :, ,$(filter $*:%,$(RESET_CORNERS)))).spef \
+	  REPORT_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib REPORT_CORNER=$* REPORT_OUT=$@ \
+	  SRAM_LEF=$(VIEW_DIR)/$(SRAM).lef SRAM_LIB=$(VIEW_DIR)/$(SRAM).lib FUNC_SDC=$(FUNC_SDC) \
+	  openroad -no_init -no_splash -exit scripts/reset_report.tcl)
+
+reset-report: $(RESET_REPORTS)
+	@for report in $(RESET_REPORTS); do tail -n 1 $(LOG_DIR)/$$(basename $$report .tsv).log; done
 
 # Each case copies the real reports, puts one fault into them and must fail
 # with the message of that fault.

@@ -33,6 +33,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # every port that switches gets a buffer of its own
 buffer_ports -inputs -outputs
 
+# reset trees of bounded depth, before the repairs could chain the reset nets
+source flow/reset_trees.tcl
+
 # repair and legalization
 #
 # legalization moves a few cells far enough to break a slew or load limit

@@ -165,6 +165,24 @@ set scan_domain(8) apb_clk
 set scan_length_spread 4
 set synchronizer_first_stages {*sync_stage1_reg* *reset_stage1_reg*}
 
+# reset distribution (flow/reset_trees.tcl)
+#
+# A leaf buffer drives at most 16 reset pins within 150 um (about 0.1 pF of
+# pins and wire), an upper one at most 8 buffers within 600 um. At 900 um the
+# far ends of the core reset's tree saw 1.04 ns of slew at the slow corner
+# once routed, over the 1.0 ns that the extended-temperature stepping holds
+# every net to. In scan_shift the reset port reaches a register through the
+# core reset's tree and a unit's tree in a row; with buf_4 leaves and buf_8
+# above, its 13 stages took 9.2 ns and that recovery check became the mode's
+# worst path.
+set reset_leaf_fanout 16
+set reset_leaf_span 150.0
+set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_upper_fanout 8
+set reset_upper_span 600.0
+set reset_upper_buffer sky130_fd_sc_hd__buf_16
+set reset_stage_register *reset_hold_reg*
+
 # placement
 set place_density 0.62
 set tie_padding 1
