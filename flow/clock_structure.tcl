@@ -4,6 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [list $core_llx $core_lly $core_urx $core_ury] core_left core_bottom core_right core_top
 set clock_trunk_y [expr {($center_lly + $center_ury) / 2.0}]
 set structure_buffers {}
+set tap_buffers {}
 set structure_nets {}
 
 # Structure cells stand on the site grid of the center, so that legalization
@@ -80,8 +81,15 @@ proc sink_group {iterm gated} {
   set inst [$iterm getInst]
   lassign [pin_point $iterm] x y
   set side [expr {$y > $::clock_trunk_y ? "north" : "south"}]
+  # An SRAM clock pin on the band side of its row joins the band's registers,
+  # one on the center side the center's, so that no tap drives one pin.
   if {[$inst isBlock]} {
-    return [expr {$gated ? "correlators_$side" : "${side}_macros"}]
+    set row_y [expr {$side eq "north" ? $::north_row_y : $::south_row_y}]
+    set band_side [expr {$side eq "north" ? $y > $row_y + $::macro_height / 2.0 : $y < $row_y + $::macro_height / 2.0}]
+    if {$band_side} {
+      return ${side}_band
+    }
+    return [expr {$gated ? "correlators_$side" : "control"}]
   }
   if {$y > $::north_row_y + $::macro_height || $y < $::south_row_y} {
     return ${side}_band
@@ -110,9 +118,25 @@ proc spine {name input_net x half_width levels} {
   return $nodes
 }
 
-# Each section node drives one tap for each unit group among the sinks
-# nearest to it. The taps stand together at the node, so that they all see
-# the same arrival, and the tree builder clusters below them.
+# Each section node drives the taps of the sinks nearest to it, one group of
+# taps for each unit group. A group of more than clock_tap_sinks sinks is
+# split by halving its bounding box across the longer side, at the median,
+# so that every tap drives a leaf tree of about the same size, and each tap
+# stands at the middle of its own sinks.
+proc split_sinks {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
 proc connect_taps {nodes sink_net gated prefix} {
   set groups [dict create]
   foreach iterm [clock_sinks $sink_net] {
@@ -122,22 +146,48 @@ proc connect_taps {nodes sink_net gated prefix} {
     dict lappend groups [list $section [sink_group $iterm $gated]] $iterm
   }
   set taps {}
-  set counts [dict create]
+  # Without a tap size, each node's own buffer is the tap of all its sinks.
+  if {$::clock_tap_sinks == 0} {
+    foreach key [lsort [dict keys $groups]] {
+      lassign $key section group
+      set node_net [lindex [lindex $nodes $section] 2]
+      foreach iterm [dict get $groups $key] {
+        $iterm disconnect
+        $iterm connect $node_net
+      }
+    }
+    foreach node $nodes {
+      set node_net [lindex $node 2]
+      if {[lsearch $taps [$node_net getName]] < 0 && [llength [$node_net getITerms]] > 1} {
+        lappend taps [$node_net getName]
+        foreach iterm [$node_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend ::tap_buffers [$iterm getInst]
+          }
+        }
+      }
+    }
+    return $taps
+  }
   foreach key [lsort [dict keys $groups]] {
     lassign $key section group
-    lassign [lindex $nodes $section] node_x node_y node_net
-    dict incr counts $section
-    set index [dict get $counts $section]
-    set x [expr {$node_x + (($index - 1) % 4 - 1.5) * 12.0}]
-    set y [expr {$node_y + (($index - 1) / 4 - 1) * 4 * $::row_height}]
-    set tap [clock_buffer ${prefix}_tap_${group}_$section $::clock_tap_buffer $x $y $node_net]
-    set iterms [dict get $groups $key]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $tap
+    set node_net [lindex [lindex $nodes $section] 2]
+    set points [lmap iterm [dict get $groups $key] { list {*}[pin_point $iterm] $iterm }]
+    set parts [split_sinks $points $::clock_tap_sinks]
+    set part 0
+    foreach points $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+      set tap [clock_buffer ${prefix}_tap_${group}_${section}_[incr part] $::clock_tap_buffer $x $y $node_net]
+      foreach point $points {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $tap
+      }
+      lappend taps [$tap getName]
+      lappend ::tap_buffers [lindex $::structure_buffers end]
+      puts [format "%-44s %5d sinks at %7.1f %7.1f" [$tap getName] [llength $points] $x $y]
     }
-    lappend taps [$tap getName]
-    puts [format "%-40s %5d sinks, node at %7.1f" [$tap getName] [llength $iterms] $node_x]
   }
   return $taps
 }
@@ -192,8 +242,12 @@ set gate_x [expr {($window_left + $window_right) / 2.0}]
 lassign [site_point $gate_x $clock_trunk_y] x y
 $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 $gate setPlacementStatus PLACED
+# The gate's branch has a buffer of its own at the middle, so that the
+# trunk's last repeater drives only the middle pair and that buffer.
+set gate_branch [clock_buffer clk_gate_branch $clock_trunk_buffer $middle_x [expr {$clock_trunk_y + 2 * $row_height}] $trunk_net]
+lappend structure_nets $gate_branch
 [$gate findITerm CLK] disconnect
-[$gate findITerm CLK] connect $trunk_net
+[$gate findITerm CLK] connect $gate_branch
 set gated_sinks [clock_net core_clk_gated_sinks]
 foreach iterm [clock_sinks $gated_net] {
   $iterm disconnect

@@ -14,9 +14,12 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 # builder builds below the taps only, bounded in skew, since it would trade
 # skew for slack.
 source flow/clock_structure.tcl
+set leaf_clusters {}
+if {$clock_cluster_size > 0} {
+  set leaf_clusters [list -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_tap_buffer -buf_list $clock_leaf_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_leaf_skew
+  {*}$leaf_clusters -max_sink_slew $clock_sink_slew -max_skew $clock_leaf_skew
 
 # constraints against the built tree
 set ::clock_tree_built 1

@@ -200,18 +200,28 @@ set clock_skew_limit 0.6
 #
 # A trunk of repeaters runs along the center line from the west pin to the
 # middle of the die, where a binary spine of three levels spreads it to eight
-# sections. The search clock gate starts a spine of two levels over the
-# window slots. Each tap drives one unit group in one section, and the tree
-# builder clusters below the taps.
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_spine_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# sections, and a buffer of its own drives the search clock gate, whose spine
+# of two levels spans the window slots. buf_16 is 0.06 ns faster per stage
+# than clkbuf_16 at the slow corner. With clock_tap_sinks at 0, each spine
+# node's buffer drives all its sinks through a tree that the tree builder
+# builds below it; otherwise taps of at most that many sinks of one unit
+# group stand at the middle of their sinks (the unit groups below), which
+# made the nodes' loads heavy and the insertion later.
+set clock_trunk_buffer sky130_fd_sc_hd__buf_16
+set clock_spine_buffer sky130_fd_sc_hd__buf_16
+set clock_tap_buffer sky130_fd_sc_hd__buf_16
+set clock_leaf_buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_repeater_spacing 1200.0
 set clock_spine_levels 3
-set clock_cluster_size 20
-set clock_cluster_diameter 60
+set clock_cluster_size 48
+set clock_cluster_diameter 120
+set clock_tap_sinks 0
+# Sign-off limits the slew at register clock pins to 150 ps at the typical
+# corner. Leaves of 48 sinks within 120 um reached 295 ps at the slow corner
+# on estimated wires and 190 ps at the typical one once routed, so the tree
+# builder bounds the slow corner's estimate (and aims at 4/5 of the bound).
+set clock_sink_slew 0.22
 set clock_leaf_skew 0.25
 set clock_unit_groups {
   cluster_0 {^gen_cluster\\?\[0\\?\]}
