@@ -121,6 +121,19 @@ proc take_fillers_out {} {
 }
 take_fillers_out
 
+# The base flow keeps its reset trees' buffers and nets from its own repairs
+# by a dont_touch mark that stays in its database. The ECO may size the
+# trees' buffers like any other, but their nets stay marked, so that no
+# repair takes a tree apart into a chain again.
+set base_marks 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr base_marks
+  }
+}
+puts "base dont_touch marks cleared on $base_marks cells; the reset trees' nets keep theirs"
+
 # frozen parts
 #
 # Registers, clock gates, macros, clock buffers and clock nets are left as
@@ -305,6 +318,10 @@ foreach band [lsort -real -index 0 $bands] {
     continue
   }
   set head [$block findInst [get_full_name [lindex $chain end]]]
+  if {[[$block findNet [get_full_name [get_nets -of_objects $end_pin]]] isDoNotTouch]} {
+    puts "chain bypass: $mode, group $group: the worst path ends on a reset tree's net, which stays"
+    continue
+  }
   set end_name [get_full_name $end_pin]
   set end_inst [$block findInst [get_full_name [$end_pin instance]]]
   set old_net [get_full_name [get_nets -of_objects $end_pin]]
@@ -853,9 +870,17 @@ repair_routed_antennas
 proc put_fillers_back {} {
   set block [ord::get_db_block]
   set site_dbu [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+  # Every cell but the fill keeps its sites. With only the touched cells
+  # counted, a routed round once ended with a filler over a cell (DPL-0033).
+  set fill_masters [dict create]
+  foreach master $::fill_cells {
+    dict set fill_masters $master 1
+  }
   set taken [dict create]
-  foreach name [dict keys [touched_cells]] {
-    set inst [$block findInst $name]
+  foreach inst [$block getInsts] {
+    if {[dict exists $fill_masters [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     for {set site_x $x} {$site_x < $x + $width} {incr site_x $site_dbu} {
@@ -931,14 +956,24 @@ for {set round 1} {1} {incr round} {
       set margin [expr {$start + $routed_setup_guard}]
     }
   }
-  if {$margin eq "" || $round > $routed_setup_rounds} {
+  # A net that the stepping's transition limit binds only once routed (an
+  # antenna diode's load behind a repair buffer read 1.78 ns) is repaired in
+  # the same round.
+  lassign [slew_figures] routed_slew_pins routed_test_slew_pins
+  puts "routed setup, round $round: $routed_slew_pins pins over the transition limit"
+  if {($margin eq "" && $routed_slew_pins == 0) || $round > $routed_setup_rounds} {
     break
   }
   take_fillers_out
   set before [cell_places]
   global_route -start_incremental
   lift_ties
-  repair_timing -setup -setup_margin $margin -sequence {size} -skip_last_gasp
+  if {$routed_slew_pins > 0} {
+    repair_design -slew_margin $slew_margin
+  }
+  if {$margin ne ""} {
+    repair_timing -setup -setup_margin $margin -sequence {size} -skip_last_gasp
+  }
   restore_ties
   place_changed_cells
   set resized 0
@@ -960,7 +995,7 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  puts "routed setup, round $round: $resized cells sized or moved, repaired to [format %.4f $margin] ns"
+  puts "routed setup, round $round: $resized cells sized or moved, repaired to [expr {$margin eq "" ? "the transition limit" : "[format %.4f $margin] ns"}]"
   global_route -end_incremental
   route_changes
   repair_routed_antennas
@@ -1015,7 +1050,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [string match *decap* [$master getName]]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / [$block getDbUnitsPerMicron] ** 2}]
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
