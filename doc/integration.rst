@@ -4,6 +4,13 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
+The figures below are those of release 1.0 (commit ff89f5b, run 013), whose hand-off views a chip team
+takes. The base layout that the flow builds since run 014 has a new clock structure and designed reset
+trees (specification, sections Clock structure and Reset distribution): its ``core_clk`` insertion is
+4.713 to 5.123 ns at ss, 2.587 to 2.814 ns at tt and 1.690 to 1.849 ns at ff (``make clock-report``, run 014),
+and the ECO built on it is not yet signed off. These notes take its figures once both
+revisions are signed off again.
+
 Placement in the chip
 ---------------------
 

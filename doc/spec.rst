@@ -311,70 +311,96 @@ Clock structure
 
 ``core_clk`` enters on the west edge level with the center (y = 632.6 um). A root buffer at the pin drives
 a trunk along the center line (y = 641.2 um) to the middle of the die (x = 2,394.5 um), with one repeater
-at x = 1,202 um, so that no trunk segment is longer than 1,200 um. At the middle a binary spine of three
-levels spreads the clock to eight sections of 596 um. Each spine node holds a pair of buffers, one for
-each half of its span, so that every buffer drives a single wire. All trunk and spine buffers are
-``clkbuf_16``.
+at x = 1,202 um, so that no trunk segment is longer than 1,200 um. At the middle the repeater drives two
+loads only: the first pair of a binary spine of three levels, which spreads the clock to eight sections of
+596 um, and a buffer of its own for the branch of the search clock gate. Each spine node holds a pair of
+buffers, one for each half of its span, so that every buffer drives a single wire. All trunk, spine and
+branch buffers are ``buf_16``: at the slow corner it is about 0.06 ns faster than ``clkbuf_16`` at the
+same load, for twice the input capacitance.
 
-Each section node drives one tap (``clkbuf_16``) for each group of sinks that lies nearest to it. The
-groups follow the units: cluster 0 and cluster 1 in the cluster section, the rest of the center
-(control), the registers in the north and south bands, and the SRAM clock pins of the north and south
-macro rows. The taps of a section stand together at its node, so that they all see the same arrival.
-Below each tap the tree builder clusters at most 20 sinks within 60 um under a leaf buffer
-(``clkbuf_4`` to ``clkbuf_16``), with a skew bound of 0.25 ns.
+The search clock gate (``sdlclkp_4``) stands at the middle of the window slots (x = 3,203.7 um), 809 um
+east of its branch buffer. Its spine of two levels ends at the middle of each window slot (x = 2,088.6 to
+4,318.7 um).
 
-The search clock gate (``sdlclkp_4``) stands at the middle of the window slots (x = 3,203.7 um) on the
-trunk's last net. Its spine of two levels ends at the middle of each window slot (x = 2,088.6 to
-4,318.7 um). There each correlator gets a tap of its own, which also clocks port 1 of the window bank at
-whose edge the correlator sits. The gated control and band registers get taps of their own.
+Each of the twelve spine nodes (eight free, four gated) drives every sink whose x lies nearest to it, the
+SRAM clock pins included, through a tree that the tree builder builds below the node's buffer: leaf
+clusters of at most 48 sinks within 120 um, a slew aim of 0.22 ns at the register pins at the slow corner on
+estimated wires, and a skew bound of 0.25 ns. The slew aim keeps the routed slew at the typical corner below
+sign-off's 150 ps: without it, the same clusters reached 190 ps on 6,392 register pins (run 014). Cells are
+``buf_4`` to ``buf_16``.
 
-The leaf trees differ in depth, from one buffer under a single SRAM clock pin to four levels under
-2,000 correlator registers. Every tap whose sinks are early therefore gets ``clkbuf_2`` delay buffers
-(about 0.2 ns each at the slow corner) ahead of it, until the mean arrivals of all taps lie within half a
-step of the latest. ``apb_clk`` has a root buffer at its pin and one tap at the middle of its 112
-registers in the west zone.
+The trees differ with their sinks, from 42 to 5,352. Each node's mean arrival
+is measured, and ``clkbuf_2`` delay buffers (about 0.2 ns each at the slow corner) bring the early nodes to
+the latest node of the first round, a target held for all rounds. A delay stands at the highest structure
+cell whose nodes are all early, so that the nodes of one spine branch share it, and a node that a delay
+brought past the target loses one again. ``apb_clk`` has a root buffer at its pin, below which the tree
+builder builds the tree of its 112 registers in the west zone.
 
 Clock nets are routed on met3 and met4. The trunk and spine nets carry a non-default rule of double
 spacing at the default width on both layers, because they run for up to 1.2 mm beside signal wires. A
 wider wire would not help, since the 190 ohm of a 1.2 mm met3 wire are small against the output
 resistance of the buffer that drives it.
 
-The expected insertion delay follows from the Liberty delays of the stages at their loads (slow corner,
-estimated wires):
+The insertion delay follows from the stages (slow corner, estimated wires, the clock tree stage of run
+014, ``reports/cts_balance_round_1.rpt`` and the tree builder's log):
 
-=====================================  ==========  =============
-Stage                                  Load        Delay
-=====================================  ==========  =============
-root, 1,190 um to the repeater         0.24 pF     0.48 ns
-repeater, to the spine and the gate    0.42 pF     0.81 ns
-spine level 1, 1,192 um                0.26 pF     0.73-0.82 ns
-spine level 2, 596 um                  0.13 pF     0.50-0.55 ns
-spine level 3, 298 um and the taps     0.09 pF     0.38-0.40 ns
-tap                                    0.01-0.2    0.26-0.36 ns
-leaf tree                              -           0.3-1.8 ns
-=====================================  ==========  =============
+=====================================  ============================================
+Stage                                  Arrival or delay
+=====================================  ============================================
+root and trunk repeater                1.1 ns at the middle
+free spine, three levels               free nodes reached at 2.25 to 2.27 ns
+branch buffer, clock gate, two levels  gated nodes reached at 2.61 to 2.62 ns
+tree below a node                      1.4 ns (102 sinks) to 2.3 ns (5,352 sinks)
+=====================================  ============================================
 
-The taps' inputs are reached at 3.1 ns on the free spine and at 2.9 ns behind the clock gate (gate
-0.63 to 0.70 ns, then two levels of 0.39 to 0.44 ns). The latest tap is that of the largest correlator
-group, at about 2.95 + 0.3 + 1.8 = 5.05 ns, and the balance brings every other tap to it, so the
-insertion delay is expected at 5.0 to 5.4 ns at the slow corner. The same cells are 1.8 and 2.7 times
-faster at the typical and fast corners (the ratio of the stock tree's mean insertion in run 009), which
-gives 2.8 to 3.0 ns and 1.85 to 2.0 ns. The skew is half a delay step on each side of the latest tap
-(0.2 ns) and the spread within a tap (up to 0.08 ns), plus the error of the wire estimate on the route
-that each tap's wires take, so about 0.3 to 0.4 ns at the slow corner and 0.2 ns and 0.15 ns at the
-typical and fast corners. The clock report of run 011 gives:
+The latest node of the first round is the east window slots' (5,352 sinks), at a mean of 4.87 ns, and the
+balance brings the others to it; 18 delay buffers remain after three rounds. The insertion delay is
+therefore expected at 4.8 to 5.1 ns at the slow corner, and at 2.6 to 2.8 ns and 1.7 to 1.85 ns at the
+typical and fast corners (the ratios of release 1.0's measured means). The skew is the spread of the node means after the balance (0.25 ns at the
+clock tree stage), the spread within a tree (up to 0.25 ns) and the error of the wire estimate, about 0.4 ns
+at the slow corner. The clock report of run 014 gives:
 
 ======  ==================  =============  ==================  =============
 Corner  Expected insertion  Expected skew  Measured insertion  Measured skew
 ======  ==================  =============  ==================  =============
-ss      5.0-5.4 ns          0.3-0.4 ns     5.129-5.501 ns      0.372 ns
-tt      2.8-3.0 ns          0.2 ns         2.816-3.002 ns      0.186 ns
-ff      1.85-2.0 ns         0.15 ns        1.848-1.973 ns      0.125 ns
+ss      4.8-5.1 ns          0.4 ns         4.713-5.123 ns      0.410 ns
+tt      2.6-2.8 ns          0.25 ns        2.587-2.814 ns      0.227 ns
+ff      1.7-1.85 ns         0.2 ns         1.690-1.849 ns      0.158 ns
 ======  ==================  =============  ==================  =============
 
-The clock gate's input sits on the trunk's most loaded net and sees a slew of 0.71 ns at the slow corner
-and 0.44 ns at the typical one (run 011), within the 1.5 ns limit. At the typical corner every register clock pin stays below 0.12 ns and every
-SRAM clock pin below 0.13 ns.
+The specification's aim of at most 4.5 ns of insertion at the slow corner is not met (see the open items
+of the README). The mean insertion moves by 3.16 ns from the slow to the fast corner (4.930 against 1.768
+ns), against 3.43 ns in release 1.0.
+
+The clock gate's input sees a slew of 0.44 ns at the slow corner (run 014), within the 1.5 ns limit. The
+gate's clock pin is reached at 1.65 ns at the slow corner and the registers behind it at about 4.9 ns, so
+the gate's enable check (``u_search_ctrl.search_gate_enable`` to the gate's enable pin) has the period less
+about 3.3 ns of clock skew, and that check is the pair behind the timer's skew of 3.60 ns for setup in
+``make clock-report``. The gate stands at the middle of the window slots for the balance of its branch; its enable
+path has the rest of the period. Its slack was not reported on its own in run 014; sign-off's setup was met
+in both modes.
+
+Reset distribution
+------------------
+
+Each reset root (the reset stage of a unit or window bank, the core and APB reset synchronizers, and the
+reset ports' buffers) drives its loads through a tree built after global placement from the loads' places
+(``flow/reset_trees.tcl``). Loads are split by halving their bounding box across its longer side at the
+median until a group holds at most 16 within 150 um; each group gets a ``buf_8`` at its middle, and the
+buffers of a level are grouped the same way, at most 8 within 600 um, under ``buf_16`` cells. The root
+drives a ``buf_16`` beside it, and a top-level buffer that lies farther than 600 um is reached through
+``buf_16`` repeaters on the straight line to it. Each unit's reset stage stands at the middle of its loads.
+The trees keep their cells and nets through the flow's repairs, which had built chains of up to 40 buffers
+along the reset nets. ``make reset-report`` (``scripts/reset_report.tcl`` on the flow's routed extraction)
+gives, for run 014 and for release 1.0's final layout:
+
+=============================  ===================  ===================
+Figure                         Release 1.0          Run 014
+=============================  ===================  ===================
+Deepest reset path             50 buffers           9 buffers
+Worst recovery at ss           +0.135 ns            +4.086 ns
+Worst removal at ff            +0.116 ns            +0.283 ns
+=============================  ===================  ===================
 
 Memories
 --------

@@ -22,4 +22,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 012  2026-12-24  202b930   ECO (FAIL goal)  +0.183    0         +0.056    -         0      1.201 mm2
 013  2026-12-25  ff89f5b   sign-off (PASS)  +0.114    0         +0.076    77 adj.   0      1.199 mm2
 013  2026-12-25  ff89f5b   ECO (PASS)       +0.168    0         +0.056    -         0      1.201 mm2
+014  2026-12-25  4766dac   sign-off (OPEN)  +0.703    0         +0.085    51 adj.   0      1.201 mm2
+014  2026-12-25  72fc09d   ECO (FAIL goal)  +0.657    0         +0.064    -         -      -
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============

@@ -2,19 +2,19 @@ name,figure,value
 echo_canceller,bench_adaptation_delay_samples,1
 echo_canceller,bench_cycles_per_sample,16
 echo_canceller,bench_residual_latency_cycles,2
-echo_canceller,cell_area_um2,1.19919e+06
+echo_canceller,cell_area_um2,1.20068e+06
 echo_canceller,core_area_um2,6.01863e+06
 echo_canceller,die_area_um2,6.14839e+06
 echo_canceller,excepted_endpoints,272
 echo_canceller,exceptions,16
-echo_canceller,hold_slack_ns,0.07578
+echo_canceller,hold_slack_ns,0.084537
 echo_canceller,max_delays_ns,29.042
 echo_canceller,period_ns,9.042
-echo_canceller,power_mw,306.926
-echo_canceller,setup_slack_ns,0.113558
+echo_canceller,power_mw,300.1
+echo_canceller,setup_slack_ns,0.703025
 echo_canceller,synth_cells,85719
 echo_canceller,timed_endpoints,112784
-echo_canceller,wire_length_um,5.25147e+06
+echo_canceller,wire_length_um,5.32914e+06
 echo_canceller_eco,bench_adaptation_delay_samples,1
 echo_canceller_eco,bench_cycles_per_sample,16
 echo_canceller_eco,bench_residual_latency_cycles,2

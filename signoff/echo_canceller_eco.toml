@@ -92,11 +92,11 @@ figure = "instances_touched"
 value = "cells_added + cells_resized + cells_moved"
 max = 3000
 
-# no setup loss in either mode, against the base revision's sign-off (run 011)
+# no setup loss in either mode, against the base revision's sign-off (run 014)
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.113558
+min = 0.703025
 
 [[goal]]
 figure = "setup_slack_scan_shift_ss_100C_1v60_ns"
-min = 0.931372
+min = 1.200409
