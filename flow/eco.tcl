@@ -102,6 +102,31 @@ foreach mode {func scan_shift} {
 }
 restore_ties
 
+# setup slack of each endpoint at the start
+#
+# The guards below judge a mode by its worst path, as the flow's timer ranks
+# paths, but sign-off ranks them otherwise: on run 014's base the flow read
+# the worst func path at ss 0.255 ns below sign-off, and a path that the
+# slew repair had slowed by 0.52 ns only 0.16 ns below. Each endpoint's slack
+# at the start is therefore kept, for every endpoint within reach of the
+# mode's worst, and the routed rounds repair an endpoint that fell below it.
+set endpoint_reach 0.3
+set endpoint_record_reach 1.5
+proc endpoint_slacks {mode limit} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $limit] {
+    dict set slacks [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]
+  }
+  return $slacks
+}
+foreach mode {func scan_shift} {
+  set start_endpoint_slacks($mode) [endpoint_slacks $mode \
+    [expr {[dict get $start_figures setup_${mode}_slow] + $endpoint_record_reach}]]
+  puts "endpoint slacks at the start: $mode, [dict size $start_endpoint_slacks($mode)] endpoints within\
+    $endpoint_record_reach ns of the worst"
+}
+
 # fillers
 #
 # Every filler and decap cell is taken out, so that new and resized cells find
@@ -942,6 +967,84 @@ proc cell_places {} {
   }
   return $places
 }
+# Sizing of a losing endpoint's path: repair_timing works on the worst
+# endpoint and takes its changes back where that one does not improve, so it
+# leaves an endpoint that lost slack alone while a worse one stands (it sized
+# nothing on run 014's base). Here each cell on the endpoint's path that the
+# ECO added or resized is sized up one step at a time, from the path's start
+# on, as long as the endpoint's slack rises, until it reaches its target.
+proc cell_family_sizes {master_name} {
+  if {![regexp {^(.*_)([0-9]+)$} $master_name -> stem size]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      set other [string range $name [string length $stem] end]
+      if {[string match ${stem}* $name] && [string is digit -strict $other] && $other > $size} {
+        set allowed 1
+        foreach pattern $::dont_use_cells {
+          if {[string match $pattern $name]} {
+            set allowed 0
+          }
+        }
+        if {$allowed} {
+          lappend sizes [list $other $name]
+        }
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}]
+}
+proc endpoint_slack {mode end} {
+  set path_end [lindex [find_timing_paths -path_delay max -scenes ${mode}_slow -to [get_pins $end]] 0]
+  return [expr {[$path_end slack] * 1e9}]
+}
+proc size_losing_paths {losing_ends} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach entry [lsort -real -index 2 $losing_ends] {
+    lassign $entry mode end target
+    set slack [endpoint_slack $mode $end]
+    set path_end [lindex [find_timing_paths -path_delay max -scenes ${mode}_slow -to [get_pins $end]] 0]
+    set candidates {}
+    foreach point [$path_end points] {
+      set pin [$point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[dict exists $::start_cells $name] && [lindex [dict get $::start_cells $name] 0] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      lappend candidates $inst
+    }
+    foreach inst $candidates {
+      foreach bigger [cell_family_sizes [[$inst getMaster] getName]] {
+        if {$slack >= $target} {
+          break
+        }
+        set old_master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        set new_slack [endpoint_slack $mode $end]
+        if {$new_slack > $slack + 0.001} {
+          set slack $new_slack
+          incr sized
+        } else {
+          $inst swapMaster $old_master
+          break
+        }
+      }
+    }
+    puts "losing endpoint $end: [format %.4f $slack] ns against [format %.4f $target] ns"
+  }
+  puts "losing endpoints: $sized sizing steps"
+}
 set routed_setup_guard 0.02
 set routed_setup_rounds 2
 for {set round 1} {1} {incr round} {
@@ -959,9 +1062,33 @@ for {set round 1} {1} {incr round} {
   # A net that the stepping's transition limit binds only once routed (an
   # antenna diode's load behind a repair buffer read 1.78 ns) is repaired in
   # the same round.
+  # endpoints within reach of the mode's worst that fell below their own
+  # start, or below the reach where they started above it
+  set losing_ends {}
+  foreach mode {func scan_shift} {
+    set reach [expr {[dict get $start_figures setup_${mode}_slow] + $endpoint_reach}]
+    set losers 0
+    foreach path_end [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $reach] {
+      set end [get_full_name [$path_end pin]]
+      set now [expr {[$path_end slack] * 1e9}]
+      set target $reach
+      if {[dict exists $start_endpoint_slacks($mode) $end]} {
+        set target [expr {min($reach, [dict get $start_endpoint_slacks($mode) $end])}]
+      }
+      if {$now >= $target - $routed_setup_guard} {
+        continue
+      }
+      incr losers
+      puts "routed setup, round $round: $mode endpoint $end at [format %.4f $now] ns, [format %.4f $target] ns\
+        to hold"
+      lappend losing_ends [list $mode $end $target]
+    }
+    puts "routed setup, round $round: $mode, $losers endpoints below their start"
+  }
   lassign [slew_figures] routed_slew_pins routed_test_slew_pins
   puts "routed setup, round $round: $routed_slew_pins pins over the transition limit"
-  if {($margin eq "" && $routed_slew_pins == 0) || $round > $routed_setup_rounds} {
+  if {($margin eq "" && ![llength $losing_ends] && $routed_slew_pins == 0) || $round > $routed_setup_rounds} {
     break
   }
   take_fillers_out
@@ -973,6 +1100,9 @@ for {set round 1} {1} {incr round} {
   }
   if {$margin ne ""} {
     repair_timing -setup -setup_margin $margin -sequence {size} -skip_last_gasp
+  }
+  if {[llength $losing_ends]} {
+    size_losing_paths $losing_ends
   }
   restore_ties
   place_changed_cells
@@ -995,7 +1125,7 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  puts "routed setup, round $round: $resized cells sized or moved, repaired to [expr {$margin eq "" ? "the transition limit" : "[format %.4f $margin] ns"}]"
+  puts "routed setup, round $round: $resized cells sized or moved, repaired to [expr {$margin eq "" ? "the transition limit" : "[format %.4f $margin] ns"}][expr {[llength $losing_ends] ? ", [llength $losing_ends] losing endpoints" : ""}]"
   global_route -end_incremental
   route_changes
   repair_routed_antennas
