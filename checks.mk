@@ -99,16 +99,20 @@ test:
 	test $$failed -eq 0
 
 # the whole sign-off run on the final layout, outside CI; its failures are the
-# next work
+# next work. Both revisions are built and judged before either verdict is
+# required, so that an open item of the base still leaves the ECO's figures.
 
 .PHONY: signoff
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
-	$(MAKE) --no-print-directory scan-shift-sim clock-report check-floorplan views views-check
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
+	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
 	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
 	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-views eco-views-check
 	-signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(CHECKS_DIR)/signoff_eco
-	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff/report.json
 	$(MAKE) --no-print-directory eco-setup-check eco-setup-check-selftest
-	$(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $(CHECKS_DIR)/signoff_eco/report.json
+	status=0; \
+	for report in $(CHECKS_DIR)/signoff/report.json $(CHECKS_DIR)/signoff_eco/report.json; do \
+	  $(PYTHON) scripts/check_signoff_verdict.py --verdict PASS $$report || status=1; \
+	done; \
+	exit $$status
