@@ -25,4 +25,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 014  2026-12-25  4766dac   sign-off (OPEN)  +0.703    0         +0.085    51 adj.   0      1.201 mm2
 014  2026-12-25  72fc09d   ECO (FAIL goal)  +0.657    0         +0.064    -         -      -
 015  2026-12-25  2aa8a64   ECO (goals met)  +0.715    0         +0.064    -         -      -
+016  2026-12-25  d045961   sign-off (OPEN)  +0.703    0         +0.085    51 adj.   0      1.201 mm2
+016  2026-12-25  d045961   ECO (OPEN)       +0.715    0         +0.064    -         0      1.203 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============

@@ -18,17 +18,17 @@ echo_canceller,wire_length_um,5.32914e+06
 echo_canceller_eco,bench_adaptation_delay_samples,1
 echo_canceller_eco,bench_cycles_per_sample,16
 echo_canceller_eco,bench_residual_latency_cycles,2
-echo_canceller_eco,cell_area_um2,1.20119e+06
+echo_canceller_eco,cell_area_um2,1.20315e+06
 echo_canceller_eco,core_area_um2,6.01863e+06
 echo_canceller_eco,die_area_um2,6.14839e+06
 echo_canceller_eco,excepted_endpoints,272
 echo_canceller_eco,exceptions,16
-echo_canceller_eco,hold_slack_ns,0.055785
-echo_canceller_eco,instances_touched,1030
+echo_canceller_eco,hold_slack_ns,0.064397
+echo_canceller_eco,instances_touched,1218
 echo_canceller_eco,max_delays_ns,29.042
 echo_canceller_eco,period_ns,9.042
-echo_canceller_eco,power_mw,307.013
-echo_canceller_eco,setup_slack_ns,0.168115
-echo_canceller_eco,synth_cells,97132
+echo_canceller_eco,power_mw,300.192
+echo_canceller_eco,setup_slack_ns,0.715329
+echo_canceller_eco,synth_cells,95223
 echo_canceller_eco,timed_endpoints,112784
-echo_canceller_eco,wire_length_um,5.2556e+06
+echo_canceller_eco,wire_length_um,5.33116e+06
