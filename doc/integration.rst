@@ -4,12 +4,10 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
-The figures below are those of release 1.0 (commit ff89f5b, run 013), whose hand-off views a chip team
-takes. The base layout that the flow builds since run 014 has a new clock structure and designed reset
-trees (specification, sections Clock structure and Reset distribution): its ``core_clk`` insertion is
-4.713 to 5.123 ns at ss, 2.587 to 2.814 ns at tt and 1.690 to 1.849 ns at ff (``make clock-report``, run 014),
-and the ECO built on it is not yet signed off. These notes take its figures once both
-revisions are signed off again.
+The figures below are those of release 1.1 (commit d045961, ``runs/016_release_1_1.rst``), whose hand-off
+views a chip team takes. Release 1.1 has a new clock structure and designed reset trees (specification,
+sections Clock structure and Reset distribution); release 1.0's figures (commit ff89f5b) are in
+``runs/013_release_1_0.rst``.
 
 Placement in the chip
 ---------------------
@@ -71,24 +69,24 @@ Clock insertion delay
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
 (maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
-``make eco-clock-report`` in the release 1.0 run (``runs/013_release_1_0.rst``), on the designed clock
-structure that the specification describes.
+``make eco-clock-report`` in the release 1.1 run, on the clock structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  5.129 to 5.501 ns (5.355)     5.134 to 5.503 ns (5.354)     0.372 ns   0.369 ns
-ss_100C_1v60  apb_clk   1.127 to 1.132 ns (1.130)     1.127 to 1.132 ns (1.130)     0.005 ns   0.005 ns
-tt_025C_1v80  core_clk  2.816 to 3.002 ns (2.931)     2.819 to 3.003 ns (2.931)     0.186 ns   0.184 ns
-tt_025C_1v80  apb_clk   0.635 to 0.639 ns (0.636)     0.635 to 0.639 ns (0.637)     0.004 ns   0.004 ns
-ff_n40C_1v95  core_clk  1.848 to 1.973 ns (1.924)     1.848 to 1.974 ns (1.924)     0.125 ns   0.126 ns
-ff_n40C_1v95  apb_clk   0.433 to 0.436 ns (0.434)     0.433 to 0.436 ns (0.434)     0.003 ns   0.003 ns
+ss_100C_1v60  core_clk  4.713 to 5.123 ns (4.930)     4.707 to 5.108 ns (4.919)     0.410 ns   0.401 ns
+ss_100C_1v60  apb_clk   0.835 to 0.841 ns (0.839)     0.835 to 0.841 ns (0.839)     0.006 ns   0.006 ns
+tt_025C_1v80  core_clk  2.587 to 2.814 ns (2.703)     2.583 to 2.804 ns (2.696)     0.227 ns   0.221 ns
+tt_025C_1v80  apb_clk   0.478 to 0.482 ns (0.481)     0.478 to 0.482 ns (0.481)     0.004 ns   0.004 ns
+ff_n40C_1v95  core_clk  1.690 to 1.849 ns (1.768)     1.688 to 1.844 ns (1.765)     0.158 ns   0.155 ns
+ff_n40C_1v95  apb_clk   0.329 to 0.333 ns (0.331)     0.329 to 0.333 ns (0.331)     0.003 ns   0.003 ns
 ============  ========  ============================  ============================  =========  =========
 
 Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree's least,
-greatest and mean insertion lie within 5 ps of the base's at every corner, since the ECO keeps the tracks beside the clock wires
-free while it routes (see Extended-temperature revision). Sign-off's mean ``core_clk`` arrival at ss is
-5.147 ns on the base layout and 5.151 ns on the ECO's.
+greatest and mean insertion lie within 15 ps of the base's at every corner, since the ECO keeps the tracks
+beside the clock wires free while it routes (see Extended-temperature revision). Against release 1.0 the
+mean at ss is 0.43 ns earlier (5.355 ns) and the spread of the mean from ss to ff 3.16 ns against 3.43 ns.
+Sign-off's mean ``core_clk`` arrival at ss is 4.738 ns on the base layout and 4.733 ns on the ECO's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -117,13 +115,13 @@ synchronizer (``max``). In scan_shift they drive the flops directly and count fr
 the other inputs.
 
 The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
-(hand-off SDC of the release 1.0 run, ``runs/013_release_1_0.rst``):
+(hand-off SDCs of the release 1.1 run):
 
 ==========  =============================================================  =============================================================
 Clock       Base                                                           ECO
 ==========  =============================================================  =============================================================
-core_clk    ``gen_correlator[7].u_correlator.ring_stage[2][49]``           ``gen_correlator[7].u_correlator.scaled_i[13]``
-apb_clk     ``u_apb_reset_sync.reset_stage2_reg``                          ``u_response_cdc.captured_q[4]``
+core_clk    ``u_power_est.short_sum[5]``                                   ``gen_cluster[1].u_cluster.tap_ring[8][34]``
+apb_clk     ``u_apb_regs.prdata_q[7]``                                     ``u_access_cdc.payload_q[12]``
 ==========  =============================================================  =============================================================
 
 Firmware sequence
@@ -159,8 +157,8 @@ Chain    Clock       Flops     In, out             Shift period
                                ``scan_out[8]``
 =======  ==========  ========  ==================  =====================
 
-Chains 0, 1, 3, 6 and 7 hold 2,666 flops and chains 2, 4 and 5 hold 2,665 (``scan_chains.txt`` of the run
-009 build). The ECO keeps every register and the chain order, since its netlist is proved equal to the
+Chains 0, 1, 3, 6 and 7 hold 2,666 flops and chains 2, 4 and 5 hold 2,665 (``scan_chains.txt`` of the
+release 1.1 build). The ECO keeps every register and the chain order, since its netlist is proved equal to the
 base netlist register by register. Its chains were not shifted in simulation.
 
 Supplies and power
@@ -179,9 +177,11 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 =======  =====  ======  =========  ==========  ====================================================
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
-IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.0
-run (``runs/013_release_1_0.rst``) sign-off read 0.06% (1.13 mV) at 306.9 mW on the base layout and
-0.06% (1.13 mV) at 307.0 mW on the ECO's.
+IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.1
+run sign-off read 0.06% (1.13 mV) at 300.1 mW on the base layout and 0.06% (1.13 mV) at 300.19 mW on the ECO's. The power
+goal of the specification, at most 295 mW, is not met (``signoff/pending``). The specification counts
+8 mW per window bank and 3 mW per map bank, and sign-off's limits charge 8 mW to all twelve banks, so both
+figures hold 20 mW more SRAM power than the specification's count.
 
 Hand-off views
 --------------
@@ -290,14 +290,13 @@ therefore takes every path group within 0.3 ns of a mode's worst slack on its ow
 of the group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell
 on the paths of two groups is repaired for the group with the lower target only. The change report gives
 the worst slack of each guarded group before and after, as the flow reads it on its own extractions (ECO
-of the release 1.0 run, ``runs/013_release_1_0.rst``):
+of the release 1.1 run):
 
 ==================================  ==========  ==========
 Figure (``eco_changes.txt``)        Start       ECO
 ==================================  ==========  ==========
-``guard_func_core_clk``             +0.0396 ns  +0.1516 ns
-``guard_func_asynchronous``         +0.1338 ns  +0.2256 ns
-``guard_scan_shift_path_delay``     +0.9637 ns  +1.3934 ns
+``guard_func_core_clk``             +0.0905 ns  +0.4916 ns
+``guard_scan_shift_path_delay``     +1.2328 ns  +1.2698 ns
 ==================================  ==========  ==========
 
 Chain bypass
@@ -308,9 +307,9 @@ The worst scan_shift path at sign-off runs from ``core_rst_n`` through the reset
 drive other reset loads, which no sizing speeds. Where a guarded group's worst path still ends short of its
 target after the repair and its last two cells or more are buffers, the ECO takes the endpoint off the chain
 and feeds it from the net ahead of the chain through a buffer of its own, of the chain head's cell and at its
-place. In the ECO this is ``chain_bypass23571`` (``buf_12``), driven by the output net of the test-mode
-multiplexer ahead of the reset distribution's chain; the synchronizer's D input is the only load that moves.
-Only a buffer is added, and both equivalence runs prove the function unchanged.
+place. Only a buffer is added, and both equivalence runs prove the function unchanged. Since release 1.1 the
+reset distribution is built as trees whose nets keep a dont_touch mark, and the bypass leaves a tree's net
+alone: in the release 1.1 ECO the worst scan_shift path ends on such a net, and no bypass was added.
 
 Clock wires during routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,31 +329,37 @@ Routed setup
 The guard reads the new nets by estimate. After routing, the ECO extracts and times the layout with the
 fillers back in place, since the flow's extraction reads func setup up to 91 ps worse with them than
 without; while a mode's worst setup at ss lies below its start, it sizes the cells of the short paths,
-legalizes them and routes their nets again, for at most two rounds. In the release ECO one round resized
-one cell on the path from ``u_map_ctrl.map_din[3]`` to an SRAM's ``din0[3]``, whose slew repair had added
-``buf_2`` cells driving 0.1 pF, and legalization moved one other cell by 0.5 um.
+legalizes them and routes their nets again, for at most two rounds.
+
+Sign-off ranks paths otherwise than the flow, so a path that the ECO slowed can become sign-off's worst
+while the flow's worst stands ahead of it: on release 1.1's base a ``buf_1`` of the slew repair slowed the
+path to ``u_search_ctrl.schedule_base[12]`` by 0.52 ns in the flow's extraction, which sign-off read as the
+worst func path. The ECO therefore keeps every endpoint's slack from its start, and in each routed round an
+endpoint within 0.3 ns of the mode's worst that fell below its own start gets the ECO's own cells on its
+path sized up while its slack rises. In the release 1.1 ECO the first round found 76 such endpoints and the
+second 5, and ``schedule_base[12]`` ended at +0.7045 ns in the flow's extraction once routed again.
 
 Figures
 ~~~~~~~
 
-Figures are from the whole sign-off of both revisions in the release 1.0 run (``runs/013_release_1_0.rst``).
-Earlier ECO figures are in runs 008, 010 and 012.
+Figures are from the whole sign-off of both revisions in the release 1.1 run. Earlier ECO figures are in
+runs 008, 010, 012, 013 (release 1.0), 014 and 015.
 
 =======================================  ===============  ===============
 Figure                                   Base             ECO
 =======================================  ===============  ===============
 hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.114 ns        +0.168 ns
-setup, scan_shift at ss_100C_1v60        +0.931 ns        +1.342 ns
-hold at ff_n40C_1v95                     +0.076 ns        +0.056 ns
-cells added, resized, moved (ECO)        -                440, 500, 1
-instances touched (sign-off)             -                1,030
-hold buffers, share of cell area         -                841, 0.391%
+setup, func at ss_100C_1v60              +0.703 ns        +0.715 ns
+setup, scan_shift at ss_100C_1v60        +1.200 ns        +1.233 ns
+hold at ff_n40C_1v95                     +0.085 ns        +0.064 ns
+cells added, resized, moved (ECO)        -                518, 581, 2
+instances touched (sign-off)             -                1,218
+hold buffers, share of cell area         -                415, 0.171%
 =======================================  ===============  ===============
 
-Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in both modes at ss against the
-base (func +0.168 against +0.114 ns, scan_shift +1.342 against +0.931 ns), and its whole sign-off ended
-SIGNOFF PASS.
+Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in
+both modes at ss against the base (func +0.715 against +0.703 ns, scan_shift +1.233 against +1.200 ns), and
+its whole sign-off ended SIGNOFF OPEN with 29 checks passed and the power goal alone open.
 ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special pins
 and the 12 SRAMs' places, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen base
 netlist (exit 0).
@@ -369,9 +374,8 @@ hold uncertainty, both clocks       40 ps                                       
 transition limit                    1.5 ns                                        1.0 ns
 pins, outline, grid, macros         as built                                      the base's
 clock tree and clock wires          as built                                      the base's
-core_clk insertion at ss (mean)     5.355 ns                                      5.354 ns
-reference register, core_clk        ``gen_correlator[7]...ring_stage[2][49]``     ``gen_correlator[7]...scaled_i[13]``
-data-path cells                     as built                                      440 added, 500 resized, 1 moved
-core state synchronizer's D input   the reset distribution's last ``buf_12``      ``chain_bypass23571`` (``buf_12``)
+core_clk insertion at ss (mean)     4.930 ns                                      4.919 ns
+reference register, core_clk        ``u_power_est.short_sum[5]``                  ``gen_cluster[1]...tap_ring[8][34]``
+data-path cells                     as built                                      518 added, 581 resized, 2 moved
 hand-off views                      ``make views``                                ``make eco-views``
 ==================================  ============================================  ==============================================

@@ -377,8 +377,9 @@ gate's clock pin is reached at 1.65 ns at the slow corner and the registers behi
 the gate's enable check (``u_search_ctrl.search_gate_enable`` to the gate's enable pin) has the period less
 about 3.3 ns of clock skew, and that check is the pair behind the timer's skew of 3.60 ns for setup in
 ``make clock-report``. The gate stands at the middle of the window slots for the balance of its branch; its enable
-path has the rest of the period. Its slack was not reported on its own in run 014; sign-off's setup was met
-in both modes.
+path has the rest of the period. Sign-off's setup slack of that check at ss is +1.598 ns on run 014's
+layout (its timing table, endpoint ``u_search_clock_gate.u_icg/GATE``), 0.9 ns more than the worst
+register path, so the early gate costs no path its margin.
 
 Reset distribution
 ------------------
