@@ -1,6 +1,10 @@
 module cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit GATE_SOURCE = 1'b0,
+  parameter bit GATE_DESTINATION = 1'b0
 ) (
+  input  logic             scan_en,
+
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic             src_start,
@@ -51,9 +55,26 @@ module cdc_handshake #(
   // no reset on the payload, so that a reset of the source alone cannot
   // change it under a capture. that reset lasts longer than the destination
   // takes to see the request fall, so no capture is due at the next load.
-  always_ff @(posedge src_clk) begin
-    if (load) begin
+  // a side on the core clock loads through a clock gate, and a side on the
+  // bus clock keeps its load enable, since the bus clock carries no gates.
+  if (GATE_SOURCE) begin : gen_payload_gate
+    logic payload_clk;
+
+    clock_gate u_payload_clock_gate (
+      .clk         (src_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
       payload_q <= src_payload;
+    end
+  end else begin : gen_payload_enable
+    always_ff @(posedge src_clk) begin
+      if (load) begin
+        payload_q <= src_payload;
+      end
     end
   end
 
@@ -84,13 +105,11 @@ module cdc_handshake #(
       active_q      <= 1'b0;
       withdrawn_q   <= 1'b0;
       acknowledge_q <= 1'b0;
-      captured_q    <= '0;
     end else begin
       valid_q <= capture;
 
       if (capture) begin
-        active_q   <= 1'b1;
-        captured_q <= payload_q;
+        active_q <= 1'b1;
       end else if (dst_ack) begin
         active_q <= 1'b0;
       end
@@ -105,6 +124,33 @@ module cdc_handshake #(
         acknowledge_q <= 1'b0;
       end else if (dst_ack && active_q && !withdrawn_q) begin
         acknowledge_q <= 1'b1;
+      end
+    end
+  end
+
+  if (GATE_DESTINATION) begin : gen_captured_gate
+    logic captured_clk;
+
+    clock_gate u_captured_clock_gate (
+      .clk         (dst_clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (captured_clk)
+    );
+
+    always_ff @(posedge captured_clk or negedge dst_rst_n) begin
+      if (!dst_rst_n) begin
+        captured_q <= '0;
+      end else begin
+        captured_q <= payload_q;
+      end
+    end
+  end else begin : gen_captured_enable
+    always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+      if (!dst_rst_n) begin
+        captured_q <= '0;
+      end else if (capture) begin
+        captured_q <= payload_q;
       end
     end
   end

@@ -3,6 +3,7 @@ module cluster_placer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cmd_placer_start,
   input  logic [15:0] cfg_placer_threshold,
@@ -75,8 +76,11 @@ module cluster_placer #(
   assign take_odd    = !odd_excluded && (!even_found || odd_energy > even_best);
 
   // result of a pass
+  logic        start;
   logic        pass_valid;
   logic [11:0] offset;
+
+  assign start      = cmd_placer_start && !placer_busy;
 
   assign pass_valid = found && best_energy >= cfg_placer_threshold;
   assign offset     = best_lag < 12'(OFFSET_MIN + 7) ? 12'(OFFSET_MIN)
@@ -95,13 +99,7 @@ module cluster_placer #(
       found               <= 1'b0;
       best_lag            <= 12'd0;
       best_energy         <= 16'd0;
-      for (int q = 0; q < NUM_CLUSTERS; q++) begin
-        placer_result_offset[q] <= 12'd0;
-        placer_result_valid[q]  <= 1'b0;
-        placer_result_energy[q] <= 16'd0;
-        peak_lag[q]             <= 12'd0;
-      end
-    end else if (cmd_placer_start && !placer_busy) begin
+    end else if (start) begin
       placer_busy         <= 1'b1;
       placer_done         <= 1'b0;
       placer_read_request <= 1'b1;
@@ -110,11 +108,6 @@ module cluster_placer #(
       pass_end            <= 1'b0;
       response_index      <= 11'd0;
       found               <= 1'b0;
-      for (int q = 0; q < NUM_CLUSTERS; q++) begin
-        placer_result_offset[q] <= 12'd0;
-        placer_result_valid[q]  <= 1'b0;
-        placer_result_energy[q] <= 16'd0;
-      end
     end else if (placer_busy) begin
       // reads of one pass, one word per grant
       if (placer_read_grant) begin
@@ -140,14 +133,6 @@ module cluster_placer #(
       if (pass_end) begin
         pass_end <= 1'b0;
         found    <= 1'b0;
-        for (int q = 0; q < NUM_CLUSTERS; q++) begin
-          if (pass == PASS_BITS'(q)) begin
-            placer_result_offset[q] <= pass_valid ? offset : 12'd0;
-            placer_result_valid[q]  <= pass_valid;
-            placer_result_energy[q] <= pass_valid ? best_energy : 16'd0;
-            peak_lag[q]             <= best_lag;
-          end
-        end
         if (!pass_valid || pass == PASS_BITS'(NUM_CLUSTERS - 1)) begin
           placer_busy <= 1'b0;
           placer_done <= 1'b1;
@@ -155,6 +140,41 @@ module cluster_placer #(
           pass                <= pass + 1'b1;
           placer_read_request <= 1'b1;
         end
+      end
+    end
+  end
+
+  // results, cleared at the start and loaded at the end of their pass
+  for (genvar q = 0; q < NUM_CLUSTERS; q++) begin : gen_result
+    logic pass_done;
+    logic peak_lag_clk;
+
+    assign pass_done = placer_busy && pass_end && pass == PASS_BITS'(q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        placer_result_offset[q] <= 12'd0;
+        placer_result_valid[q]  <= 1'b0;
+        placer_result_energy[q] <= 16'd0;
+      end else if (start || pass_done) begin
+        placer_result_offset[q] <= pass_done && pass_valid ? offset : 12'd0;
+        placer_result_valid[q]  <= pass_done && pass_valid;
+        placer_result_energy[q] <= pass_done && pass_valid ? best_energy : 16'd0;
+      end
+    end
+
+    clock_gate u_peak_lag_clock_gate (
+      .clk         (clk),
+      .enable      (pass_done),
+      .test_enable (scan_en),
+      .gated_clk   (peak_lag_clk)
+    );
+
+    always_ff @(posedge peak_lag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        peak_lag[q] <= 12'd0;
+      end else begin
+        peak_lag[q] <= best_lag;
       end
     end
   end

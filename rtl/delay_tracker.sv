@@ -3,6 +3,7 @@ module delay_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_first,
   input  logic [3:0]  frame_slot,
@@ -250,23 +251,35 @@ module delay_tracker #(
   logic               candidate_up;
   logic               candidate_down;
   logic               candidate_ready;
+  logic               candidate_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_candidate_clock_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_phase      <= 24'd0;
       candidate_integrator <= 24'sd0;
       candidate_base       <= 32'd0;
       candidate_up         <= 1'b0;
       candidate_down       <= 1'b0;
-      candidate_ready      <= 1'b0;
     end else begin
-      if (step_valid) begin
-        candidate_phase      <= phase_next[23:0];
-        candidate_integrator <= step_integrator;
-        candidate_base       <= step[23] ? window_base - 32'd1 : window_base + 32'd1;
-        candidate_up         <= !phase_next[25] && phase_next[24];
-        candidate_down       <= phase_next[25];
-      end
+      candidate_phase      <= phase_next[23:0];
+      candidate_integrator <= step_integrator;
+      candidate_base       <= step[23] ? window_base - 32'd1 : window_base + 32'd1;
+      candidate_up         <= !phase_next[25] && phase_next[24];
+      candidate_down       <= phase_next[25];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_ready <= 1'b0;
+    end else begin
       candidate_ready <= !frame_first && (candidate_ready || step_valid);
     end
   end

@@ -309,8 +309,10 @@ module echo_canceller #(
 
   // crossings
   cdc_handshake #(
-    .WIDTH (28)
+    .WIDTH            (28),
+    .GATE_DESTINATION (1'b1)
   ) u_access_cdc (
+    .scan_en     (scan_en),
     .src_clk     (apb_clk),
     .src_rst_n   (apb_reset_n),
     .src_start   (access_start),
@@ -327,8 +329,10 @@ module echo_canceller #(
   );
 
   cdc_handshake #(
-    .WIDTH (33)
+    .WIDTH       (33),
+    .GATE_SOURCE (1'b1)
   ) u_response_cdc (
+    .scan_en     (scan_en),
     .src_clk     (core_clk),
     .src_rst_n   (register_reset_n),
     .src_start   (response_start),
@@ -351,6 +355,7 @@ module echo_canceller #(
   frac_interp u_frac_interp (
     .clk                 (core_clk),
     .rst_n               (frac_interp_reset_n),
+    .scan_en             (scan_en),
     .ref_data            (ref_data),
     .ref_valid           (ref_valid),
     .ref_ready           (ref_ready),
@@ -440,6 +445,7 @@ module echo_canceller #(
   ) u_delay_tracker (
     .clk                 (core_clk),
     .rst_n               (delay_tracker_reset_n),
+    .scan_en             (scan_en),
     .frame_first         (frame_first),
     .frame_slot          (frame_slot),
     .frame_restart       (frame_restart),
@@ -477,6 +483,7 @@ module echo_canceller #(
     ) u_cluster (
       .clk                 (core_clk),
       .rst_n               (local_reset_n),
+      .scan_en             (scan_en),
       .frame_run           (frame_run),
       .frame_first         (frame_first),
       .frame_slot          (frame_slot),
@@ -539,6 +546,7 @@ module echo_canceller #(
   power_est u_power_est (
     .clk                (core_clk),
     .rst_n              (power_est_reset_n),
+    .scan_en            (scan_en),
     .window_write_valid (window_write_valid),
     .window_write_data  (window_write_data),
     .step               (cfg_step),
@@ -676,6 +684,7 @@ module echo_canceller #(
   map_ctrl u_map_ctrl (
     .clk                 (core_clk),
     .rst_n               (map_ctrl_reset_n),
+    .scan_en             (scan_en),
     .drain_north_valid   (drain_valid[0]),
     .drain_north_data    (drain_data[0]),
     .drain_south_valid   (drain_valid[7]),
@@ -703,6 +712,7 @@ module echo_canceller #(
   ) u_cluster_placer (
     .clk                  (core_clk),
     .rst_n                (cluster_placer_reset_n),
+    .scan_en              (scan_en),
     .cmd_placer_start     (cmd_placer_start),
     .cfg_placer_threshold (cfg_placer_threshold),
     .placer_busy          (placer_busy),

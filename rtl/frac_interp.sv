@@ -1,6 +1,7 @@
 module frac_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [23:0] ref_data,
   input  logic        ref_valid,
@@ -54,18 +55,30 @@ module frac_interp (
   logic        transfer;
   logic        input_valid;
   logic [23:0] input_data;
+  logic        input_data_clk;
 
   assign transfer = ref_valid && ref_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      input_data  <= 24'd0;
     end else begin
       input_valid <= transfer;
-      if (transfer) begin
-        input_data <= ref_data;
-      end
+    end
+  end
+
+  clock_gate u_input_data_clock_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (input_data_clk)
+  );
+
+  always_ff @(posedge input_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_data <= 24'd0;
+    end else begin
+      input_data <= ref_data;
     end
   end
 
@@ -99,11 +112,28 @@ module frac_interp (
   assign head_first    = stored != 4'd0 ? fifo_data[read_pointer] : input_data;
   assign head_second   = stored >= 4'd2 ? fifo_data[read_pointer + 3'd1] : input_data;
 
+  // one gate per entry, opened by its write
+  for (genvar i = 0; i < 8; i++) begin : gen_fifo_entry
+    logic entry_clk;
+
+    clock_gate u_fifo_entry_clock_gate (
+      .clk         (clk),
+      .enable      (input_stored && write_pointer == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_data[i] <= 24'd0;
+      end else begin
+        fifo_data[i] <= input_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        fifo_data[i] <= 24'd0;
-      end
       read_pointer        <= 3'd0;
       write_pointer       <= 3'd0;
       stored              <= 4'd0;
@@ -111,8 +141,7 @@ module frac_interp (
       ref_underflow_event <= 1'b0;
     end else begin
       if (input_stored) begin
-        fifo_data[write_pointer] <= input_data;
-        write_pointer            <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       read_pointer        <= read_pointer + {1'b0, stored_popped};
       stored              <= stored_next;
@@ -289,12 +318,12 @@ module frac_interp (
   // output, loaded in slot 10
   logic [11:0] inphase_result;
   logic [11:0] quadrature_result;
+  logic        interp_sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inphase_result    <= 12'd0;
       quadrature_result <= 12'd0;
-      interp_sample     <= 24'd0;
     end else begin
       if (hold_inphase) begin
         inphase_result <= saturated;
@@ -302,9 +331,21 @@ module frac_interp (
       if (hold_quadrature) begin
         quadrature_result <= saturated;
       end
-      if (frame_slot == 4'd10) begin
-        interp_sample <= {inphase_result, quadrature_result};
-      end
+    end
+  end
+
+  clock_gate u_interp_sample_clock_gate (
+    .clk         (clk),
+    .enable      (frame_slot == 4'd10),
+    .test_enable (scan_en),
+    .gated_clk   (interp_sample_clk)
+  );
+
+  always_ff @(posedge interp_sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interp_sample <= 24'd0;
+    end else begin
+      interp_sample <= {inphase_result, quadrature_result};
     end
   end
 

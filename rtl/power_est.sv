@@ -1,6 +1,7 @@
 module power_est (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        window_write_valid,
   input  logic [23:0] window_write_data,
@@ -151,14 +152,21 @@ module power_est (
   logic        short_block_start;
   logic        short_boundary;
 
+  logic        history_clk;
+
   assign leaving = history_count[4] ? history[15] : 16'd0;
 
-  always_ff @(posedge clk) begin
-    if (power_valid) begin
-      history[0] <= power;
-      for (int j = 1; j < 16; j++) begin
-        history[j] <= history[j-1];
-      end
+  clock_gate u_history_clock_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history[0] <= power;
+    for (int j = 1; j < 16; j++) begin
+      history[j] <= history[j-1];
     end
   end
 
@@ -202,19 +210,23 @@ module power_est (
   logic        scan_counts;
   logic        bound_valid;
 
-  assign scan_counts = scan_step != 5'd0 && {1'b0, scan_step} + block_count > 6'd31;
+  logic        block_end;
+  logic        block_maximum_clk;
 
-  always_ff @(posedge clk) begin
-    if (short_valid && short_boundary) begin
-      block_maximum[0] <= running_maximum;
-      for (int j = 1; j < BLOCKS; j++) begin
-        block_maximum[j] <= block_maximum[j-1];
-      end
-    end else if (scanning) begin
-      block_maximum[0] <= block_maximum[BLOCKS-1];
-      for (int j = 1; j < BLOCKS; j++) begin
-        block_maximum[j] <= block_maximum[j-1];
-      end
+  assign scan_counts = scan_step != 5'd0 && {1'b0, scan_step} + block_count > 6'd31;
+  assign block_end   = short_valid && short_boundary;
+
+  clock_gate u_block_maximum_clock_gate (
+    .clk         (clk),
+    .enable      (block_end || scanning),
+    .test_enable (scan_en),
+    .gated_clk   (block_maximum_clk)
+  );
+
+  always_ff @(posedge block_maximum_clk) begin
+    block_maximum[0] <= block_end ? running_maximum : block_maximum[BLOCKS-1];
+    for (int j = 1; j < BLOCKS; j++) begin
+      block_maximum[j] <= block_maximum[j-1];
     end
   end
 

@@ -3,6 +3,7 @@ module tap_cluster #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_run,
   input  logic        frame_first,
@@ -321,9 +322,6 @@ module tap_cluster #(
       pass_error_q_triple <= '0;
       pass_error_i_negated_triple <= '0;
       pass_error_corner <= 1'b0;
-      pass_gain <= '0;
-      pass_gain_triple <= '0;
-      pass_gain_negated <= '0;
       pass_updating <= 1'b0;
       pass_contributing <= 1'b0;
       pass_clearing <= 1'b0;
@@ -345,17 +343,32 @@ module tap_cluster #(
         pass_behind <= owed_next != 3'd0;
       end
 
-      if (pass_start) begin
-        pass_gain <= pass_updating ? gain_single : '0;
-        pass_gain_triple <= pass_updating ? gain_triple : '0;
-        pass_gain_negated <= pass_updating ? gain_negated : '0;
-      end
-
       if (clear) begin
         zero_pending <= 1'b1;
       end else if (pass_start && pass_clearing) begin
         zero_pending <= 1'b0;
       end
+    end
+  end
+
+  logic pass_gain_clk;
+
+  clock_gate u_pass_gain_clock_gate (
+    .clk         (clk),
+    .enable      (pass_start),
+    .test_enable (scan_en),
+    .gated_clk   (pass_gain_clk)
+  );
+
+  always_ff @(posedge pass_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_gain <= '0;
+      pass_gain_triple <= '0;
+      pass_gain_negated <= '0;
+    end else begin
+      pass_gain <= pass_updating ? gain_single : '0;
+      pass_gain_triple <= pass_updating ? gain_triple : '0;
+      pass_gain_negated <= pass_updating ? gain_negated : '0;
     end
   end
 
@@ -997,10 +1010,19 @@ module tap_cluster #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_clk;
+
+  clock_gate u_estimate_clock_gate (
+    .clk         (clk),
+    .enable      (mac_valid[2] && mac_last[2]),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate <= '0;
-    end else if (mac_valid[2] && mac_last[2]) begin
+    end else begin
       estimate <= mac_contributing[2] ? {estimate_real, estimate_imag} : 32'd0;
     end
   end
@@ -1015,6 +1037,7 @@ module tap_cluster #(
   logic [3:0]  read_place;
   logic [47:0] read_word;
   logic        taps_zero;
+  logic        tap_read_clk;
 
   always_comb begin
     ring_place[0] = tap_ring[0];
@@ -1036,20 +1059,29 @@ module tap_cluster #(
       read_request <= 1'b0;
       read_index <= '0;
       tap_read_valid <= 1'b0;
-      tap_read_data <= '0;
     end else begin
       read_request <= tap_read_request && tap_read_cluster == OWN_INDEX;
       if (tap_read_request) begin
         read_index <= tap_read_index;
       end
       tap_read_valid <= read_request;
-      if (read_request) begin
-        if (taps_zero) begin
-          tap_read_data <= '0;
-        end else begin
-          tap_read_data <= read_index[0] ? read_word[23:0] : read_word[47:24];
-        end
-      end
+    end
+  end
+
+  clock_gate u_tap_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (tap_read_clk)
+  );
+
+  always_ff @(posedge tap_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_read_data <= '0;
+    end else if (taps_zero) begin
+      tap_read_data <= '0;
+    end else begin
+      tap_read_data <= read_index[0] ? read_word[23:0] : read_word[47:24];
     end
   end
 
