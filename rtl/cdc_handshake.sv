@@ -60,9 +60,10 @@ module cdc_handshake #(
   if (GATE_SOURCE) begin : gen_payload_gate
     logic payload_clk;
 
+    // open in reset, so that the registers behind it also take their reset value at the clock edges
     clock_gate u_payload_clock_gate (
       .clk         (src_clk),
-      .enable      (load),
+      .enable      (!src_rst_n || load),
       .test_enable (scan_en),
       .gated_clk   (payload_clk)
     );
@@ -133,7 +134,7 @@ module cdc_handshake #(
 
     clock_gate u_captured_clock_gate (
       .clk         (dst_clk),
-      .enable      (capture),
+      .enable      (!dst_rst_n || capture),
       .test_enable (scan_en),
       .gated_clk   (captured_clk)
     );

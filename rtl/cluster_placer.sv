@@ -163,9 +163,10 @@ module cluster_placer #(
       end
     end
 
+    // open in reset, so that the registers behind it also take their reset value at the clock edges
     clock_gate u_peak_lag_clock_gate (
       .clk         (clk),
-      .enable      (pass_done),
+      .enable      (!rst_n || pass_done),
       .test_enable (scan_en),
       .gated_clk   (peak_lag_clk)
     );

@@ -253,9 +253,10 @@ module delay_tracker #(
   logic               candidate_ready;
   logic               candidate_clk;
 
+  // open in reset, so that the registers behind it also take their reset value at the clock edges
   clock_gate u_candidate_clock_gate (
     .clk         (clk),
-    .enable      (step_valid),
+    .enable      (!rst_n || step_valid),
     .test_enable (scan_en),
     .gated_clk   (candidate_clk)
   );

@@ -67,9 +67,10 @@ module frac_interp (
     end
   end
 
+  // open in reset, so that the registers behind it also take their reset value at the clock edges
   clock_gate u_input_data_clock_gate (
     .clk         (clk),
-    .enable      (transfer),
+    .enable      (!rst_n || transfer),
     .test_enable (scan_en),
     .gated_clk   (input_data_clk)
   );
@@ -118,7 +119,7 @@ module frac_interp (
 
     clock_gate u_fifo_entry_clock_gate (
       .clk         (clk),
-      .enable      (input_stored && write_pointer == 3'(i)),
+      .enable      (!rst_n || (input_stored && write_pointer == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -336,7 +337,7 @@ module frac_interp (
 
   clock_gate u_interp_sample_clock_gate (
     .clk         (clk),
-    .enable      (frame_slot == 4'd10),
+    .enable      (!rst_n || frame_slot == 4'd10),
     .test_enable (scan_en),
     .gated_clk   (interp_sample_clk)
   );

@@ -42,9 +42,10 @@ module map_ctrl (
   assign write_block = drain_step == 6'd0 ? drain_block : held_block;
   assign drain_index = {write_block, ~drain_step[5:2], drain_step[1:0]};
 
+  // open in reset, so that the registers behind it also take their reset value at the clock edges
   clock_gate u_drain_clock_gate (
     .clk         (clk),
-    .enable      (drain_valid),
+    .enable      (!rst_n || drain_valid),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
   );

@@ -353,9 +353,10 @@ module tap_cluster #(
 
   logic pass_gain_clk;
 
+  // open in reset, so that the registers behind it also take their reset value at the clock edges
   clock_gate u_pass_gain_clock_gate (
     .clk         (clk),
-    .enable      (pass_start),
+    .enable      (!rst_n || pass_start),
     .test_enable (scan_en),
     .gated_clk   (pass_gain_clk)
   );
@@ -1014,7 +1015,7 @@ module tap_cluster #(
 
   clock_gate u_estimate_clock_gate (
     .clk         (clk),
-    .enable      (mac_valid[2] && mac_last[2]),
+    .enable      (!rst_n || (mac_valid[2] && mac_last[2])),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
@@ -1070,7 +1071,7 @@ module tap_cluster #(
 
   clock_gate u_tap_read_clock_gate (
     .clk         (clk),
-    .enable      (read_request),
+    .enable      (!rst_n || read_request),
     .test_enable (scan_en),
     .gated_clk   (tap_read_clk)
   );
