@@ -1221,6 +1221,131 @@ def case_misc(num_clusters, faults):
     return case
 
 
+# realign
+
+REALIGN = {
+    "offsets": (20, 60),
+    "taps": (2, 13),
+    "warmup": 500,
+    "step": 16384,
+    "kp": 0,
+    "ki": 6,
+    "stretch": 12,
+}
+
+
+def case_realign(num_clusters, faults):
+    rng = random.Random(81)
+    offsets = REALIGN["offsets"]
+    stretch = REALIGN["stretch"]
+    kp, ki = REALIGN["kp"], REALIGN["ki"]
+
+    def track(main):
+        return 1 | main << 4 | kp << 8 | ki << 12
+
+    script = Script()
+    script.write(STEP, REALIGN["step"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(REALIGN["warmup"] - 1)
+
+    # STEP 0 freezes the taps, so the loop sees the same early-late error in every updating
+    # frame and each commit moves the phase by a large and known step
+    script.at(traffic.last + 6 * FRAME)
+    script.write(STEP, 0)
+    script.write(TRACK_CONTROL, track(0))
+    script.read(TRACK_CONTROL)
+    script.read(STATUS, STICKY)
+    script.write(STATUS, em.RX_RESTART | em.RX_OVERRUN)
+    traffic.resume_after(after_writes(script))
+
+    # a strobe at slot s lies s + 1 cycles after a frame start, and slot 15 is the boundary
+    slots = [slot for slot in range(FRAME) if not ("realign" in faults and slot == 14)]
+    for number, slot in enumerate(slots):
+        traffic.samples(stretch)
+        traffic.overrun(slot + 1)
+        traffic.samples(stretch)
+        traffic.restart_after(traffic.last + FRAME, slot + 1)
+        traffic.samples(stretch)
+        traffic.restart_after(traffic.last + 3 * FRAME, slot + 1)
+        traffic.samples(stretch)
+        traffic.overrun(slot + 1)
+        traffic.overrun(slot + 1)
+        traffic.samples(stretch + em.LOAD_PASSES)
+
+        # the main cluster alternates, so the phase wraps both ways
+        script.at(traffic.last + 6 * FRAME)
+        script.read(STATUS, STICKY)
+        script.read(PHASE)
+        script.read(WINDOW_BASE)
+        script.write(STATUS, em.RX_RESTART | em.RX_OVERRUN)
+        script.write(TRACK_CONTROL, track((number + 1) % 2))
+        traffic.resume_after(after_writes(script))
+    traffic.samples(stretch)
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(PHASE)
+    script.read(WINDOW_BASE)
+    script.read(STATUS)
+
+    # upward wraps take two samples, so the list carries a margin
+    frames = reference_length(traffic, script) + 200
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offset + tap, polar(0.4, 50 - 80 * c))
+             for c, (offset, tap) in enumerate(zip(offsets, REALIGN["taps"]))]
+    link = WhiteLink(reference, paths, 3, 82)
+    case = Case("realign", traffic, script, reference, link, valid_pattern=3)
+
+    # per slot of the strobe: realignments by kind, those where the loop would have committed had
+    # the cut been ignored, and strobes on the frame boundary after a sample or after a gap
+    counts = {slot: {"overrun": 0, "restart": 0, "armed": 0, "in time": 0, "after a gap": 0}
+              for slot in range(FRAME)}
+    previous = {}
+
+    def observe(model, frame):
+        if frame.index > 0 and frame.sample is not None:
+            length, sampled = previous[frame.index - 1]
+            slot = length - 1
+            if not frame.realignment:
+                counts[slot]["in time" if sampled else "after a gap"] += 1
+            else:
+                counts[slot][frame.realignment] += 1
+                main = (model.track_control >> 4) & 7
+                updating = model.clusters[main].passes.get(frame.index - 2, (False, 0, 0))[0]
+                if model.track_control & 1 and updating:
+                    counts[slot]["armed"] += 1
+        previous[frame.index] = (frame.length, frame.sample is not None)
+        previous.pop(frame.index - 2, None)
+
+    case.observer = observe
+
+    def swept(case):
+        model = case.model
+        wraps = model.tracker.wraps
+        up = sum(1 for _, way in wraps if way == "up")
+        down = sum(1 for _, way in wraps if way == "down")
+        armed = min(counts[slot]["armed"] for slot in range(FRAME - 1))
+        report(case, f"realignments at slots 0 to 14: at least "
+                     f"{min(counts[slot]['overrun'] for slot in range(FRAME - 1))} overruns and "
+                     f"{min(counts[slot]['restart'] for slot in range(FRAME - 1))} restarts each, "
+                     f"at least {armed} of them with the loop armed, "
+                     f"{counts[FRAME - 1]['after a gap']} samples on the boundary after a gap, "
+                     f"{down} downward and {up} upward wraps, window base {model.tracker.window_base}")
+        for slot in range(FRAME - 1):
+            require(counts[slot]["overrun"] and counts[slot]["restart"],
+                    f"realign: no overrun or no restart at slot {slot}")
+            require(counts[slot]["armed"], f"realign: the loop was never armed at a cut at slot {slot}")
+        require(counts[FRAME - 1]["overrun"] + counts[FRAME - 1]["restart"] == 0,
+                "realign: a sample on the frame boundary realigned")
+        require(counts[FRAME - 1]["after a gap"] >= 2, "realign: no sample on the boundary after a gap")
+        require(up >= 2 and down >= 2, "realign: fewer than two wraps in each direction")
+        require(not model.sticky & em.REF_UNDERFLOW, "realign: the reference FIFO ran dry")
+
+    case.checks.append(swept)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "adapt": case_adapt,
@@ -1229,6 +1354,7 @@ CASES = {
     "restart": case_restart,
     "level": case_level,
     "misc": case_misc,
+    "realign": case_realign,
 }
 
 BREAKS = {
@@ -1241,6 +1367,7 @@ BREAKS = {
     "timing": ("workload", StimulusError),
     "late": ("adapt", StimulusError),
     "poll": ("misc", StimulusError),
+    "realign": ("realign", CheckFailed),
 }
 
 
