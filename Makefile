@@ -332,3 +332,4 @@ FORCE:
 -include views.mk
 -include checks.mk
 -include eco.mk
+-include tb/realign.mk
