@@ -1,7 +1,6 @@
 module cdc_handshake #(
   parameter int WIDTH = 32,
-  parameter bit GATE_SOURCE = 1'b0,
-  parameter bit GATE_DESTINATION = 1'b0
+  parameter bit GATE_SOURCE = 1'b0
 ) (
   input  logic             scan_en,
 
@@ -60,10 +59,9 @@ module cdc_handshake #(
   if (GATE_SOURCE) begin : gen_payload_gate
     logic payload_clk;
 
-    // open in reset, so that the registers behind it also take their reset value at the clock edges
     clock_gate u_payload_clock_gate (
       .clk         (src_clk),
-      .enable      (!src_rst_n || load),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (payload_clk)
     );
@@ -106,11 +104,13 @@ module cdc_handshake #(
       active_q      <= 1'b0;
       withdrawn_q   <= 1'b0;
       acknowledge_q <= 1'b0;
+      captured_q    <= '0;
     end else begin
       valid_q <= capture;
 
       if (capture) begin
-        active_q <= 1'b1;
+        active_q   <= 1'b1;
+        captured_q <= payload_q;
       end else if (dst_ack) begin
         active_q <= 1'b0;
       end
@@ -125,33 +125,6 @@ module cdc_handshake #(
         acknowledge_q <= 1'b0;
       end else if (dst_ack && active_q && !withdrawn_q) begin
         acknowledge_q <= 1'b1;
-      end
-    end
-  end
-
-  if (GATE_DESTINATION) begin : gen_captured_gate
-    logic captured_clk;
-
-    clock_gate u_captured_clock_gate (
-      .clk         (dst_clk),
-      .enable      (!dst_rst_n || capture),
-      .test_enable (scan_en),
-      .gated_clk   (captured_clk)
-    );
-
-    always_ff @(posedge captured_clk or negedge dst_rst_n) begin
-      if (!dst_rst_n) begin
-        captured_q <= '0;
-      end else begin
-        captured_q <= payload_q;
-      end
-    end
-  end else begin : gen_captured_enable
-    always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-      if (!dst_rst_n) begin
-        captured_q <= '0;
-      end else if (capture) begin
-        captured_q <= payload_q;
       end
     end
   end

@@ -309,8 +309,7 @@ module echo_canceller #(
 
   // crossings
   cdc_handshake #(
-    .WIDTH            (28),
-    .GATE_DESTINATION (1'b1)
+    .WIDTH (28)
   ) u_access_cdc (
     .scan_en     (scan_en),
     .src_clk     (apb_clk),

@@ -55,31 +55,18 @@ module frac_interp (
   logic        transfer;
   logic        input_valid;
   logic [23:0] input_data;
-  logic        input_data_clk;
 
   assign transfer = ref_valid && ref_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+      input_data  <= 24'd0;
     end else begin
       input_valid <= transfer;
-    end
-  end
-
-  // open in reset, so that the registers behind it also take their reset value at the clock edges
-  clock_gate u_input_data_clock_gate (
-    .clk         (clk),
-    .enable      (!rst_n || transfer),
-    .test_enable (scan_en),
-    .gated_clk   (input_data_clk)
-  );
-
-  always_ff @(posedge input_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      input_data <= 24'd0;
-    end else begin
-      input_data <= ref_data;
+      if (transfer) begin
+        input_data <= ref_data;
+      end
     end
   end
 
@@ -113,7 +100,7 @@ module frac_interp (
   assign head_first    = stored != 4'd0 ? fifo_data[read_pointer] : input_data;
   assign head_second   = stored >= 4'd2 ? fifo_data[read_pointer + 3'd1] : input_data;
 
-  // one gate per entry, opened by its write
+  // one gate per entry, opened by its write, and in reset so that the entry takes its reset value at the clock edges
   for (genvar i = 0; i < 8; i++) begin : gen_fifo_entry
     logic entry_clk;
 

@@ -156,10 +156,9 @@ module power_est (
 
   assign leaving = history_count[4] ? history[15] : 16'd0;
 
-  // open in reset, so that the registers behind it also take their reset value at the clock edges
   clock_gate u_history_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n || power_valid),
+    .enable      (power_valid),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -219,7 +218,7 @@ module power_est (
 
   clock_gate u_block_maximum_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n || block_end || scanning),
+    .enable      (block_end || scanning),
     .test_enable (scan_en),
     .gated_clk   (block_maximum_clk)
   );
