@@ -128,7 +128,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 # clock trees, with setup and hold repair in both modes and at both corners
 
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CTS_INPUTS = flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) \
+CTS_INPUTS = flow/cts.tcl flow/clock_structure.tcl flow/unit_clock_gates.tcl flow/clock_balance.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) \
   $(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(SRAM_VIEWS)
 
 cts: $(BUILD_DIR)/4_cts.odb

@@ -67,12 +67,13 @@ foreach tap $taps {
 # less what its parents already carry. Taps of one spine node that are all
 # early thus share the node's delay buffers.
 set structure_names [dict create]
-foreach inst [concat $structure_buffers [list $gate]] {
+foreach inst [concat $structure_buffers [list $gate] $unit_gates] {
   dict set structure_names [$inst getName] $inst
 }
 
+# A clock gate's clock is its CLK pin, never its enables GATE and SCE.
 proc clock_input {inst} {
-  if {[[$inst getMaster] getName] eq [[[ord::get_db] findMaster $::clock_gate_master] getName]} {
+  if {[string match $::clock_gate_cell [[$inst getMaster] getName]]} {
     return [$inst findITerm CLK]
   }
   return [tap_input $inst]
@@ -188,7 +189,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set report [open $::report_dir/cts_balance_round_$round.rpt w]
   dict for {clock tap_means} $means {
     dict for {name mean} $tap_means {
-      set input [clock_arrival [get_pins $name/[[[tap_input [$block findInst $name]] getMTerm] getName]]]
+      set input [clock_arrival [get_pins $name/[[[clock_input [$block findInst $name]] getMTerm] getName]]]
       puts $report [format "%-8s %-44s %6d %7.3f %7.3f" $clock $name [llength [dict get $tap_sink_pins $name]] \
         $input $mean]
     }
@@ -223,7 +224,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 # Later legalization must not move the clock cells, or the balance is lost.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lsearch $structure_buffers $inst] >= 0 || [string match *_delay_* $name] || [string match clkbuf_* $name]} {
+  if {[dict exists $structure_names $name] || [string match *_delay_* $name] || [string match clkbuf_* $name]} {
     $inst setPlacementStatus FIRM
   }
 }

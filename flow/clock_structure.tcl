@@ -202,12 +202,12 @@ proc entry_y {port} {
 # Free sinks move off the port's net, so that the root and the trunk can be
 # placed in front of them.
 set core_port_net [[$block findBTerm core_clk] getNet]
-foreach inst [$block getInsts] {
-  if {[string match $clock_gate_cell [[$inst getMaster] getName]]} {
-    set gate $inst
-  }
+set gate [$block findInst $search_clock_gate_instance]
+if {$gate eq "NULL"} {
+  error "no search clock gate $search_clock_gate_instance"
 }
 set gated_net [[$gate findITerm GCLK] getNet]
+source flow/unit_clock_gates.tcl
 set free_net [clock_net core_clk_sinks]
 foreach iterm [clock_sinks $core_port_net] {
   if {[$iterm getInst] ne $gate} {
@@ -256,6 +256,7 @@ foreach iterm [clock_sinks $gated_net] {
 lappend structure_nets $gated_net
 set gated_nodes [spine clk_gated $gated_net $gate_x [expr {2 * $macro_pitch_x}] [expr {$clock_spine_levels - 1}]]
 lappend tap_nets {*}[connect_taps $gated_nodes $gated_sinks 1 clk_gated]
+connect_unit_gates $free_nodes $gated_nodes
 
 # apb_clk
 #
@@ -288,5 +289,5 @@ foreach net $structure_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-legalize_clock_cells [concat $structure_buffers [list $gate]]
-puts "clock structure: [llength $structure_buffers] buffers, [llength $tap_nets] taps"
+legalize_clock_cells [concat $structure_buffers [list $gate] $unit_gates]
+puts "clock structure: [llength $structure_buffers] buffers, [llength $unit_gates] unit clock gates, [llength $tap_nets] taps"

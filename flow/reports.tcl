@@ -145,5 +145,23 @@ proc report_clock_arrivals {stage} {
       puts $file [format "%-48s %8.3f %9d %8.3f %8.3f" [get_full_name $clock_pin] $arrival $count $mean $spread]
     }
   }
+
+  # each clock gate's pins and the clock pins behind it
+  puts $file [format "\n%-48s %8s %8s %9s %8s %8s" "clock gate" clock output registers first last]
+  foreach gate [get_cells -filter "ref_name =~ $::clock_gate_cell" *] {
+    set name [get_full_name $gate]
+    set arrivals {}
+    foreach pin [get_fanout -from [get_pins $name/GCLK] -flat] {
+      if {[get_property $pin is_register_clock] && [set arrival [clock_arrival $pin]] ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} {
+      error "clock gate $name reaches no clock pin"
+    }
+    set pins [lmap pin {CLK GCLK} { clock_arrival [get_pins $name/$pin] }]
+    puts $file [format "%-48s %8s %8s %9d %8.3f %8.3f" $name {*}$pins [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
   close $file
 }

@@ -206,12 +206,15 @@ set clock_skew_limit 0.6
 # node's buffer drives all its sinks through a tree that the tree builder
 # builds below it; otherwise taps of at most that many sinks of one unit
 # group stand at the middle of their sinks (the unit groups below), which
-# made the nodes' loads heavy and the insertion later.
+# made the nodes' loads heavy and the insertion later. The search clock gate
+# is found by its instance, and every other clock gate hangs one level above
+# the tap that it stands for.
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_spine_buffer sky130_fd_sc_hd__buf_16
 set clock_tap_buffer sky130_fd_sc_hd__buf_16
 set clock_leaf_buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set search_clock_gate_instance u_search_clock_gate.u_icg
 set clock_repeater_spacing 1200.0
 set clock_spine_levels 3
 set clock_cluster_size 48
