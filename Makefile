@@ -304,6 +304,9 @@ clock-report-selftest: $(CLOCK_REPORTS)
 	$(call clock_report_case,garbled_line,sed -i '/^pin\tcore_clk\tregister/{s/\t[^\t]*$$//;:rest;n;b rest}' $(CLOCK_CASE_REPORT),does not parse)
 	$(call clock_report_case,missing_clock,sed -i '/\tapb_clk\t/d' $(CLOCK_CASE_REPORT),clock apb_clk is missing)
 	$(call clock_report_case,cut_short,sed -i '$$d' $(CLOCK_CASE_REPORT),no end line)
+	$(call clock_report_case,missing_gate,sed -i '/^gate\tcore_clk\t/d' $(CLOCK_CASE_REPORT),gate lines against)
+	$(call clock_report_case,garbled_gate,sed -i '/^gate\tcore_clk\t/s/\t[^\t]*$$//' $(CLOCK_CASE_REPORT),does not parse)
+	$(call clock_report_case,empty_gate,sed -i 's/^\(gate\tcore_clk\t[^\t]*\t\)[0-9]*/\10/' $(CLOCK_CASE_REPORT),has no sink)
 
 # room for the next stepping's hold and transition limits on the final layout
 

@@ -12,12 +12,15 @@ import sys
 SKEW_LIMIT_NS = 0.6
 CLOCKS = ("core_clk", "apb_clk")
 
-INSERTION_KINDS = ("register", "macro", "clock_gate", "gated", "sinks")
+INSERTION_KINDS = ("register", "macro", "clock_gate", "gated", "ungated", "sinks")
 PIN_KINDS = ("buffer_input", "buffer_output", "inverter_input", "inverter_output",
              "clock_gate_input", "clock_gate_output", "cell_input", "cell_output", "register", "macro")
 SINK_KINDS = ("register", "macro")
 FIELD_COUNTS = {"corner": 3, "layout": 2, "parasitics": 2, "clock": 4, "insertion": 7, "skew": 5,
-                "clock_skew": 4, "pin": 7, "end": 2}
+                "clock_skew": 4, "gate": 8, "pin": 7, "end": 2}
+# a gate line's sinks gives the register and SRAM clock pins behind the gate,
+# its arrivals (ns) are late ones at CLK and GCLK, and its slews those pins'
+GATE_FIGURES = ("clock_arrival", "output_arrival", "clock_slew", "output_slew")
 
 
 class ReportError(Exception):
@@ -75,8 +78,8 @@ def read_report(path):
             if name in clocks:
                 raise ReportError(f"{where}: clock {name} is given twice")
             clocks[name] = {"period": number(fields[2], where), "tree_pins": int(number(fields[3], where)),
-                            "insertion": {}, "clock_skew": {}, "pins": 0, "sinks": 0, "worst_slew": None,
-                            "slew_over": []}
+                            "insertion": {}, "clock_skew": {}, "gates": {}, "pins": 0, "sinks": 0,
+                            "worst_slew": None, "slew_over": []}
             continue
         if name not in clocks:
             raise ReportError(f"{where}: clock {name} comes before its clock line")
@@ -96,6 +99,15 @@ def read_report(path):
             if fields[2] not in ("setup", "hold") or fields[2] in clock["clock_skew"]:
                 raise ReportError(f"{where}: the line does not parse: {line!r}")
             clock["clock_skew"][fields[2]] = number(fields[3], where)
+        elif record == "gate":
+            gate = fields[2]
+            if gate in clock["gates"]:
+                raise ReportError(f"{where}: clock gate {gate} is given twice")
+            sinks = number(fields[3], where)
+            if sinks != int(sinks):
+                raise ReportError(f"{where}: the line does not parse: {line!r}")
+            clock["gates"][gate] = {"sinks": int(sinks),
+                                    **{key: number(field, where) for key, field in zip(GATE_FIGURES, fields[4:])}}
         elif record == "pin":
             kind, pin = fields[2], fields[3]
             if kind not in PIN_KINDS:
@@ -118,7 +130,7 @@ def read_report(path):
 def check_clock(corner, name, clock):
     """Return the faults of one clock and its summary line."""
     faults = []
-    for part in ("sinks", "register", "macro", "clock_gate", "gated"):
+    for part in INSERTION_KINDS:
         if part not in clock["insertion"]:
             faults.append(f"{corner} {name}: no insertion line for {part}")
     if "skew" not in clock:
@@ -136,6 +148,30 @@ def check_clock(corner, name, clock):
         faults.append(f"{corner} {name}: {clock['sinks']} sink pin lines against {count} sinks")
     if clock["pins"] != clock["tree_pins"]:
         faults.append(f"{corner} {name}: {clock['pins']} pin lines against {clock['tree_pins']} tree pins")
+    if clock["insertion"]["gated"][0] + clock["insertion"]["ungated"][0] != count:
+        faults.append(f"{corner} {name}: {clock['insertion']['gated'][0]} gated and "
+                      f"{clock['insertion']['ungated'][0]} ungated sinks against {count} sinks")
+
+    # every clock gate on a line of its own, with sinks behind it
+    gates = clock["gates"]
+    gate_count = clock["insertion"]["clock_gate"][0]
+    if len(gates) != gate_count:
+        faults.append(f"{corner} {name}: {len(gates)} gate lines against {gate_count} clock gates")
+    elif gates:
+        arrivals = [gate["clock_arrival"] for gate in gates.values()]
+        _, first, last, _ = clock["insertion"]["clock_gate"]
+        if abs(min(arrivals) - first) > 1e-4 or abs(max(arrivals) - last) > 1e-4:
+            faults.append(f"{corner} {name}: the gate lines' clock arrivals {min(arrivals):.4f} to "
+                          f"{max(arrivals):.4f} ns differ from the clock gates' {first:.4f} to {last:.4f} ns")
+    for gate_name, gate in gates.items():
+        if gate["sinks"] == 0:
+            faults.append(f"{corner} {name}: clock gate {gate_name} has no sink")
+        if gate["output_arrival"] <= gate["clock_arrival"]:
+            faults.append(f"{corner} {name}: clock gate {gate_name} puts out its clock at "
+                          f"{gate['output_arrival']:.4f} ns, not after its clock pin's {gate['clock_arrival']:.4f}")
+    if gates and sum(gate["sinks"] for gate in gates.values()) < clock["insertion"]["gated"][0]:
+        faults.append(f"{corner} {name}: the gate lines hold fewer sinks than the "
+                      f"{clock['insertion']['gated'][0]} gated ones")
     skew, earliest_pin, latest_pin = clock["skew"]
     if skew > SKEW_LIMIT_NS:
         faults.append(f"{corner} {name}: skew {skew:.3f} ns is over the limit of {SKEW_LIMIT_NS} ns "
@@ -145,12 +181,18 @@ def check_clock(corner, name, clock):
     if faults:
         return faults, None
 
-    gate_count, gate_arrival = clock["insertion"]["clock_gate"][:2]
-    gates = f", clock gate at {gate_arrival:.3f} ns" if gate_count == 1 else \
-        f", {gate_count} clock gates" if gate_count else ""
+    gate_text = ""
+    if gates:
+        gated_count, gated_first, gated_last, gated_mean = clock["insertion"]["gated"]
+        ungated_count, ungated_first, ungated_last, ungated_mean = clock["insertion"]["ungated"]
+        gate_text = (f", {len(gates)} clock gates reached at {min(arrivals):.3f} to {max(arrivals):.3f} ns, "
+                     f"gated sinks {gated_count} at {gated_first:.3f} to {gated_last:.3f} ns (mean {gated_mean:.3f})")
+        if ungated_count:
+            gate_text += (f", ungated sinks {ungated_count} at {ungated_first:.3f} to {ungated_last:.3f} ns "
+                          f"(mean {ungated_mean:.3f})")
     pin, slew, limit = clock["worst_slew"]
     summary = (f"{corner} {name}: {count} sinks, insertion {earliest:.3f} to {latest:.3f} ns (mean {mean:.3f}), "
-               f"skew {skew:.3f} ns (limit {SKEW_LIMIT_NS}){gates}, timer's skew setup "
+               f"skew {skew:.3f} ns (limit {SKEW_LIMIT_NS}){gate_text}, timer's skew setup "
                f"{clock['clock_skew']['setup']:.3f} hold {clock['clock_skew']['hold']:.3f} ns, "
                f"tightest slew {slew:.3f} of {limit:.3f} ns at {pin}")
     return faults, summary

@@ -110,6 +110,7 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set tree {}
   set nets [dict create]
   set gated [dict create]
+  set gate_pins [dict create]
   foreach pin [get_fanout -from $sources -flat] {
     if {[get_property $pin is_port]} {
       continue
@@ -128,8 +129,11 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       error "$name: the net of [get_full_name $pin] has no parasitics"
     }
     if {[pin_kind $pin] eq "clock_gate_output"} {
+      set gate_name [get_full_name [get_cells -of_objects $pin]]
+      dict set gate_pins $gate_name {}
       foreach behind [get_fanout -from $pin -flat] {
         dict set gated [get_full_name $behind] 1
+        dict lappend gate_pins $gate_name [get_full_name $behind]
       }
     }
   }
@@ -144,7 +148,8 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
   }
 
-  set arrivals [dict create register {} macro {} clock_gate_input {} gated {}]
+  set arrivals [dict create register {} macro {} clock_gate_input {} gated {} ungated {}]
+  set pin_arrivals [dict create]
   set sinks {}
   set pin_lines {}
   foreach pin $tree {
@@ -160,9 +165,8 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       dict lappend arrivals $kind $arrival
       if {$kind ne "clock_gate_input"} {
         lappend sinks [list $arrival $pin_name]
-        if {[dict exists $gated $pin_name]} {
-          dict lappend arrivals gated $arrival
-        }
+        dict set pin_arrivals $pin_name $arrival
+        dict lappend arrivals [expr {[dict exists $gated $pin_name] ? "gated" : "ungated"}] $arrival
       }
     }
     if {![dict exists $slews $pin_name]} {
@@ -178,8 +182,29 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 
   # Clock gates are no leaves of the tree, so their arrival is kept apart
   # from the sinks and the skew.
-  foreach {kind label} {register register macro macro clock_gate_input clock_gate gated gated} {
+  foreach {kind label} {register register macro macro clock_gate_input clock_gate gated gated ungated ungated} {
     lappend lines [join [list insertion $name $label {*}[summary [dict get $arrivals $kind]]] \t]
+  }
+
+  # each clock gate with its sinks, the late arrival at its clock pin and
+  # output, and the slew at both
+  foreach gate_name [lsort [dict keys $gate_pins]] {
+    set count 0
+    foreach pin_name [dict get $gate_pins $gate_name] {
+      incr count [dict exists $pin_arrivals $pin_name]
+    }
+    set figures [list $count]
+    foreach pin_name [list $gate_name/CLK $gate_name/GCLK] {
+      set times [rise_arrival [get_pins $pin_name] $clock]
+      if {![llength $times] || ![dict exists $slews $pin_name]} {
+        error "$name: no arrival or slew at $pin_name"
+      }
+      lappend figures [lindex $times 1]
+    }
+    foreach pin_name [list $gate_name/CLK $gate_name/GCLK] {
+      lappend figures [lindex [dict get $slews $pin_name] 0]
+    }
+    lappend lines [join [list gate $name $gate_name {*}$figures] \t]
   }
   lappend lines [join [list insertion $name sinks {*}[summary [lmap sink $sinks { lindex $sink 0 }]]] \t]
   set sinks [lsort -real -index 0 $sinks]
