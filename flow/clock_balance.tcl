@@ -79,6 +79,12 @@ proc clock_input {inst} {
   return [tap_input $inst]
 }
 
+# A delay buffer is told by its name's ending, since every cell of
+# u_delay_tracker has _delay_ in its name too.
+proc is_delay_buffer {inst} {
+  return [regexp {_delay_[0-9]+$} [$inst getName]]
+}
+
 # structure cells driven by a cell, through delay buffers
 proc structure_children {inst} {
   set children {}
@@ -90,7 +96,7 @@ proc structure_children {inst} {
     set load [$iterm getInst]
     if {[dict exists $::structure_names [$load getName]]} {
       lappend children $load
-    } elseif {[string match *_delay_* [$load getName]]} {
+    } elseif {[is_delay_buffer $load]} {
       lappend children {*}[structure_children $load]
     }
   }
@@ -138,7 +144,7 @@ proc remove_delays {inst count} {
     set delayed_net [$input getNet]
     set delay ""
     foreach iterm [$delayed_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match *_delay_* [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [is_delay_buffer [$iterm getInst]]} {
         set delay [$iterm getInst]
       }
     }
@@ -224,7 +230,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 # Later legalization must not move the clock cells, or the balance is lost.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $structure_names $name] || [string match *_delay_* $name] || [string match clkbuf_* $name]} {
+  if {[dict exists $structure_names $name] || [is_delay_buffer $inst] || [string match clkbuf_* $name]} {
     $inst setPlacementStatus FIRM
   }
 }
