@@ -289,5 +289,5 @@ foreach net $structure_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-legalize_clock_cells [concat $structure_buffers [list $gate] $unit_gates]
+legalize_clock_cells [concat $structure_buffers [list $gate] $unit_gates $unit_gate_feeds]
 puts "clock structure: [llength $structure_buffers] buffers, [llength $unit_gates] unit clock gates, [llength $tap_nets] taps"

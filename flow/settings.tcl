@@ -215,6 +215,7 @@ set clock_tap_buffer sky130_fd_sc_hd__buf_16
 set clock_leaf_buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set search_clock_gate_instance u_search_clock_gate.u_icg
+set clock_gate_feed_buffer sky130_fd_sc_hd__buf_8
 set clock_repeater_spacing 1200.0
 set clock_spine_levels 3
 set clock_cluster_size 48

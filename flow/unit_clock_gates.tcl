@@ -56,6 +56,7 @@ proc driver_input_net {net} {
 
 # Each gate joins the taps, so the tree builder takes its output net and the
 # balance puts delay buffers ahead of its clock pin.
+set unit_gate_feeds {}
 proc connect_unit_gates {free_nodes gated_nodes} {
   foreach inst $::unit_gates {
     set name [$inst getName]
@@ -64,7 +65,17 @@ proc connect_unit_gates {free_nodes gated_nodes} {
     set distances [lmap node $nodes { expr {abs($x - [lindex $node 0])} }]
     set node_net [lindex [lindex $nodes [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]] 2]
     set parent_net [driver_input_net $node_net]
-    [$inst findITerm CLK] connect $parent_net
+
+    # A buffer on the spine drives the wire to the gate. Hung on the spine
+    # net itself, eleven gates slowed its leaf nodes by 0.3 ns. The buffer
+    # counts as the gate's first delay, so that the balance puts the others
+    # at the gate.
+    set xs [lmap iterm [$parent_net getITerms] { lindex [pin_point $iterm] 0 }]
+    set feed_x [expr {max([tcl::mathfunc::min {*}$xs], min([tcl::mathfunc::max {*}$xs], $x))}]
+    set feed_net [clock_buffer ${name}_delay_0 $::clock_gate_feed_buffer $feed_x $::clock_trunk_y $parent_net]
+    lappend ::unit_gate_feeds [lindex $::structure_buffers end]
+    set ::structure_buffers [lrange $::structure_buffers 0 end-1]
+    [$inst findITerm CLK] connect $feed_net
     lappend ::tap_nets [[[$inst findITerm GCLK] getNet] getName]
     lappend ::tap_buffers $inst
     puts [format "%-44s %5d sinks at %7.1f %7.1f, fed from %s" $name [dict get $::unit_gate_sinks $name] $x $y \
