@@ -128,7 +128,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 # clock trees, with setup and hold repair in both modes and at both corners
 
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CTS_INPUTS = flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) \
+CTS_INPUTS = flow/cts.tcl flow/clock_structure.tcl flow/unit_clock_gates.tcl flow/clock_balance.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl) \
   $(BUILD_DIR)/3_place.odb $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(SRAM_VIEWS)
 
 cts: $(BUILD_DIR)/4_cts.odb
@@ -304,6 +304,9 @@ clock-report-selftest: $(CLOCK_REPORTS)
 	$(call clock_report_case,garbled_line,sed -i '/^pin\tcore_clk\tregister/{s/\t[^\t]*$$//;:rest;n;b rest}' $(CLOCK_CASE_REPORT),does not parse)
 	$(call clock_report_case,missing_clock,sed -i '/\tapb_clk\t/d' $(CLOCK_CASE_REPORT),clock apb_clk is missing)
 	$(call clock_report_case,cut_short,sed -i '$$d' $(CLOCK_CASE_REPORT),no end line)
+	$(call clock_report_case,missing_gate,sed -i '/^gate\tcore_clk\t/d' $(CLOCK_CASE_REPORT),gate lines against)
+	$(call clock_report_case,garbled_gate,sed -i '/^gate\tcore_clk\t/s/\t[^\t]*$$//' $(CLOCK_CASE_REPORT),does not parse)
+	$(call clock_report_case,empty_gate,sed -i 's/^\(gate\tcore_clk\t[^\t]*\t\)[0-9]*/\10/' $(CLOCK_CASE_REPORT),has no sink)
 
 # room for the next stepping's hold and transition limits on the final layout
 
