@@ -209,8 +209,13 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     # The target is the latest tap of the first round. Taken afresh in each
     # round, it crept up by 0.4 ns over four rounds, as taps that a delay had
     # brought just past it became the new latest.
+    # Unit clock gates set no target, since a late one would pull every tap
+    # after it: the gates' registers are brought to the spine nodes' latest.
     if {![dict exists $balance_target $clock]} {
-      dict set balance_target $clock $latest
+      set node_means [dict values [dict filter $tap_means script {name mean} {
+        expr {[lsearch -exact $::unit_gate_names $name] < 0}
+      }]]
+      dict set balance_target $clock [tcl::mathfunc::max {*}$node_means]
     }
     dict for {name mean} $tap_means {
       dict set tap_need $name [expr {$round == $clock_balance_rounds ? 0 : \

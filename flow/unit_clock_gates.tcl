@@ -7,6 +7,7 @@
 # The tree builder builds the leaf tree below it. Its clock pin leaves the
 # free sinks here and is fed once the spines stand.
 set unit_gates {}
+set unit_gate_names {}
 set unit_gate_branch [dict create]
 set unit_gate_sinks [dict create]
 foreach inst [$block getInsts] {
@@ -33,12 +34,18 @@ foreach inst [$block getInsts] {
   }
   $output_net setSigType CLOCK
   dict set unit_gate_sinks $name [llength $points]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  # The gate takes the place of the register nearest to its registers'
+  # median, which lies in placeable rows. Placed at their mean, gates whose
+  # registers flank an SRAM row were legalized up to 550 um away.
+  set median_x [lindex [lsort -real [lmap point $points { lindex $point 0 }]] [expr {[llength $points] / 2}]]
+  set median_y [lindex [lsort -real [lmap point $points { lindex $point 1 }]] [expr {[llength $points] / 2}]]
+  set distances [lmap point $points { expr {abs([lindex $point 0] - $median_x) + abs([lindex $point 1] - $median_y)} }]
+  lassign [lindex $points [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]] x y
   lassign [site_point $x $y] x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   lappend unit_gates $inst
+  lappend unit_gate_names $name
 }
 
 proc driver_input_net {net} {
