@@ -683,7 +683,6 @@ module echo_canceller #(
   map_ctrl u_map_ctrl (
     .clk                 (core_clk),
     .rst_n               (map_ctrl_reset_n),
-    .scan_en             (scan_en),
     .drain_north_valid   (drain_valid[0]),
     .drain_north_data    (drain_data[0]),
     .drain_south_valid   (drain_valid[7]),

@@ -1,7 +1,6 @@
 module map_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        drain_north_valid,
   input  logic [31:0] drain_north_data,
@@ -35,39 +34,22 @@ module map_ctrl (
   logic [4:0]  held_block;
   logic [4:0]  write_block;
   logic [10:0] drain_index;
-  logic        drain_clk;
 
   assign drain_valid = drain_north_valid || drain_south_valid;
   assign drain_data  = drain_north_data | drain_south_data;
   assign write_block = drain_step == 6'd0 ? drain_block : held_block;
   assign drain_index = {write_block, ~drain_step[5:2], drain_step[1:0]};
 
-  // open in reset, so that the registers behind it also take their reset value at the clock edges
-  clock_gate u_drain_clock_gate (
-    .clk         (clk),
-    .enable      (!rst_n || drain_valid),
-    .test_enable (scan_en),
-    .gated_clk   (drain_clk)
-  );
-
-  always_ff @(posedge drain_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_block <= 5'd0;
-      map_din    <= 32'd0;
-    end else begin
-      held_block <= write_block;
-      map_din    <= drain_data;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_step     <= 6'd0;
+      held_block     <= 5'd0;
       drain_complete <= 1'b0;
     end else begin
       drain_complete <= drain_valid && drain_step == 6'd63;
       if (drain_valid) begin
         drain_step <= drain_step + 6'd1;
+        held_block <= write_block;
       end
     end
   end
@@ -109,12 +91,16 @@ module map_ctrl (
       end
       map_web  <= 1'b1;
       map_addr <= 9'd0;
+      map_din  <= 32'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         map_csb[k] <= !((drain_valid || read_issue) && access_index[10:9] == 2'(k));
       end
       map_web  <= !drain_valid;
       map_addr <= access_index[8:0];
+      if (drain_valid) begin
+        map_din <= drain_data;
+      end
     end
   end
 
