@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_static_nets
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt

@@ -247,6 +247,12 @@ set hold_margin 0.05
 # flow than at sign-off.
 set setup_margin 0.1
 
+# The repair on global routes keeps 0.5 ns in hand. With 0.1 it left the
+# worst path where the placement put it, +0.29 ns in the flow's extraction of
+# the routed layout, against the +0.70 ns that release 1.1 signed off; sign-off
+# reads about 0.25 ns more than the flow.
+set route_setup_margin 0.5
+
 # routing
 #
 # Global routing leaves part of the tracks on met1 and met2, where the cells'
