@@ -46,7 +46,8 @@ Module                 Instances        Function
 ``reset_sync``         2                reset synchronizers
 ``reset_stage``        28               one stage of the core reset for each unit and window bank
 ``sram_512x32``        12               wrapper of the SRAM macro
-``clock_gate``         1                wrapper of ``sky130_fd_sc_hd__sdlclkp`` for the search datapath
+``clock_gate``         22               wrapper of ``sky130_fd_sc_hd__sdlclkp``: the search datapath's gate
+                                        and 21 register gates
 =====================  ===============  =============================================================
 
 ``NUM_CLUSTERS`` is the sizing parameter (2 to 6). Its value is set from the first synthesis and recorded
@@ -297,7 +298,7 @@ Each reset is asserted asynchronously and released through its own two-flop sync
 then passes one more flop for each unit, so that its release reaches every unit in the same cycle over a
 short wire. In
 ``scan_shift`` (``test_mode`` = 1) the synchronizers are bypassed so that the reset ports control the flops
-directly. ``scan_en`` = 1 opens the search clock gate. The search datapath, the correlators and port 1 of
+directly. ``scan_en`` = 1 opens every clock gate. The search datapath, the correlators and port 1 of
 the window banks run on the gated clock. The start, busy state and gate enable are on the free-running
 clock.
 
@@ -380,6 +381,51 @@ about 3.3 ns of clock skew, and that check is the pair behind the timer's skew o
 path has the rest of the period. Sign-off's setup slack of that check at ss is +1.598 ns on run 014's
 layout (its timing table, endpoint ``u_search_clock_gate.u_icg/GATE``), 0.9 ns more than the worst
 register path, so the early gate costs no path its margin.
+
+Register clock gates
+--------------------
+
+Twenty-one groups of registers that load rarely are clocked through a gate of their own, so that neither
+they nor their leaf trees switch while they hold. The groups come from the power breakdown of release 1.1
+(run 017). Each gate's enable is the group's load condition, computed from registers in the cycle of the
+load, and the registers have no enable of their own, so that a stuck enable changes what they hold. A gate
+whose registers have a reset is also open while its unit's reset is asserted, so that they take their
+reset value at the clock edges of the reset as the free clock's registers do. Registers without a reset
+(the power history, the block maxima, the response payload) are clocked only on a load, so the payload
+still cannot change under a capture during a reset of its source. Every gate's test enable is ``scan_en``.
+
+============================  =============================================  =============================  ======  ============================
+Unit                          Gate                                           Registers                      Flops   Enable
+============================  =============================================  =============================  ======  ============================
+``u_power_est``               ``u_history_clock_gate``                       ``history``                    256     ``power_valid``
+``u_power_est``               ``u_block_maximum_clock_gate``                 ``block_maximum``              640     block end or ``scanning``
+``u_frac_interp``             ``gen_fifo_entry[i].u_fifo_entry_clock_gate``  ``fifo_data[i]``, i = 0 to 7   8 x 24  write of entry i, or reset
+``u_frac_interp``             ``u_interp_sample_clock_gate``                 ``interp_sample``              24      slot 10, or reset
+``u_response_cdc``            ``gen_payload_gate.u_payload_clock_gate``      ``payload_q``                  33      the payload's load
+``u_delay_tracker``           ``u_candidate_clock_gate``                     ``candidate_*`` (5 registers)  82      ``step_valid``, or reset
+``u_cluster_placer``          ``gen_result[q].u_peak_lag_clock_gate``        ``peak_lag[q]``, q = 0, 1      2 x 12  end of pass q, or reset
+``gen_cluster[c].u_cluster``  ``u_pass_gain_clock_gate``                     ``pass_gain*`` (3 registers)   2 x 51  ``pass_start``, or reset
+``gen_cluster[c].u_cluster``  ``u_estimate_clock_gate``                      ``estimate``                   2 x 32  last MAC of a pass, or reset
+``gen_cluster[c].u_cluster``  ``u_tap_read_clock_gate``                      ``tap_read_data``              2 x 24  ``read_request``, or reset
+============================  =============================================  =============================  ======  ============================
+
+These are 1,465 registers. The rest stay on the free clock or behind the search gate: the cluster's update
+stages, tap ring and accumulators load under ``advance`` (an enable duty of 0.93 in the workload), the correlators are
+behind the search gate already, and many registers load in every cycle. Some rarely loading groups are left
+out on purpose: registers whose launch paths lie within 0.5 ns of the worst setup slack at ss (the
+interpolator's history, the tracker's window base, step and balance, ``cfg_track_ki``,
+``cfg_placer_threshold``, ``map_read_data``, the frame number), the interpolator's input register, whose
+load condition comes from the ``ref_valid`` port, the access crossing's capture, whose load condition
+follows the request synchronizer, and the map control's drain registers, which stand beside the map banks
+and beside the placer, 3 mm apart.
+
+Each gate is a ``sdlclkp_4`` placed on the register nearest to its registers' median. It takes its clock
+from a ``buf_8`` beside the free spine, on the input net of the leaf spine node nearest to it, one level
+above the node that it stands beside, because the gate is slower than a buffer (about 0.49 ns at ss at
+45 fF, against 0.3 ns) and drives a weaker slew. The tree builder builds the leaf tree below the gate, and
+the balance puts delay buffers ahead of its clock pin until its registers' mean arrival meets the target.
+The target is the latest spine node of the first round, so that a gate never sets it: with every tap
+counted, a late gate had pulled the others after it, to 13.1 ns at ss. GATE_FIGURES
 
 Reset distribution
 ------------------

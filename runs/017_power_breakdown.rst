@@ -37,8 +37,7 @@ carries 1.53 uW of leaf power. The trunk, spine and balance delays take 1.55 mW 
 
 The registers take 90.4 mW. The correlators' registers (33.2 mW) are behind the search clock gate already,
 which is open in 57% of the workload's cycles. The clusters' registers take 35.7 mW, and most of them load
-under ``advance``: the tap ring, the update stages and the accumulators have an enable duty of 0.933 (16 of
-every 17 cycles), and the sample ring, the MAC lane and the sample code load or change in most cycles. None
+under ``advance``: the tap ring, the update stages and the accumulators have an enable duty of 0.933, and the sample ring, the MAC lane and the sample code load or change in most cycles. None
 of those is gated. The enable multiplexers in front of reset flops draw little (0.08 mW), since their inputs
 rarely change; the gain from gating a reset flop is its clock pin.
 

@@ -152,10 +152,10 @@ def clock_role(name):
         return "apb_clk root"
     if re.match(r"^clk(_gated)?_spine|^clk_gated_(west|east)", name):
         return "spine"
-    if "_tap_" in name:
-        return "taps"
     if name.endswith(".u_icg"):
         return "clock gates"
+    if "_tap_" in name:
+        return "taps"
     if name.startswith("clkbuf_leaf_"):
         return "leaf buffers"
     return "tree builder's upper levels"
