@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. The first table keeps the
-findings of that review, the second the cases of a later review of the plan. Each row names the test or run
-that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's
+findings of that review, the second the cases of a later review of the plan, and the third the review of
+register clock gating. Each row names the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's
 README. The state of each run is in the run records.
 
 Findings of the first review
@@ -62,3 +62,53 @@ No.  Failing case                                      Severity  Fix            
      file and the configuration in use disagree                  register file, so readback always shows what     each reset alone)
                                                                  the core uses
 ===  ================================================  ========  ==============================================  =====================================
+
+Review of register clock gating
+-------------------------------
+
+The plan of register clock gating was reviewed before the RTL changed. R10 to R13 are the plan's own review, R14
+to R23 a later review of the change by working cases through it.
+
+====  ================================================  ========  ==============================================  ==============================================
+Ref   Failing case                                      Severity  Fix                                             Covered by
+====  ================================================  ========  ==============================================  ==============================================
+R10   Most of the enable flops named as the saving      high      the breakdown by unit, class and register       run 017 (breakdown), runs 019 and 021 (sign-
+      cannot be gated: the update stages, tap ring and            group comes first and decides the groups        off power)
+      accumulators load in most cycles, the
+      correlators are behind the search gate
+R11   A slot enable registered a cycle ahead loads      high      enables are the RTL's own load conditions in    ``make realign`` (every slot with tracking on,
+      wrongly on a realignment                                    the cycle of use                                against the model, before and after a core
+                                                                                                                  reset)
+R12   A clock gate is slower and weaker than the leaf   high      gates fed one level above the spine node,       ``make clock-report`` (gated and ungated
+      buffer it replaces                                          balanced by delay buffers ahead of them, leaf   arrivals at every corner), sign-off timing at
+                                                                  trees below them; near-critical launchers stay  ss and ff (runs 019 and 021)
+                                                                  ungated
+R13   The flow handles one clock gate, found by its     high      the search gate is found by its instance; a     the clock report's gate lines, sign-off's slew
+      cell                                                        step places, feeds and balances every other     and capacitance checks
+                                                                  gate
+R14   The placer's results are cleared on a start as    high      the results keep their enable; only the peak    bench ``test=search``; the RTL of
+      well as loaded at a pass end, so a pass-end gate            lags, which a start does not clear, are gated   ``cluster_placer``
+      loses the clear
+R15   An enable taken combinationally from a port       high      the interpolator's input register keeps its     sign-off timing at ss (GATE endpoints), run
+      (``ref_valid``) misses its check once the gate's            enable; every gate's enable check is timed      019
+      clock is early
+R16   The proof of the routed netlist against the       high      a proof against release 1.1's RTL; the benches  not covered: the proof ended without an answer
+      gated RTL cannot see a wrong enable                         and the realignment bench                       (run 018); the bench runs and hand-applied
+                                                                                                                  stuck enables are the evidence
+R17   Some groups have more than one load condition     medium    each gate's enable is the RTL's existing        the ten bench runs and ``make realign``
+      (history count, block maxima, feed queue, best              signal, data selects stay; the history count,
+      lag, tracker candidates)                                    feed queue and best lag are not gated
+R18   A blanket frame_first rule is wrong in cut        medium    no new rule: the pass start and the tracker's   ``make realign``
+      frames                                                      commit keep their own conditions
+R19   With about 30 gates the flow would build the      medium    search gate by instance; gates' trees given to  run 018 (the target from every tap reached
+      search structure on the wrong gate, and the skew            the tree builder; balance target from the       13.1 ns), ``make clock-report``
+      margin is small                                             spine nodes only
+R20   Small gates save little once the feed wire and    medium    groups under about 24 flops and the crossing    runs 017 and 019 (power by class)
+      delay buffers are counted                                   captures are left out
+R21   A stuck-open gate is invisible to the bench for   medium    stuck-open gates applied by hand; the tap read  testbench README, section Mutants that no port
+      some groups                                                 register's argument                             shows
+R22   Capture mode (``test_mode`` 1, ``scan_en`` 0) is  low       none in this release                            not covered
+      neither timed nor simulated with the gates
+R23   The ECO cannot repair the new gates' clock nets   medium    the gates belong to the frozen clock tree; the  the ECO's sign-off (runs 020 and 021), ``make
+      under its tighter slew and hold limits                      ECO's sign-off checks their nets                eco-clock-report``
+====  ================================================  ========  ==============================================  ==============================================
