@@ -917,15 +917,18 @@ repair_routed_antennas
 proc put_fillers_back {} {
   set block [ord::get_db_block]
   set site_dbu [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
-  # Every cell but the fill keeps its sites. With only the touched cells
-  # counted, a routed round once ended with a filler over a cell (DPL-0033).
+  # Every cell but the fill keeps its sites, the fill beside the tie cells
+  # included. With only the touched cells counted, a routed round once ended
+  # with a filler over a cell (DPL-0033), and with the tie cells' fill left
+  # out, a filler over that fill.
   set fill_masters [dict create]
   foreach master $::fill_cells {
     dict set fill_masters $master 1
   }
   set taken [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $fill_masters [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    if {([dict exists $fill_masters [[$inst getMaster] getName]] && ![string match TIE_FILL_* [$inst getName]])
+        || [[$inst getMaster] isBlock]} {
       continue
     }
     lassign [$inst getLocation] x y
