@@ -17,10 +17,10 @@ PIN_KINDS = ("buffer_input", "buffer_output", "inverter_input", "inverter_output
              "clock_gate_input", "clock_gate_output", "cell_input", "cell_output", "register", "macro")
 SINK_KINDS = ("register", "macro")
 FIELD_COUNTS = {"corner": 3, "layout": 2, "parasitics": 2, "clock": 4, "insertion": 7, "skew": 5,
-                "clock_skew": 4, "gate": 8, "pin": 7, "end": 2}
+                "clock_skew": 4, "gate": 9, "pin": 7, "end": 2}
 # a gate line's sinks gives the register and SRAM clock pins behind the gate,
 # its arrivals (ns) are late ones at CLK and GCLK, and its slews those pins'
-GATE_FIGURES = ("clock_arrival", "output_arrival", "clock_slew", "output_slew")
+GATE_FIGURES = ("clock_arrival", "output_arrival", "clock_slew", "output_slew", "enable_slack")
 
 
 class ReportError(Exception):
@@ -185,7 +185,9 @@ def check_clock(corner, name, clock):
     if gates:
         gated_count, gated_first, gated_last, gated_mean = clock["insertion"]["gated"]
         ungated_count, ungated_first, ungated_last, ungated_mean = clock["insertion"]["ungated"]
+        enable_gate = min(gates, key=lambda gate_name: gates[gate_name]["enable_slack"])
         gate_text = (f", {len(gates)} clock gates reached at {min(arrivals):.3f} to {max(arrivals):.3f} ns, "
+                     f"worst enable check {gates[enable_gate]['enable_slack']:+.3f} ns at {enable_gate}, "
                      f"gated sinks {gated_count} at {gated_first:.3f} to {gated_last:.3f} ns (mean {gated_mean:.3f})")
         if ungated_count:
             gate_text += (f", ungated sinks {ungated_count} at {ungated_first:.3f} to {ungated_last:.3f} ns "

@@ -187,7 +187,7 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
 
   # each clock gate with its sinks, the late arrival at its clock pin and
-  # output, and the slew at both
+  # output, the slew at both, and the setup slack of its enable check
   foreach gate_name [lsort [dict keys $gate_pins]] {
     set count 0
     foreach pin_name [dict get $gate_pins $gate_name] {
@@ -204,6 +204,11 @@ foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     foreach pin_name [list $gate_name/CLK $gate_name/GCLK] {
       lappend figures [lindex [dict get $slews $pin_name] 0]
     }
+    set enable_slack [get_property [get_pins $gate_name/GATE] slack_max]
+    if {![string is double -strict $enable_slack]} {
+      error "$name: no enable check at $gate_name/GATE"
+    }
+    lappend figures [format %.4f $enable_slack]
     lappend lines [join [list gate $name $gate_name {*}$figures] \t]
   }
   lappend lines [join [list insertion $name sinks {*}[summary [lmap sink $sinks { lindex $sink 0 }]]] \t]
