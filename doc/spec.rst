@@ -425,7 +425,13 @@ above the node that it stands beside, because the gate is slower than a buffer (
 45 fF, against 0.3 ns) and drives a weaker slew. The tree builder builds the leaf tree below the gate, and
 the balance puts delay buffers ahead of its clock pin until its registers' mean arrival meets the target.
 The target is the latest spine node of the first round, so that a gate never sets it: with every tap
-counted, a late gate had pulled the others after it, to 13.1 ns at ss. GATE_FIGURES
+counted, a late gate had pulled the others after it, to 13.1 ns at ss.
+
+On the routed layout of run 019 at ss, the unit gates' clock pins are reached at 3.77 to 4.56 ns and their
+registers at 4.92 to 5.21 ns, with the other registers (``make clock-report``). A gate's enable check thus
+has the period less up to 1.4 ns, and its enable path the rest. The worst enable check has +1.198 ns (the
+write of an interpolator FIFO entry), against +0.804 ns for the worst register path at sign-off, and the
+search gate's has +2.155 ns.
 
 Reset distribution
 ------------------
