@@ -319,6 +319,16 @@ def main():
               + f" {sum(row.values()) * 1e3:8.2f}", file=out)
     print("", file=out)
 
+    gates = sorted(name for name in instances if name.endswith(".u_icg"))
+    if gates:
+        print("clock gates (share of core_clk cycles in which each passes the clock, from the activity of its output)", file=out)
+        for name in gates:
+            output = activity.get(f"{name}.GCLK")
+            if output is None:
+                raise BreakdownError(f"no activity for {name}.GCLK")
+            print(f"  {name:64s} {output[0] / clock_edges:6.3f} {instances[name][4] * 1e6:7.1f} uW", file=out)
+        print("", file=out)
+
     print("register groups (clock rate and load rate per cycle of core_clk; load from the enable pin's duty, "
           "or the output's change rate where '>=')", file=out)
     print(f"  {'unit':32s} {'register':28s} {'flops':>5s} {'mW':>7s} {'clock':>6s} {'load':>7s} cells", file=out)
