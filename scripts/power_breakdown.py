@@ -12,6 +12,7 @@ clock gating is given.
 
 import argparse
 import collections
+import io
 import re
 import sys
 
@@ -187,7 +188,8 @@ def main():
     parser.add_argument("--clock-mhz", type=float, default=110.592)
     parser.add_argument("--out")
     options = parser.parse_args()
-    out = open(options.out, "w") if options.out else sys.stdout
+    # the output is written only once every input has been read
+    out = io.StringIO()
 
     root = options.signoff_dir.rstrip("/")
     instances = read_instances(f"{root}/power/instances.tsv")
@@ -370,6 +372,12 @@ def main():
                       f"{int(gates):3d} gates saving {saving * 1e3:6.2f} mW", file=out)
         print(f"  {'total':32s} saving {grand * 1e3:6.2f} mW", file=out)
 
+    if options.out:
+        with open(options.out, "w") as target:
+            target.write(out.getvalue())
+    else:
+        sys.stdout.write(out.getvalue())
+
 
 def register_group_kind(name):
     match = REGISTER_NAME.match(name)
@@ -379,6 +387,6 @@ def register_group_kind(name):
 if __name__ == "__main__":
     try:
         main()
-    except BreakdownError as error:
+    except (BreakdownError, OSError) as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         sys.exit(1)
