@@ -72,7 +72,7 @@ to R23 a later review of the change by working cases through it.
 ====  ================================================  ========  ==============================================  ==============================================
 Ref   Failing case                                      Severity  Fix                                             Covered by
 ====  ================================================  ========  ==============================================  ==============================================
-R10   Most of the enable flops named as the saving      high      the breakdown by unit, class and register       run 017 (breakdown), runs 019 and 021 (sign-
+R10   Most of the enable flops named as the saving      high      the breakdown by unit, class and register       run 017 (breakdown), runs 019 and 020 (sign-
       cannot be gated: the update stages, tap ring and            group comes first and decides the groups        off power)
       accumulators load in most cycles, the
       correlators are behind the search gate
@@ -81,7 +81,7 @@ R11   A slot enable registered a cycle ahead loads      high      enables are th
                                                                                                                   reset)
 R12   A clock gate is slower and weaker than the leaf   high      gates fed one level above the spine node,       ``make clock-report`` (gated and ungated
       buffer it replaces                                          balanced by delay buffers ahead of them, leaf   arrivals at every corner), sign-off timing at
-                                                                  trees below them; near-critical launchers stay  ss and ff (runs 019 and 021)
+                                                                  trees below them; near-critical launchers stay  ss and ff (runs 019 and 020)
                                                                   ungated
 R13   The flow handles one clock gate, found by its     high      the search gate is found by its instance; a     the clock report's gate lines, sign-off's slew
       cell                                                        step places, feeds and balances every other     and capacitance checks
@@ -109,6 +109,6 @@ R21   A stuck-open gate is invisible to the bench for   medium    stuck-open gat
       some groups                                                 register's argument                             shows
 R22   Capture mode (``test_mode`` 1, ``scan_en`` 0) is  low       none in this release                            not covered
       neither timed nor simulated with the gates
-R23   The ECO cannot repair the new gates' clock nets   medium    the gates belong to the frozen clock tree; the  the ECO's sign-off (runs 020 and 021), ``make
+R23   The ECO cannot repair the new gates' clock nets   medium    the gates belong to the frozen clock tree; the  the ECO's sign-off (run 020), ``make
       under its tighter slew and hold limits                      ECO's sign-off checks their nets                eco-clock-report``
 ====  ================================================  ========  ==============================================  ==============================================

@@ -4,10 +4,11 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
-The figures below are those of release 1.1 (commit d045961, ``runs/016_release_1_1.rst``), whose hand-off
-views a chip team takes. Release 1.1 has a new clock structure and designed reset trees (specification,
-sections Clock structure and Reset distribution); release 1.0's figures (commit ff89f5b) are in
-``runs/013_release_1_0.rst``.
+The figures below are those of release 1.2 (commit f480117, ``runs/020_release_1_2.rst``), whose hand-off
+views a chip team takes. Release 1.2 clocks 21 groups of rarely loading registers through clock gates of
+their own (specification, section Register clock gates); its ports, registers and function are those of
+release 1.1. Release 1.1's figures (commit d045961) are in ``runs/016_release_1_1.rst`` and release 1.0's
+(commit ff89f5b) in ``runs/013_release_1_0.rst``.
 
 Placement in the chip
 ---------------------
@@ -69,24 +70,29 @@ Clock insertion delay
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
 (maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
-``make eco-clock-report`` in the release 1.1 run, on the clock structure that the specification describes.
+``make eco-clock-report`` in the release 1.2 run, on the clock structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  4.713 to 5.123 ns (4.930)     4.707 to 5.108 ns (4.919)     0.410 ns   0.401 ns
-ss_100C_1v60  apb_clk   0.835 to 0.841 ns (0.839)     0.835 to 0.841 ns (0.839)     0.006 ns   0.006 ns
-tt_025C_1v80  core_clk  2.587 to 2.814 ns (2.703)     2.583 to 2.804 ns (2.696)     0.227 ns   0.221 ns
-tt_025C_1v80  apb_clk   0.478 to 0.482 ns (0.481)     0.478 to 0.482 ns (0.481)     0.004 ns   0.004 ns
-ff_n40C_1v95  core_clk  1.690 to 1.849 ns (1.768)     1.688 to 1.844 ns (1.765)     0.158 ns   0.155 ns
-ff_n40C_1v95  apb_clk   0.329 to 0.333 ns (0.331)     0.329 to 0.333 ns (0.331)     0.003 ns   0.003 ns
+ss_100C_1v60  core_clk  4.799 to 5.214 ns (5.069)     4.788 to 5.204 ns (5.062)     0.415 ns   0.415 ns
+ss_100C_1v60  apb_clk   0.893 to 0.900 ns (0.897)     0.893 to 0.901 ns (0.897)     0.007 ns   0.008 ns
+tt_025C_1v80  core_clk  2.651 to 2.881 ns (2.792)     2.644 to 2.872 ns (2.787)     0.230 ns   0.228 ns
+tt_025C_1v80  apb_clk   0.511 to 0.517 ns (0.514)     0.511 to 0.518 ns (0.514)     0.006 ns   0.007 ns
+ff_n40C_1v95  core_clk  1.724 to 1.889 ns (1.828)     1.721 to 1.886 ns (1.826)     0.166 ns   0.165 ns
+ff_n40C_1v95  apb_clk   0.351 to 0.356 ns (0.353)     0.351 to 0.356 ns (0.353)     0.005 ns   0.005 ns
 ============  ========  ============================  ============================  =========  =========
 
-Both revisions have the same clock buffers, clock wires and clock pins. The ECO's ``core_clk`` tree's least,
-greatest and mean insertion lie within 15 ps of the base's at every corner, since the ECO keeps the tracks
-beside the clock wires free while it routes (see Extended-temperature revision). Against release 1.0 the
-mean at ss is 0.43 ns earlier (5.355 ns) and the spread of the mean from ss to ff 3.16 ns against 3.43 ns.
-Sign-off's mean ``core_clk`` arrival at ss is 4.738 ns on the base layout and 4.733 ns on the ECO's.
+Both revisions have the same clock buffers, clock gates, clock wires and clock pins. The ECO's ``core_clk``
+tree's least, greatest and mean insertion lie within 11 ps of the base's at every corner, since the ECO keeps
+the tracks beside the clock wires free while it routes (see Extended-temperature revision). Against release
+1.1 the mean at ss is 0.14 ns later (4.930 ns), and the latest pin 0.09 ns later (5.123 ns). Sign-off's mean
+``core_clk`` arrival at ss is 4.847 ns on the base layout and @ECO_MEAN@ ns on the ECO's.
+
+The registers behind the 22 clock gates (13,360 register and SRAM clock pins, 11,895 of them behind the
+search gate) are balanced with the others, and the skew above counts them. Every gate's test enable is
+``scan_en``, so every register shifts in ``scan_shift``. The gates' enable checks lie inside the block, from
+its own registers, and no port feeds an enable.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -157,8 +163,9 @@ Chain    Clock       Flops     In, out             Shift period
                                ``scan_out[8]``
 =======  ==========  ========  ==================  =====================
 
-Chains 0, 1, 3, 6 and 7 hold 2,666 flops and chains 2, 4 and 5 hold 2,665 (``scan_chains.txt`` of the
-release 1.1 build). The ECO keeps every register and the chain order, since its netlist is proved equal to the
+Chains 0, 2, 5, 6 and 7 hold 2,666 flops and chains 1, 3 and 4 hold 2,665 (``scan_chains.txt`` of the
+release 1.2 build). Registers behind a clock gate shift like the others, since every gate is open while
+``scan_en`` is 1. The ECO keeps every register and the chain order, since its netlist is proved equal to the
 base netlist register by register. Its chains were not shifted in simulation.
 
 Supplies and power
@@ -177,11 +184,32 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 =======  =====  ======  =========  ==========  ====================================================
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
-IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.1
-run sign-off read 0.06% (1.13 mV) at 300.1 mW on the base layout and 0.06% (1.13 mV) at 300.19 mW on the ECO's. The power
-goal of the specification, at most 295 mW, is not met (``signoff/pending``). The specification counts
-8 mW per window bank and 3 mW per map bank, and sign-off's limits charge 8 mW to all twelve banks, so both
-figures hold 20 mW more SRAM power than the specification's count.
+IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.2
+run sign-off read @BASE_IR@ at @BASE_POWER@ mW on the base layout and @ECO_IR@ at @ECO_POWER@ mW on the ECO's, within the
+specification's power goal of at most 295 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
+top of the macro's own Liberty power, where the specification counts 8 mW per window bank and 3 mW per map
+bank, so both figures hold 20 mW more SRAM power than the specification's count.
+
+Power by unit on the base layout in the sustained workload at tt comes from sign-off's per-instance table,
+broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_run_019.txt``, the same layout as
+the release run's). The clock tree, its gates and delay buffers included, stands apart from the units, and
+the SRAMs carry their Liberty power and sign-off's 8 mW each. The rows add up to 291.2 mW, 0.05 mW over the
+total by rounding.
+
+==========================================  =========
+Part                                        mW
+==========================================  =========
+SRAMs (12)                                  147.06
+Clock tree (1,741 cells, 22 clock gates)    46.87
+Tap clusters (2)                            40.71
+Correlators (8)                             33.72
+Window control                              3.88
+Power estimate                              2.81
+Interpolator                                2.23
+Delay tracker                               2.01
+Other units                                 5.25
+Buffers and tie cells of the layout         6.65
+==========================================  =========
 
 Hand-off views
 --------------

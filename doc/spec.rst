@@ -515,16 +515,25 @@ Power
 
 met1 carries the rails, met4 vertical straps over the logic that stop at the macros, and met5 horizontal
 straps over the whole block that join the macros' met4 supply pins and form the block's supply pins. The
-static IR drop stays within 2% per rail. Sign-off charges 8 mW to every SRAM, which overstates each map
-bank by 5 mW.
+static IR drop stays within 2% per rail. Sign-off charges 8 mW to every SRAM, on top of the macro's own
+Liberty power, which overstates each map bank by 5 mW.
+
+The power goal is at most 295 mW in the sustained workload at the typical corner, with that charge. Release
+1.1 read 300.1 mW, of which the clock tree took 48.6 mW and the registers 90.4 mW; its breakdown by unit,
+class and register group (run 017) found the registers behind the search gate or loading under ``advance``
+beyond reach, and 1,465 rarely loading registers outside them that drew 7.9 mW. Behind the register clock
+gates they draw 0.25 mW, and the base reads 291.1 mW, the clock tree 46.9 mW of it (run 019).
 
 Scan
 ----
 
 Full scan uses mux-D flops, swapped after the floorplan and stitched by location after global placement.
-Chains 0 to 7 hold the ``core_clk`` flops, including those behind the search clock gate, and chain 8 the
+Chains 0 to 7 hold the ``core_clk`` flops, including those behind the clock gates, and chain 8 the
 ``apb_clk`` flops. Chains are balanced within each domain, and none ends on a synchronizer's first stage.
-The SRAMs are not in chains.
+The SRAMs are not in chains. Every clock gate's test enable is ``scan_en``, so each gate is open in shift and
+every chain shifts through the gated registers. In capture (``test_mode`` 1, ``scan_en`` 0) each gate
+follows its functional enable, computed from scan-loaded registers; no mode of the constraints times
+capture, and no simulation runs it.
 
 RTL freeze
 ----------
@@ -533,8 +542,16 @@ The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline a
 1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
 
-One change followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
+Two changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
 order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
 85,719 cells in place of 85,939 (sign-off's count in runs 004 and 005).
+
+The second is release 1.2's register clock gating, for the power goal. Its reason is the power breakdown of
+release 1.1 (run 017, ``runs/data/power_breakdown_release_1_1.txt``), which decided the 21 groups of section
+Register clock gates. Each group's registers lost their enable to a ``clock_gate`` instance whose enable is
+the same load condition, and ``scan_en`` reaches the units that hold a gate. The function is unchanged: the
+locked testbench's ten runs, its four-state run and the realignment bench pass, and a gate held open by hand
+fails the runs for the groups that its registers feed (testbench README, section Mutants that no port
+shows). Synthesis maps 85,313 cells (sign-off's count in run 019).
