@@ -192,6 +192,18 @@ proc reset_tree {index root_net} {
   foreach iterm $loads {
     $iterm disconnect
   }
+  # A register's data input on a reset net, such as a synchronizer's first
+  # stage, is timed from the reset port in scan_shift: it stays on the root.
+  set tree_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      $iterm connect $root_net
+      incr ::reset_direct_loads
+    } else {
+      lappend tree_loads $iterm
+    }
+  }
+  set loads $tree_loads
   # items: x y {iterms to connect}
   set items [lmap iterm $loads { list {*}[reset_point $iterm] [list $iterm] }]
   set level 0
@@ -304,6 +316,7 @@ foreach inst [$block getInsts] {
   }
 }
 set reset_moved_stages 0
+set reset_direct_loads 0
 foreach name [lsort [dict keys $reset_roots]] {
   reset_move_stage [dict get $reset_roots $name]
 }
