@@ -442,7 +442,9 @@ reset ports' buffers) drives its loads through a tree built after global placeme
 median until a group holds at most 16 within 150 um; each group gets a ``buf_8`` at its middle, and the
 buffers of a level are grouped the same way, at most 8 within 600 um, under ``buf_16`` cells. The root
 drives a ``buf_16`` beside it, and a top-level buffer that lies farther than 600 um is reached through
-``buf_16`` repeaters on the straight line to it. Each unit's reset stage stands at the middle of its loads.
+``buf_16`` repeaters on the straight line to it. Each unit's reset stage stands at the middle of its loads. A register's data input on a reset net (the APB
+slave's core-state synchronizer, whose first stage takes the core reset) stays on the root net, outside the
+tree, because in ``scan_shift`` the reset port's path to it is timed against the mean clock arrival.
 The trees keep their cells and nets through the flow's repairs, which had built chains of up to 40 buffers
 along the reset nets. ``make reset-report`` (``scripts/reset_report.tcl`` on the flow's routed extraction)
 gives, for run 014 and for release 1.0's final layout:
