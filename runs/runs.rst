@@ -27,4 +27,10 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 015  2026-12-25  2aa8a64   ECO (goals met)  +0.715    0         +0.064    -         -      -
 016  2026-12-25  d045961   sign-off (OPEN)  +0.703    0         +0.085    51 adj.   0      1.201 mm2
 016  2026-12-25  d045961   ECO (OPEN)       +0.715    0         +0.064    -         0      1.203 mm2
+017  2026-12-25  4f73a2c   power breakdown  -         -         -         -         -      -
+018  2026-12-25  384058b   sign-off (part)  +0.402    0         +0.110    112 adj.  -      1.191 mm2
+019  2026-12-25  569f3d9   sign-off (FAIL)  +0.804    0         +0.107    130 adj.  0      1.201 mm2
+019  2026-12-25  821fb02   ECO (part)       +0.814    -         +0.074    -         -      -
+020  2026-12-25  cfcd0c8   sign-off (PASS)  +0.798    0         +0.102    115 adj.  0      1.197 mm2
+020  2026-12-25  cfcd0c8   ECO (PASS)       +0.857    0         +0.081    -         0      1.198 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
