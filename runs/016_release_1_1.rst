@@ -9,8 +9,8 @@ the pinned 8 threads, from synthesis to the ECO's verdict in one go. It started 
 check of each sign-off, ended 2,598 s into the base's and 2,369 s into the ECO's. Both sign-offs ended
 SIGNOFF OPEN with the power goal alone open, so the run's last step, which requires SIGNOFF PASS of both,
 ended ``make`` with an error (exit 2), after every build and check had run. ``runs/signoff.csv``
-holds the figures of both sign-offs of this run, and ``runs/images/eco_changes.png`` (``make eco-picture``,
-drawn from this ECO's final DEF and change report after the run) shows where the ECO touched cells. The
+holds the figures of both sign-offs of this run, and ``runs/images/run015_eco_changes.png`` (``make eco-picture``,
+drawn from run 015's final DEF, which this ECO's equals) shows where the ECO touched cells. The
 base layout's picture is run 014's (``images/run014_route.png``), since the final DEF is the same.
 
 .. image:: images/run014_route.png
