@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
-The figures below are those of release 1.2 (commit f480117, ``runs/020_release_1_2.rst``), whose hand-off
+The figures below are those of release 1.2 (commit cfcd0c8, ``runs/020_release_1_2.rst``), whose hand-off
 views a chip team takes. Release 1.2 clocks 21 groups of rarely loading registers through clock gates of
 their own (specification, section Register clock gates); its ports, registers and function are those of
 release 1.1. Release 1.1's figures (commit d045961) are in ``runs/016_release_1_1.rst`` and release 1.0's
@@ -75,19 +75,19 @@ delay from each clock pin to every register and SRAM clock pin, on the routed ex
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  4.799 to 5.214 ns (5.069)     4.788 to 5.204 ns (5.062)     0.415 ns   0.415 ns
-ss_100C_1v60  apb_clk   0.893 to 0.900 ns (0.897)     0.893 to 0.901 ns (0.897)     0.007 ns   0.008 ns
-tt_025C_1v80  core_clk  2.651 to 2.881 ns (2.792)     2.644 to 2.872 ns (2.787)     0.230 ns   0.228 ns
-tt_025C_1v80  apb_clk   0.511 to 0.517 ns (0.514)     0.511 to 0.518 ns (0.514)     0.006 ns   0.007 ns
-ff_n40C_1v95  core_clk  1.724 to 1.889 ns (1.828)     1.721 to 1.886 ns (1.826)     0.166 ns   0.165 ns
-ff_n40C_1v95  apb_clk   0.351 to 0.356 ns (0.353)     0.351 to 0.356 ns (0.353)     0.005 ns   0.005 ns
+ss_100C_1v60  core_clk  4.786 to 5.233 ns (5.039)     4.783 to 5.232 ns (5.033)     0.447 ns   0.449 ns
+ss_100C_1v60  apb_clk   0.897 to 0.905 ns (0.901)     0.897 to 0.905 ns (0.901)     0.008 ns   0.008 ns
+tt_025C_1v80  core_clk  2.636 to 2.888 ns (2.777)     2.632 to 2.886 ns (2.773)     0.252 ns   0.254 ns
+tt_025C_1v80  apb_clk   0.513 to 0.519 ns (0.516)     0.513 to 0.519 ns (0.516)     0.006 ns   0.006 ns
+ff_n40C_1v95  core_clk  1.701 to 1.902 ns (1.820)     1.699 to 1.899 ns (1.818)     0.201 ns   0.200 ns
+ff_n40C_1v95  apb_clk   0.352 to 0.357 ns (0.354)     0.352 to 0.357 ns (0.354)     0.005 ns   0.005 ns
 ============  ========  ============================  ============================  =========  =========
 
 Both revisions have the same clock buffers, clock gates, clock wires and clock pins. The ECO's ``core_clk``
-tree's least, greatest and mean insertion lie within 11 ps of the base's at every corner, since the ECO keeps
+tree's least, greatest and mean insertion lie within 6 ps of the base's at every corner, since the ECO keeps
 the tracks beside the clock wires free while it routes (see Extended-temperature revision). Against release
-1.1 the mean at ss is 0.14 ns later (4.930 ns), and the latest pin 0.09 ns later (5.123 ns). Sign-off's mean
-``core_clk`` arrival at ss is 4.847 ns on the base layout and @ECO_MEAN@ ns on the ECO's.
+1.1 the mean at ss is 0.11 ns later (4.930 ns), and the latest pin 0.11 ns later (5.123 ns). Sign-off's mean
+``core_clk`` arrival at ss is 4.824 ns on the base layout and 4.823 ns on the ECO's.
 
 The registers behind the 22 clock gates (13,360 register and SRAM clock pins, 11,895 of them behind the
 search gate) are balanced with the others, and the skew above counts them. Every gate's test enable is
@@ -121,13 +121,13 @@ synchronizer (``max``). In scan_shift they drive the flops directly and count fr
 the other inputs.
 
 The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
-(hand-off SDCs of the release 1.1 run):
+(hand-off SDCs of the release 1.2 run):
 
 ==========  =============================================================  =============================================================
 Clock       Base                                                           ECO
 ==========  =============================================================  =============================================================
-core_clk    ``u_power_est.short_sum[5]``                                   ``gen_cluster[1].u_cluster.tap_ring[8][34]``
-apb_clk     ``u_apb_regs.prdata_q[7]``                                     ``u_access_cdc.payload_q[12]``
+core_clk    ``gen_cluster[0].u_cluster.stage2_gain_negated[11]``               ``u_power_est.scale_partial_sum[18]``
+apb_clk     ``u_apb_regs.prdata_q[21]``                                    ``u_apb_regs.pready_q``
 ==========  =============================================================  =============================================================
 
 Firmware sequence
@@ -185,30 +185,29 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
 IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.2
-run sign-off read @BASE_IR@ at @BASE_POWER@ mW on the base layout and @ECO_IR@ at @ECO_POWER@ mW on the ECO's, within the
+run sign-off read 0.06% (1.13 mV) at 290.85 mW on the base layout and 0.06% (1.13 mV) at 290.92 mW on the ECO's, within the
 specification's power goal of at most 295 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
 top of the macro's own Liberty power, where the specification counts 8 mW per window bank and 3 mW per map
 bank, so both figures hold 20 mW more SRAM power than the specification's count.
 
-Power by unit on the base layout in the sustained workload at tt comes from sign-off's per-instance table,
-broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_run_019.txt``, the same layout as
-the release run's). The clock tree, its gates and delay buffers included, stands apart from the units, and
-the SRAMs carry their Liberty power and sign-off's 8 mW each. The rows add up to 291.2 mW, 0.05 mW over the
-total by rounding.
+Power by unit on the base layout in the sustained workload at tt comes from sign-off's per-instance table in
+the release run, broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_release_1_2.txt``).
+The clock tree, its gates and delay buffers included, stands apart from the units, and the SRAMs carry their
+Liberty power and sign-off's 8 mW each. The rows add up to 290.9 mW, 0.04 mW over the total by rounding.
 
 ==========================================  =========
 Part                                        mW
 ==========================================  =========
-SRAMs (12)                                  147.06
-Clock tree (1,741 cells, 22 clock gates)    46.87
+SRAMs (12)                                  147.02
+Clock tree (1,735 cells, 22 clock gates)    46.84
 Tap clusters (2)                            40.71
 Correlators (8)                             33.72
-Window control                              3.88
+Window control                              3.87
 Power estimate                              2.81
-Interpolator                                2.23
-Delay tracker                               2.01
+Interpolator                                2.25
+Delay tracker                               2.00
 Other units                                 5.25
-Buffers and tie cells of the layout         6.65
+Buffers and tie cells of the layout         6.42
 ==========================================  =========
 
 Hand-off views
@@ -318,13 +317,13 @@ therefore takes every path group within 0.3 ns of a mode's worst slack on its ow
 of the group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell
 on the paths of two groups is repaired for the group with the lower target only. The change report gives
 the worst slack of each guarded group before and after, as the flow reads it on its own extractions (ECO
-of the release 1.1 run):
+of the release 1.2 run):
 
 ==================================  ==========  ==========
 Figure (``eco_changes.txt``)        Start       ECO
 ==================================  ==========  ==========
-``guard_func_core_clk``             +0.0905 ns  +0.4916 ns
-``guard_scan_shift_path_delay``     +1.2328 ns  +1.2698 ns
+``guard_func_core_clk``             +0.4778 ns  +0.6776 ns
+``guard_scan_shift_path_delay``     +1.6562 ns  +1.6624 ns
 ==================================  ==========  ==========
 
 Chain bypass
@@ -337,7 +336,8 @@ target after the repair and its last two cells or more are buffers, the ECO take
 and feeds it from the net ahead of the chain through a buffer of its own, of the chain head's cell and at its
 place. Only a buffer is added, and both equivalence runs prove the function unchanged. Since release 1.1 the
 reset distribution is built as trees whose nets keep a dont_touch mark, and the bypass leaves a tree's net
-alone: in the release 1.1 ECO the worst scan_shift path ends on such a net, and no bypass was added.
+alone. Since release 1.2 the synchronizer's first stage hangs on the root net of its reset, outside the
+tree, and in the release 1.2 ECO no bypass was added.
 
 Clock wires during routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,24 +370,24 @@ second 5, and ``schedule_base[12]`` ended at +0.7045 ns in the flow's extraction
 Figures
 ~~~~~~~
 
-Figures are from the whole sign-off of both revisions in the release 1.1 run. Earlier ECO figures are in
-runs 008, 010, 012, 013 (release 1.0), 014 and 015.
+Figures are from the whole sign-off of both revisions in the release 1.2 run. Earlier ECO figures are in
+runs 008, 010, 012, 013 (release 1.0), 014, 015, 016 (release 1.1) and 019.
 
 =======================================  ===============  ===============
 Figure                                   Base             ECO
 =======================================  ===============  ===============
 hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.703 ns        +0.715 ns
-setup, scan_shift at ss_100C_1v60        +1.200 ns        +1.233 ns
-hold at ff_n40C_1v95                     +0.085 ns        +0.064 ns
-cells added, resized, moved (ECO)        -                518, 581, 2
-instances touched (sign-off)             -                1,218
-hold buffers, share of cell area         -                415, 0.171%
+setup, func at ss_100C_1v60              +0.798 ns        +0.857 ns
+setup, scan_shift at ss_100C_1v60        +1.648 ns        +1.649 ns
+hold at ff_n40C_1v95                     +0.102 ns        +0.081 ns
+cells added, resized, moved (ECO)        -                402, 524, 0
+instances touched (sign-off)             -                1,040
+hold buffers, share of cell area         -                562, 0.229%
 =======================================  ===============  ===============
 
 Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in
-both modes at ss against the base (func +0.715 against +0.703 ns, scan_shift +1.233 against +1.200 ns), and
-its whole sign-off ended SIGNOFF OPEN with 29 checks passed and the power goal alone open.
+both modes at ss against the base (func +0.857 against +0.798 ns, scan_shift +1.649 against +1.648 ns), and
+its whole sign-off ended SIGNOFF PASS with 30 checks passed.
 ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special pins
 and the 12 SRAMs' places, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen base
 netlist (exit 0).
@@ -402,8 +402,8 @@ hold uncertainty, both clocks       40 ps                                       
 transition limit                    1.5 ns                                        1.0 ns
 pins, outline, grid, macros         as built                                      the base's
 clock tree and clock wires          as built                                      the base's
-core_clk insertion at ss (mean)     4.930 ns                                      4.919 ns
-reference register, core_clk        ``u_power_est.short_sum[5]``                  ``gen_cluster[1]...tap_ring[8][34]``
-data-path cells                     as built                                      518 added, 581 resized, 2 moved
+core_clk insertion at ss (mean)     5.039 ns                                      5.033 ns
+reference register, core_clk        ``gen_cluster[0]...stage2_gain_negated[11]``  ``u_power_est.scale_partial_sum[18]``
+data-path cells                     as built                                      402 added, 524 resized
 hand-off views                      ``make views``                                ``make eco-views``
 ==================================  ============================================  ==============================================
