@@ -112,7 +112,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.odb.sha256
 
 # placement, scan stitching, repair and the placed timing
 
-PLACE_INPUTS = flow/place.tcl flow/reset_trees.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = flow/place.tcl flow/spare_cells.tcl flow/reset_trees.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl flow/scan_stitch.tcl \
   $(wildcard $(FLOW_HOOKS)/place.tcl) $(BUILD_DIR)/2_floorplan.odb $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 
 place: $(BUILD_DIR)/3_place.odb $(REPORT_DIR)/place.png $(REPORT_DIR)/place_congestion.png

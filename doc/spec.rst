@@ -497,7 +497,7 @@ the north row) and map banks face port 0 to the center (MX in the south row, R0 
 zone of 250.24 um holds the APB slave, the crossings, the reset synchronizers, the clock entry and part of
 the west clusters. An east zone of 118.68 um carries the ring link from correlator 3 to correlator 4.
 Macros stand 60.26 um apart (a pitch of 808 met4 tracks), each top edge 0.8 um above a multiple of 6.9 um,
-and the channels carry soft blockages. The bands carry placement blockages at 20% density, so that only
+and the channels carry soft blockages. The bands carry placement blockages at 10% density, so that only
 port and capture registers settle there.
 
 The width is six macros and five channels (4,399.9 um), the west zone and the east zone. Utilization is
@@ -536,6 +536,67 @@ The SRAMs are not in chains. Every clock gate's test enable is ``scan_en``, so e
 every chain shifts through the gated registers. In capture (``test_mode`` 1, ``scan_en`` 0) each gate
 follows its functional enable, computed from scan-loaded registers; no mode of the constraints times
 capture, and no simulation runs it.
+
+Spare cells
+-----------
+
+The base layout carries islands of spare cells, so that a logic fix found after the base layers are made
+needs new metal only. Each island holds the mix below and a tie cell of its own, and the islands are placed
+after global placement, before the clock tree, and fixed there. No later stage moves, sizes or removes a
+spare, the extended-temperature revision's ECO included.
+
+=========  ===========  =====  ==============================================================================
+Kind       Cell         Count  Use in a fix
+=========  ===========  =====  ==============================================================================
+inv        ``inv_2``    3      a wrong polarity, or an inverted copy of a signal
+nand2      ``nand2_2``  2      any small function, built from two or three of these
+nor2       ``nor2_2``   2      any small function, built from two or three of these
+and2       ``and2_2``   1      an enable or a qualifier added to a condition
+or2        ``or2_2``    1      a second source of a condition
+xor2       ``xor2_2``   1      a comparison, or a polarity that a register bit selects
+mux2       ``mux2_2``   1      a register that holds its value, or a bypass
+a21oi      ``a21oi_2``  1      a set or clear term added to a condition in one level
+o21ai      ``o21ai_2``  1      a set or clear term added to a condition in one level
+buf        ``buf_4``    1      a long new wire, or a slew or hold repair after the change
+flop       ``dfrtp_1``  2      a missing pipeline stage or state bit, with the unit's reset
+conb       ``conb_1``   1      a constant for an input whose value the fix changes
+=========  ===========  =====  ==============================================================================
+
+Cells are those of ``sky130_fd_sc_hd``. Every input of a spare is tied low by its island's tie cell, a
+flop's reset input high, and outputs are left open, so a spare draws leakage only. A spare flop's clock is
+tied low, so no clock net reaches it and the tree builder never sees it; the structure check lists those
+clock pins as undriven on purpose. Gates and tie cells are dont_touch, flops are not, since a dont_touch
+register stops the tree builder. Each spare has a free site on either side, as ``conb_1`` needs, and no
+spare is in a scan chain. A spare is named ``spare_ISLAND_KIND_N``, the tie cell ``spare_ISLAND_tie`` and
+its nets ``spare_ISLAND_lo`` and ``spare_ISLAND_hi``; the floorplan and scan check and the ECO's frozen
+check find the spares by that prefix.
+
+=====================  =====================  ============================================================
+Islands                Count                  Place
+=====================  =====================  ============================================================
+``cs00`` to ``cs21``   22                     center, 90 um north of the south macro row
+``cn00`` to ``cn21``   22                     center, 90 um south of the north macro row
+``sb00`` to ``sb16``   17                     south band
+``nb00`` to ``nb16``   17                     north band
+``w00`` to ``w07``     8                      west zone, two columns, 140 and 280 um from each macro row's
+                                              outer edge
+``e00`` to ``e03``     4                      east zone, one column, at the same heights
+=====================  =====================  ============================================================
+
+No island stands in a channel between macros, where global routing already overflows. The grid keeps every
+point of the core outside the channels and macros within 144 um of an island, so no register outside a
+channel is more than about 150 um from a spare of each kind. The 60 um channels hold a few dozen port and
+pipeline registers beside the macros' pins, up to about 210 um from the nearest island at either end of the
+channel. The spare report (``make spare-report``) lists the islands and their cells by kind, and the worst
+register-to-spare distance for each kind, apart for the registers in channels. It fails when an island
+lacks a kind or a tie, when a spare input is not on its island's tie net, or when a register outside the
+channels is farther than 150 um from a spare of some kind.
+
+A metal-only fix starts from the routed database of the revision that it changes and keeps every cell and
+its place. It reconnects pins to spares and holds the wiring above each changed net's pin access, so that
+only met1 and its contacts change, and it works from the database in a session of its own. Its RTL and any
+test change are a patch in ``eco/`` that make applies to a copy, as for every ECO. The integration notes
+give the procedure.
 
 RTL freeze
 ----------

@@ -30,6 +30,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# spare cells, fixed before legalization so that the logic moves around them
+source flow/spare_cells.tcl
+
 # every port that switches gets a buffer of its own
 buffer_ports -inputs -outputs
 

@@ -307,6 +307,9 @@ set reset_tree_buffers {}
 set reset_tree_nets {}
 set reset_roots [dict create]
 foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
   foreach pin $reset_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {

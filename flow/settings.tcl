@@ -188,6 +188,38 @@ set place_density 0.62
 set tie_padding 1
 set static_ports {scan_en test_mode}
 
+# spare cells (flow/spare_cells.tcl)
+#
+# Islands stand in two rows across the center, 90 um inside the macro rows,
+# in one row along each band, and in two rows in each end zone above and
+# below the center, none in a channel between macros. On this grid every
+# point of the core outside the channels and macros lies within 144 um of an
+# island. A spare is named spare_ISLAND_KIND_N, the island's tie cell
+# spare_ISLAND_tie and its constant nets spare_ISLAND_lo and spare_ISLAND_hi.
+set spare_prefix spare_
+set spare_mix {
+  inv   sky130_fd_sc_hd__inv_2   3
+  nand2 sky130_fd_sc_hd__nand2_2 2
+  nor2  sky130_fd_sc_hd__nor2_2  2
+  and2  sky130_fd_sc_hd__and2_2  1
+  or2   sky130_fd_sc_hd__or2_2   1
+  xor2  sky130_fd_sc_hd__xor2_2  1
+  mux2  sky130_fd_sc_hd__mux2_2  1
+  a21oi sky130_fd_sc_hd__a21oi_2 1
+  o21ai sky130_fd_sc_hd__o21ai_2 1
+  buf   sky130_fd_sc_hd__buf_4   1
+  flop  sky130_fd_sc_hd__dfrtp_1 2
+  conb  sky130_fd_sc_hd__conb_1  1
+}
+set spare_reach 150.0
+set spare_center_columns 22
+set spare_center_inset 90.0
+set spare_band_columns 17
+set spare_zone_offsets {140.0 280.0}
+set spare_west_columns 2
+set spare_east_columns 1
+set spare_island_rows 3
+
 # clock tree
 #
 # The hold margin keeps 20 ps for the extended-temperature ECO, whose hold
