@@ -46,7 +46,7 @@ report_stage eco_start $timing_scenes
 proc lift_ties {} {
   set ::tie_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::tie_cell} {
+    if {[[$inst getMaster] getName] ne $::tie_cell || [string match $::spare_prefix* [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -149,10 +149,10 @@ take_fillers_out
 # The base flow keeps its reset trees' buffers and nets from its own repairs
 # by a dont_touch mark that stays in its database. The ECO may size the
 # trees' buffers like any other, but their nets stay marked, so that no
-# repair takes a tree apart into a chain again.
+# repair takes a tree apart into a chain again. Spares keep their marks.
 set base_marks 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] && ![string match $spare_prefix* [$inst getName]]} {
     $inst setDoNotTouch 0
     incr base_marks
   }
