@@ -70,6 +70,16 @@ def number(settings, name):
         raise CheckError(f"settings: {name} is not a number")
 
 
+def spare_pattern(settings):
+    """Names of spare cells and tie cells, with the island and the kind as groups."""
+    mix = settings.get("spare_mix")
+    if not mix or len(mix) % 3:
+        raise CheckError("settings: spare_mix is not a list of kind, cell and count")
+    kinds = "|".join(re.escape(kind) for kind in mix[0::3])
+    prefix = re.escape(scalar(settings, "spare_prefix"))
+    return re.compile(rf"^{prefix}((?:cs|cn|sb|nb|w|e)\d\d)_(?:({kinds})_\d+|tie)$")
+
+
 def read_lef(path, masters):
     """Size, class and pin directions of every macro in a LEF file."""
     try:
@@ -538,7 +548,10 @@ class Checker:
 
     def check_scan(self):
         components = self.design["components"]
-        flops = [name for name, c in components.items() if FLOP.search(c["master"])]
+        spare = spare_pattern(self.settings)
+        spares = [name for name in components if spare.match(name)]
+        spare_flops = {name for name in spares if FLOP.search(components[name]["master"])}
+        flops = [name for name, c in components.items() if FLOP.search(c["master"]) and name not in spare_flops]
         plain = [name for name in flops if not SCAN_FLOP.search(components[name]["master"])]
         pin_net = self.connectivity()
         self.pin_net = pin_net
@@ -589,7 +602,8 @@ class Checker:
         if off_chain:
             misses.append(f"{off_chain} scan flops on no chain")
         summary = ", ".join(f"{clock} {min(v)} to {max(v)} flops in {len(v)} chains" for clock, v in lengths.items())
-        self.report("scan chains", not misses, "; ".join(misses[:4]) if misses else summary)
+        apart = f"{len(spare_flops)} spare flops set apart, of {len(spares)} spare and tie cells"
+        self.report("scan chains", not misses, ("; ".join(misses[:4]) if misses else summary) + f"; {apart}")
 
 
 def main():
