@@ -24,7 +24,8 @@ class CheckError(Exception):
 def read_settings(path):
     """Evaluate the Tcl settings and return scalars, lists and arrays as Python values."""
     script = (
-        "source {%s}\n"
+        "if {[catch {source {%s}} settings_error]} { puts stderr $settings_error; exit 1 }\n"
+        "unset settings_error\n"
         "foreach name [lsort [info globals]] {\n"
         "  if {$name in {env tcl_platform tcl_library tcl_patchLevel tcl_version auto_path auto_index"
         " argv argv0 argc tcl_interactive errorCode errorInfo tcl_pkgPath}} continue\n"
