@@ -10,7 +10,7 @@ FUNC_SDC ?= $(wildcard constraints/func.sdc)
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest scan-shift-sim scan-shift-sim-selftest FORCE
+.PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest spare-report spare-report-selftest scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -217,6 +217,24 @@ check-floorplan-selftest:
 	$(PYTHON) $(FLOORPLAN_CASES)/make_cases.py --settings flow/settings.tcl --out $(BUILD_DIR)/floorplan_cases
 	diff -r -x '*.py' -x __pycache__ $(FLOORPLAN_CASES) $(BUILD_DIR)/floorplan_cases
 	$(PYTHON) $(FLOORPLAN_CASES)/run_cases.py --settings flow/settings.tcl --cases $(FLOORPLAN_CASES)
+
+# spare cell islands of the final layout: mix, ties and reach to the registers
+
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py --settings flow/settings.tcl --lef $(filter %_merged.lef,$(KIT_FILES))
+SPARE_CASES := tests/cases/spares
+
+spare-report: $(BUILD_DIR)/6_final.def
+	$(SPARE_REPORT) --report $(REPORT_DIR)/spares.txt $<
+
+# The committed cases must match their generator, and each must fail with
+# exactly the faults that it was made for.
+spare-report-selftest:
+	@rm -rf $(BUILD_DIR)/spare_cases $(BUILD_DIR)/spare_case_reports
+	@mkdir -p $(BUILD_DIR)/spare_cases $(BUILD_DIR)/spare_case_reports
+	$(PYTHON) $(SPARE_CASES)/make_cases.py --settings flow/settings.tcl --out $(BUILD_DIR)/spare_cases
+	diff -r -x '*.py' -x __pycache__ $(SPARE_CASES) $(BUILD_DIR)/spare_cases
+	$(PYTHON) $(SPARE_CASES)/run_cases.py --settings flow/settings.tcl --lef $(filter %_merged.lef,$(KIT_FILES)) \
+	  --cases $(SPARE_CASES) --out $(BUILD_DIR)/spare_case_reports
 
 # scan shift simulation of the final netlist, and its self-test on a copy with a cut chain
 

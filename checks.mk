@@ -78,7 +78,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
 TEST_STEPS := function realign realign-selftest $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest \
-  final clock-report clock-report-selftest scan-shift-sim scan-shift-sim-selftest views views-check
+  final spare-report spare-report-selftest clock-report clock-report-selftest scan-shift-sim scan-shift-sim-selftest views views-check
 
 test:
 	@rm -rf $(CHECKS_DIR)/test
@@ -105,11 +105,11 @@ test:
 .PHONY: signoff
 signoff: final
 	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
-	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan views views-check
+	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan spare-report views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
 	$(MAKE) --no-print-directory realign realign-four-state
 	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
-	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-views eco-views-check
+	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-spare-report eco-views eco-views-check
 	-signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(CHECKS_DIR)/signoff_eco
 	$(MAKE) --no-print-directory eco-setup-check eco-setup-check-selftest
 	status=0; \

@@ -142,6 +142,13 @@ $(ECO_REPORT_DIR)/clock_%.tsv: $(ECO_BUILD_DIR)/6_final.def $(ECO_ROUTE_SPEFS) $
 eco-clock-report: $(ECO_CLOCK_REPORTS)
 	$(CHECK_CLOCK_REPORT) $(ECO_CLOCK_REPORTS)
 
+# spare cell islands of the ECO layout, as make spare-report gives the base revision's
+
+.PHONY: eco-spare-report
+
+eco-spare-report: $(ECO_BUILD_DIR)/6_final.def
+	$(SPARE_REPORT) --report $(ECO_REPORT_DIR)/spares.txt $<
+
 # scan shift simulation of the ECO's final netlist, through the base's chains
 
 ECO_SCAN_SIM_DIR := $(ECO_BUILD_DIR)/scan_shift_sim
