@@ -265,7 +265,7 @@ class Report:
 
     def measure_reach(self):
         spares = defaultdict(list)
-        for island, cells in self.islands.items():
+        for cells in self.islands.values():
             for kind, names in cells["spares"].items():
                 master = self.mix.get(kind, (None,))[0]
                 for name in names:
