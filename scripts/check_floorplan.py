@@ -24,7 +24,8 @@ class CheckError(Exception):
 def read_settings(path):
     """Evaluate the Tcl settings and return scalars, lists and arrays as Python values."""
     script = (
-        "source {%s}\n"
+        "if {[catch {source {%s}} settings_error]} { puts stderr $settings_error; exit 1 }\n"
+        "unset settings_error\n"
         "foreach name [lsort [info globals]] {\n"
         "  if {$name in {env tcl_platform tcl_library tcl_patchLevel tcl_version auto_path auto_index"
         " argv argv0 argc tcl_interactive errorCode errorInfo tcl_pkgPath}} continue\n"
@@ -68,6 +69,16 @@ def number(settings, name):
         return float(scalar(settings, name))
     except ValueError:
         raise CheckError(f"settings: {name} is not a number")
+
+
+def spare_pattern(settings):
+    """Names of spare cells and tie cells, with the island and the kind as groups."""
+    mix = settings.get("spare_mix")
+    if not mix or len(mix) % 3:
+        raise CheckError("settings: spare_mix is not a list of kind, cell and count")
+    kinds = "|".join(re.escape(kind) for kind in mix[0::3])
+    prefix = re.escape(scalar(settings, "spare_prefix"))
+    return re.compile(rf"^{prefix}((?:cs|cn|sb|nb|w|e)\d\d)_(?:({kinds})_\d+|tie)$")
 
 
 def read_lef(path, masters):
@@ -538,7 +549,10 @@ class Checker:
 
     def check_scan(self):
         components = self.design["components"]
-        flops = [name for name, c in components.items() if FLOP.search(c["master"])]
+        spare = spare_pattern(self.settings)
+        spares = [name for name in components if spare.match(name)]
+        spare_flops = {name for name in spares if FLOP.search(components[name]["master"])}
+        flops = [name for name, c in components.items() if FLOP.search(c["master"]) and name not in spare_flops]
         plain = [name for name in flops if not SCAN_FLOP.search(components[name]["master"])]
         pin_net = self.connectivity()
         self.pin_net = pin_net
@@ -589,7 +603,8 @@ class Checker:
         if off_chain:
             misses.append(f"{off_chain} scan flops on no chain")
         summary = ", ".join(f"{clock} {min(v)} to {max(v)} flops in {len(v)} chains" for clock, v in lengths.items())
-        self.report("scan chains", not misses, "; ".join(misses[:4]) if misses else summary)
+        apart = f"{len(spare_flops)} spare flops set apart, of {len(spares)} spare and tie cells"
+        self.report("scan chains", not misses, ("; ".join(misses[:4]) if misses else summary) + f"; {apart}")
 
 
 def main():
