@@ -193,8 +193,11 @@ set static_ports {scan_en test_mode}
 # Islands stand in two rows across the center, 90 um inside the macro rows,
 # in one row along each band, and in two rows in each end zone above and
 # below the center, none in a channel between macros. On this grid every
-# point of the core outside the channels and macros lies within 144 um of an
-# island. A spare is named spare_ISLAND_KIND_N, the island's tie cell
+# point of the core outside the channels and macros lies within 145 um of an
+# island. A band's islands stand under the macros, at a sixth, a half and
+# five sixths of each, and one in each end zone. Spread evenly along the
+# band, one took the place of the leaf buffer of the port registers beside
+# a channel, and that tap's tree came 0.38 ns later. A spare is named spare_ISLAND_KIND_N, the island's tie cell
 # spare_ISLAND_tie and its constant nets spare_ISLAND_lo and spare_ISLAND_hi.
 set spare_prefix spare_
 set spare_mix {
@@ -214,7 +217,7 @@ set spare_mix {
 set spare_reach 150.0
 set spare_center_columns 22
 set spare_center_inset 90.0
-set spare_band_columns 17
+set spare_band_fractions {0.1667 0.5 0.8333}
 set spare_zone_offsets {140.0 280.0}
 set spare_west_columns 2
 set spare_east_columns 1

@@ -23,8 +23,17 @@ proc spare_row {tag y x1 x2 columns} {
 }
 spare_row cs [expr {$center_lly + $spare_center_inset}] $core_llx $core_urx $spare_center_columns
 spare_row cn [expr {$center_ury - $spare_center_inset}] $core_llx $core_urx $spare_center_columns
-spare_row sb [expr {($core_lly + $south_row_y) / 2.0}] $core_llx $core_urx $spare_band_columns
-spare_row nb [expr {($north_row_y + $macro_height + $core_ury) / 2.0}] $core_llx $core_urx $spare_band_columns
+foreach tag {sb nb} y [list [expr {($core_lly + $south_row_y) / 2.0}] [expr {($north_row_y + $macro_height + $core_ury) / 2.0}]] {
+  spare_row $tag $y $core_llx $west_zone_urx 1
+  for {set slot 0} {$slot < [llength $south_row]} {incr slot} {
+    set macro_x [expr {$macro_west_x + $slot * $macro_pitch_x}]
+    foreach fraction $spare_band_fractions {
+      set x [expr {$macro_x + $macro_width * $fraction}]
+      spare_row $tag $y [expr {$x - 1.0}] [expr {$x + 1.0}] 1
+    }
+  }
+  spare_row $tag $y $east_zone_llx $core_urx 1
+}
 set zone_rows {}
 foreach offset $spare_zone_offsets {
   lappend zone_rows [expr {$south_row_y + $offset}]
@@ -157,7 +166,7 @@ foreach {island x y} $spare_islands {
         [$inst findITerm HI] connect $hi
       } else {
         foreach mterm [[$inst getMaster] getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
             continue
           }
           [$inst findITerm [$mterm getName]] connect [expr {[$mterm getName] eq "RESET_B" ? $hi : $lo}]
