@@ -35,6 +35,16 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 
+# The repair of antennas puts repeaters in place of some diodes, and one
+# such repeater's input reached 1.61 ns of slew at sign-off, over the 1.5 ns
+# limit. The slew and load limits are repaired once more on its routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_stage global_route $timing_scenes
 write_db $build_dir/5_1_global_route.odb
