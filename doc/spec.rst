@@ -576,17 +576,19 @@ Islands                Count                  Place
 =====================  =====================  ============================================================
 ``cs00`` to ``cs21``   22                     center, 90 um north of the south macro row
 ``cn00`` to ``cn21``   22                     center, 90 um south of the north macro row
-``sb00`` to ``sb16``   17                     south band
-``nb00`` to ``nb16``   17                     north band
+``sb00`` to ``sb19``   20                     south band, three under each macro and one in each end zone
+``nb00`` to ``nb19``   20                     north band, likewise
 ``w00`` to ``w07``     8                      west zone, two columns, 140 and 280 um from each macro row's
                                               outer edge
 ``e00`` to ``e03``     4                      east zone, one column, at the same heights
 =====================  =====================  ============================================================
 
 No island stands in a channel between macros, where global routing already overflows. The grid keeps every
-point of the core outside the channels and macros within 144 um of an island, so no register outside a
-channel is more than about 150 um from a spare of each kind. The 60 um channels hold a few dozen port and
-pipeline registers beside the macros' pins, up to about 210 um from the nearest island at either end of the
+point of the core outside the channels and macros within 145 um of an island, so no register outside a
+channel is more than about 150 um from a spare of each kind. Under each macro the band's islands stand at a
+sixth, a half and five sixths of its width, clear of the port registers at the macros' ends, whose leaf
+buffers stand there. The 60 um channels hold a few dozen port and pipeline registers beside the macros' pins,
+which lie up to about 280 um from the nearest island, in the center or the band at either end of the
 channel. The spare report (``make spare-report``) lists the islands and their cells by kind, and the worst
 register-to-spare distance for each kind, apart for the registers in channels. It fails when an island
 lacks a kind or a tie, when a spare input is not on its island's tie net, or when a register outside the
