@@ -47,11 +47,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "ap
          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_penable"]
 reason = "registers are word-aligned and at most 17 bits wide, and the slave starts every transfer in its setup phase, so the access phase needs no apb_penable"
 
-[[allow]]
-what = "undriven"
-names = ["spare_*_flop_*.CLK"]
-reason = "a spare flop's clock is tied low by its island's tie cell, so that no clock reaches it until a metal-only fix uses it"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
