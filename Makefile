@@ -10,7 +10,7 @@ FUNC_SDC ?= $(wildcard constraints/func.sdc)
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest spare-report spare-report-selftest scan-shift-sim scan-shift-sim-selftest FORCE
+.PHONY: all synth floorplan place cts route final clean check-floorplan check-floorplan-selftest spare-report spare-report-selftest spare-picture scan-shift-sim scan-shift-sim-selftest FORCE
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -225,6 +225,11 @@ SPARE_CASES := tests/cases/spares
 
 spare-report: $(BUILD_DIR)/6_final.def
 	$(SPARE_REPORT) --report $(REPORT_DIR)/spares.txt $<
+
+# the islands over the die, for the run records
+spare-picture: $(BUILD_DIR)/6_final.def $(VIEW_DIR)/$(SRAM).lef
+	$(PYTHON) scripts/spares_picture.py --def $< --macro-lef $(VIEW_DIR)/$(SRAM).lef --macro $(SRAM) \
+	  --out $(REPORT_DIR)/spares.png
 
 # The committed cases must match their generator, and each must fail with
 # exactly the faults that it was made for.
