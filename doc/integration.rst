@@ -281,6 +281,33 @@ included, times the SRAMs with the same arcs, derated by 10% early and late. Eve
 starts or ends at an SRAM is therefore an estimate at ss and ff, and sign-off says so in a note. The
 address and mask pins are held to the SDC's transition limit in place of the view's 0.04 ns.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both revisions carry the same 96 islands of spare cells (specification, section Spare cells), placed and
+fixed before the clock tree, and the extended-temperature ECO leaves every spare where it stands. ``make
+spare-report`` lists each island, its cells by kind and the worst distance from a register to a spare of
+each kind, and ``make spare-picture`` draws the islands over the die. Inputs are tied to the island's
+``spare_ISLAND_lo`` net (a flop's ``RESET_B`` to ``spare_ISLAND_hi``) and outputs are open.
+
+A logic fix after the base layers are made is a metal-only change of the revision that it fixes:
+
+1. Its RTL change and any test change are a patch in ``eco/`` that make applies to a copy of the sources, as
+   for every ECO, so that the locked bench and the base RTL stay as they are. The bench and the equivalence
+   proof of the patched RTL against the fixed netlist come first.
+2. The fix starts from that revision's routed database (``build/echo_canceller/5_route.odb`` or
+   ``build/echo_canceller_eco/5_route.odb``), in a session of its own, and keeps every cell and its place.
+3. It disconnects the chosen spares' inputs from the tie nets and connects them, and the logic pins that
+   change, to their new nets. A spare flop takes the clock from the leaf net of the registers beside it and
+   the unit's reset from their reset net.
+4. The wiring above each changed net's pin access is held, so that only met1 and its contacts change. The
+   router otherwise moves neighbouring wires too, so the changed nets are routed with every other net held
+   as special wiring, and their wiring is spliced into the patched DEF.
+5. The fixed layout is signed off like its revision, with ``[frozen]`` keeping the base layers (the same
+   cells in the same places, fill included) against the routed database it started from.
+
+No metal-only fix has been made on either revision.
+
 Extended-temperature revision
 -----------------------------
 
