@@ -605,7 +605,7 @@ The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline a
 1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
 
-Two changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
+Three changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
 order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
@@ -618,3 +618,12 @@ the same load condition, and ``scan_en`` reaches the units that hold a gate. The
 locked testbench's ten runs, its four-state run and the realignment bench pass, and a gate held open by hand
 fails the runs for the groups that its registers feed (testbench README, section Mutants that no port
 shows). Synthesis maps 85,313 cells (sign-off's count in run 019).
+
+The third touches only simulation. From a random start, the workload run stopped on the assertion
+``ring_hop_check`` for seeds 20, 30 and 34 of 1 to 40, at the first search clock edge of the run. The lag ring
+has no reset and starts at random values, while the simulator starts the history of ``$past`` at zero, and
+``schedule_add`` still held its start value of 1, since a two-state simulator applied no reset to it behind
+the closed search gate (testbench README, section Random starts). The assertion now holds from the 16th search
+clock edge of the run, counted in code that synthesis leaves out with the assertion, since it defines
+``SYNTHESIS``. The function is unchanged, the locked testbench's ten runs and the realignment bench pass, and
+synthesis writes the same netlist as release 1.2, byte for byte.
