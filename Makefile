@@ -336,3 +336,4 @@ FORCE:
 -include checks.mk
 -include eco.mk
 -include tb/realign.mk
+-include tb/random_start.mk

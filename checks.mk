@@ -77,7 +77,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Every step runs even after a failure, so that one run shows all of them.
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
-TEST_STEPS := function realign realign-selftest $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest \
+TEST_STEPS := function realign realign-selftest random-starts $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan check-floorplan-selftest \
   final clock-report clock-report-selftest scan-shift-sim scan-shift-sim-selftest views views-check
 
 test:
@@ -108,6 +108,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
 	$(MAKE) --no-print-directory realign realign-four-state
+	$(MAKE) --no-print-directory random-starts
 	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
 	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-views eco-views-check
 	-signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(CHECKS_DIR)/signoff_eco
