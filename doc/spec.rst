@@ -623,7 +623,7 @@ The third touches only simulation. From a random start, the workload run stopped
 ``ring_hop_check`` for seeds 20, 30 and 34 of 1 to 40, at the first search clock edge of the run. The lag ring
 has no reset and starts at random values, while the simulator starts the history of ``$past`` at zero, and
 ``schedule_add`` still held its start value of 1, since a two-state simulator applied no reset to it behind
-the closed search gate (testbench README, section Random starts). The assertion now holds from the 16th search
-clock edge of the run, counted in code that synthesis leaves out with the assertion, since it defines
-``SYNTHESIS``. The function is unchanged, the locked testbench's ten runs and the realignment bench pass, and
-synthesis writes the same netlist as release 1.2, byte for byte.
+the closed search gate (testbench README, section Random starts). The assertion now also requires that the
+core was out of reset at the search clock edge 15 back, which the history shows only from the run's 16th edge
+on. The function is unchanged, the locked testbench's ten runs and the realignment bench pass, and synthesis,
+which leaves assertions out, writes the same netlist as release 1.2, byte for byte.

@@ -608,19 +608,6 @@ module echo_canceller #(
     .gated_clk   (search_clk)
   );
 
-`ifndef SYNTHESIS
-  // The lag ring has no reset, and the simulator starts the history of $past at
-  // its own value, so the ring hop check holds from the 16th search clock edge
-  // of the run. A reset changes neither, so the count is never cleared.
-  int search_clock_edges = 0;
-
-  always @(posedge search_clk) begin
-    if (search_clock_edges < 15) begin
-      search_clock_edges <= search_clock_edges + 1;
-    end
-  end
-`endif
-
   // The lag ring runs C0 to C3 along the north row and C4 to C7 back along the
   // south row. Drain words move toward the map end of each row, so C0 and C7
   // are the chain heads.
@@ -676,11 +663,11 @@ module echo_canceller #(
       .drain_out_data    (drain_data[j])
     );
 
-`ifndef SYNTHESIS
-    // an accumulator reaches the next adder exactly one frame (16 cycles) after this one
+    // An accumulator reaches the next adder exactly one frame (16 cycles) after
+    // this one. The ring has no reset and the history of $past starts empty, so
+    // the check waits for an edge 15 back that came after reset.
     ring_hop_check : assert property (@(posedge search_clk) disable iff (!core_reset_n)
-      schedule_add && search_clock_edges == 15 |-> ring_link[(j + 1) % 8] === $past(ring_head[j], 15));
-`endif
+      schedule_add && $past(core_reset_n, 15) |-> ring_link[(j + 1) % 8] === $past(ring_head[j], 15));
   end
 
   // energy map
