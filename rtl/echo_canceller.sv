@@ -663,9 +663,11 @@ module echo_canceller #(
       .drain_out_data    (drain_data[j])
     );
 
-    // an accumulator reaches the next adder exactly one frame (16 cycles) after this one
+    // An accumulator reaches the next adder exactly one frame (16 cycles) after
+    // this one. The ring has no reset and the history of $past starts empty, so
+    // the check waits for an edge 15 back that came after reset.
     ring_hop_check : assert property (@(posedge search_clk) disable iff (!core_reset_n)
-      schedule_add |-> ring_link[(j + 1) % 8] === $past(ring_head[j], 15));
+      schedule_add && $past(core_reset_n, 15) |-> ring_link[(j + 1) % 8] === $past(ring_head[j], 15));
   end
 
   // energy map
