@@ -55,7 +55,10 @@ def truncated(lines, macro):
 
 def unparsed_line(lines, macro):
     start, end = section_lines(lines, "SPECIALNETS")
-    lines.insert(start + 3, "      NEW met4 wide ( 0 0 ) ( 10 10 )\n")
+    wiring = next((index for index in range(start, end) if lines[index].split()[:1] == ["NEW"]), None)
+    if wiring is None:
+        raise SystemExit("self-test: no special wiring in the DEF")
+    lines.insert(wiring, "      NEW met4 wide ( 0 0 ) ( 10 10 )\n")
     return lines, "unparsed wire width"
 
 
