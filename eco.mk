@@ -80,12 +80,15 @@ eco-setup-check-selftest: $(ECO_REPORT_DIR)/eco_changes.txt
 	$(PYTHON) scripts/eco/check_setup_selftest.py --check scripts/eco/check_setup.py \
 	  --dir $(ECO_CHECKS_DIR)/setup_selftest $<
 
-# supply wiring and macros frozen
+# supply wiring, macros and spare cells frozen
 #
 # Sign-off compares met5 and via4 only, so the whole of every special net, the
-# special pins and the macro places are compared here with the base DEF.
+# special pins and the macro places are compared here with the base DEF, and
+# so is every spare cell with its place and its pins' nets. A base without
+# spares fails, since then nothing was compared.
 
-ECO_FROZEN_CHECK = $(PYTHON) scripts/eco/check_frozen.py --macro $(SRAM) --macro-count 12 --supply VDD --supply VSS
+ECO_FROZEN_CHECK = $(PYTHON) scripts/eco/check_frozen.py --macro $(SRAM) --macro-count 12 --supply VDD --supply VSS \
+  --settings flow/settings.tcl
 ECO_FROZEN_RESULT := $(ECO_CHECKS_DIR)/frozen.txt
 ECO_FROZEN_SELFTEST_DIR := $(ECO_CHECKS_DIR)/frozen_selftest
 
@@ -96,10 +99,11 @@ eco-frozen-check: $(BUILD_DIR)/6_final.def $(ECO_BUILD_DIR)/6_final.def
 	$(ECO_FROZEN_CHECK) --report $(ECO_FROZEN_RESULT) $^
 
 # a moved strap, a dropped via, a moved macro, a truncated file, an unparsed
-# line and a missing file must each fail with its own message
+# line, a missing file, a moved, resized, reconnected or removed spare and a
+# base without spares must each fail with its own message
 eco-frozen-check-selftest: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/eco/check_frozen_selftest.py --check scripts/eco/check_frozen.py --macro $(SRAM) \
-	  --dir $(ECO_FROZEN_SELFTEST_DIR) $<
+	  --settings flow/settings.tcl --dir $(ECO_FROZEN_SELFTEST_DIR) $<
 
 # equivalence of the ECO netlist with the RTL and with the frozen netlist
 
