@@ -291,7 +291,7 @@ RESET_REPORTS := $(foreach corner,$(RESET_CORNERS),$(REPORT_DIR)/reset_$(firstwo
 .PHONY: reset-report
 
 $(REPORT_DIR)/reset_%.tsv: $(BUILD_DIR)/6_final.def $(ROUTE_SPEFS) $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__%.lib \
-  scripts/reset_report.tcl $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
+  scripts/reset_report.tcl flow/settings.tcl $(CONSTRAINTS) $(KIT_FILES) $(SRAM_VIEWS)
 	$(call run_stage,reset_$*,env REPORT_DEF=$(BUILD_DIR)/6_final.def \
 	  REPORT_SPEF=$(BUILD_DIR)/5_route_$(lastword $(subst :, ,$(filter $*:%,$(RESET_CORNERS)))).spef \
 	  REPORT_LIB=$(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$*.lib REPORT_CORNER=$* REPORT_OUT=$@ \

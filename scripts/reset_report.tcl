@@ -13,7 +13,7 @@ foreach name {REPORT_DEF REPORT_SPEF REPORT_LIB REPORT_CORNER REPORT_OUT SRAM_LE
     error "$name is not set"
   }
 }
-set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+source flow/settings.tcl
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
@@ -47,11 +47,20 @@ proc input_net {inst} {
   }
 }
 
+# Spare flops are counted apart. Their reset pins are on their island's tie
+# net, held high by the tie cell, which would otherwise stand as an untimed
+# root of its own.
 set roots [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
+  set spare [string match $spare_prefix* [$inst getName]]
   foreach pin {RESET_B SET_B} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$spare} {
+      dict set spare_flops [$inst getName] 1
       continue
     }
     set net [$iterm getNet]
@@ -124,5 +133,5 @@ foreach root [lsort [dict keys $roots]] {
   }
 }
 close $out
-puts [format "%s: %d reset roots, deepest %d buffers, worst recovery %.3f ns, worst removal %.3f ns" \
-  $::env(REPORT_CORNER) [dict size $roots] $deepest $worst_recovery $worst_removal]
+puts [format "%s: %d reset roots, deepest %d buffers, worst recovery %.3f ns, worst removal %.3f ns, %d spare flops set apart" \
+  $::env(REPORT_CORNER) [dict size $roots] $deepest $worst_recovery $worst_removal [dict size $spare_flops]]
