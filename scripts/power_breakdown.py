@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Break sign-off's power figure down by unit and by class.
 
-Usage: power_breakdown.py SIGNOFF_DIR [--macro-mw MW] [--groups FILE] [--out FILE]
+Usage: power_breakdown.py SIGNOFF_DIR [--macro-mw MW] [--groups FILE] [--settings FILE] [--out FILE]
 
 SIGNOFF_DIR is the output folder of one sign-off run. Its per-instance power
 table, its activity annotation and its routed netlist are read; nothing is
@@ -15,6 +15,8 @@ import collections
 import io
 import re
 import sys
+
+from check_floorplan import CheckError, read_settings, scalar
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
 FLOP = re.compile(r"^(sedfxtp|sdfxtp|sdfrtp|sdfstp|sdfrbp|dfxtp|dfrtp|edfxtp)_\d+$")
@@ -186,8 +188,13 @@ def main():
                         help="power charged to each SRAM by sign-off's limits")
     parser.add_argument("--groups")
     parser.add_argument("--clock-mhz", type=float, default=110.592)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings, for the spare cells' prefix")
     parser.add_argument("--out")
     options = parser.parse_args()
+    try:
+        spare_prefix = scalar(read_settings(options.settings), "spare_prefix")
+    except CheckError as error:
+        raise BreakdownError(str(error))
     # the output is written only once every input has been read
     out = io.StringIO()
 
@@ -236,6 +243,8 @@ def main():
         if master.startswith("sky130_sram"):
             cls = "SRAMs (Liberty)"
             macros += 1
+        elif name.startswith(spare_prefix):
+            cls = unit = "spare cells"
         elif name in depth:
             cls = "clock tree"
             role = clock_role(name)
