@@ -568,8 +568,9 @@ tied low, so no clock net reaches it and the tree builder never sees it; the str
 clock pins as undriven on purpose. Gates and tie cells are dont_touch, flops are not, since a dont_touch
 register stops the tree builder. Each spare has a free site on either side, as ``conb_1`` needs, and no
 spare is in a scan chain. A spare is named ``spare_ISLAND_KIND_N``, the tie cell ``spare_ISLAND_tie`` and
-its nets ``spare_ISLAND_lo`` and ``spare_ISLAND_hi``; the floorplan and scan check and the ECO's frozen
-check find the spares by that prefix.
+its nets ``spare_ISLAND_lo`` and ``spare_ISLAND_hi``. The floorplan and scan check, the reset report and
+the power breakdown find the spares by that prefix and count them apart from the logic, and the ECO's
+frozen check holds each spare to its base cell, place and tie nets.
 
 =====================  =====================  ============================================================
 Islands                Count                  Place
