@@ -103,6 +103,7 @@ proc worst_slack {pins kind} {
   return $worst
 }
 
+file mkdir [file dirname $::env(REPORT_OUT)]
 set out [open $::env(REPORT_OUT) w]
 puts $out [join {corner root loads max_depth mean_depth recovery_ns removal_ns} \t]
 set deepest 0
