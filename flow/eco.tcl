@@ -412,13 +412,20 @@ proc clock_wire_blockages {} {
   return $blockages
 }
 
-# Only new and resized cells are legalized. Every other cell is locked
-# around the placement and then given back its own status.
+# Only new, resized and moved cells are legalized. Every other cell is locked
+# around the placement and then given back its own status. A cell that an
+# earlier round moved and a later one sized back to its start cell was once
+# locked where it overlapped a clock buffer (DPL-0033), so it moves too.
 proc place_changed_cells {} {
   set changed [changed_cells]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $changed $name] && [dict exists $::start_cells $name]
+        && [lrange [dict get $::start_cells $name] 1 2] ne [$inst getLocation]} {
+      dict set changed $name moved
+    }
+    if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
