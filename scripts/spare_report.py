@@ -291,6 +291,7 @@ class Report:
             row = {"kind": kind}
             for where, group in registers.items():
                 worst = (0.0, None, None)
+                rectilinear = (0.0, None)
                 beyond = []
                 for x, y, name in group:
                     distance, spare = nearest(points, x, y)
@@ -298,7 +299,10 @@ class Report:
                         worst = (distance, name, spare)
                     if distance > self.reach:
                         beyond.append(name)
-                row[where] = {"worst": worst, "beyond": len(beyond)}
+                    wire, _ = nearest(points, x, y, rectilinear=True)
+                    if wire > rectilinear[0] or rectilinear[1] is None:
+                        rectilinear = (wire, name)
+                row[where] = {"worst": worst, "beyond": len(beyond), "rectilinear": rectilinear}
                 if where == "outside" and beyond:
                     distance, name, _ = worst
                     far = "no spare of the kind at all" if math.isinf(distance) else f"{distance:.1f} um"
@@ -359,6 +363,14 @@ class Report:
         lines.append(f"Registers in a channel between macros are reported apart and not held to the {self.reach:g} um "
                      f"bar, since no island may stand in a channel, where global routing overflows.")
         lines.append("")
+        lines.append("rectilinear reach, the same distance along x plus along y, reported and not held to the bar")
+        lines.append("kind   registers  worst_um  worst register")
+        for row in self.reach_rows:
+            for where in ("outside", "channel"):
+                distance, name = row[where]["rectilinear"]
+                worst = f"{distance:8.1f}" if name else f"{'-':>8}"
+                lines.append(f"{row['kind']:<6} {where:<10} {worst}  {name or '-'}")
+        lines.append("")
 
         self.summary = [
             f"islands: {len(self.table)} ("
@@ -371,10 +383,13 @@ class Report:
             f"worst reach in channels ({self.channel_registers} registers, not held to the bar): " + ", ".join(
                 f"{row['kind']} {row['channel']['worst'][0]:.1f}" for row in self.reach_rows
                 if row["channel"]["worst"][1]) + " um",
+            "worst rectilinear reach outside the channels (not held to the bar): " + ", ".join(
+                f"{row['kind']} {row['outside']['rectilinear'][0]:.1f}" for row in self.reach_rows
+                if row["outside"]["rectilinear"][1]) + " um",
         ]
 
 
-def nearest(points, x, y):
+def nearest(points, x, y, rectilinear=False):
     """Distance to the nearest of the points, sorted by x, and its name."""
     best, best_name = math.inf, None
     index = bisect.bisect_left(points, (x,))
@@ -384,7 +399,7 @@ def nearest(points, x, y):
             px, py, name = points[position]
             if abs(px - x) >= best:
                 break
-            distance = math.hypot(px - x, py - y)
+            distance = abs(px - x) + abs(py - y) if rectilinear else math.hypot(px - x, py - y)
             if distance < best:
                 best, best_name = distance, name
             position += step
