@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. The first table keeps the
-findings of that review, the second the cases of a later review of the plan, and the third the review of
-register clock gating. Each row names the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's
+findings of that review, the second the cases of a later review of the plan, the third the review of
+register clock gating and the fourth that of the spare cells. Each row names the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's
 README. The state of each run is in the run records.
 
 Findings of the first review
@@ -111,4 +111,53 @@ R22   Capture mode (``test_mode`` 1, ``scan_en`` 0) is  low       none in this r
       neither timed nor simulated with the gates
 R23   The ECO cannot repair the new gates' clock nets   medium    the gates belong to the frozen clock tree; the  the ECO's sign-off (run 020), ``make
       under its tighter slew and hold limits                      ECO's sign-off checks their nets                eco-clock-report``
+====  ================================================  ========  ==============================================  ==============================================
+
+Review of the spare cells
+-------------------------
+
+The plan of spare cells was reviewed twice before the layout. R24 to R28 come from the review of its first
+draft, which also changed the revision field of ``ID``; R29 to R34 from a review of the plan, the
+specification and the flow, by cases worked on the first layouts with spares (runs 021 and 022).
+
+====  ================================================  ========  ==============================================  ==============================================
+Ref   Failing case                                      Severity  Fix                                             Covered by
+====  ================================================  ========  ==============================================  ==============================================
+R24   The extended-temperature stepping's function is   medium    no revision change; the stepping stays the      the ECO's sign-off (frozen logic) and ``make
+      frozen, so it cannot also change the revision               timing ECO, proved equal to the base netlist    eco-base-equivalence`` on the base with spares
+      field of ``ID``
+R25   A revision change breaks the locked bench, which  high      no revision change; a later functional ECO      ``signoff lock`` in CI
+      compares every ``ID`` read with a constant                  carries its RTL and test changes as a patch in
+                                                                  ``eco/`` applied to a copy
+R26   Spare flops in the placed DEF fail the floorplan  high      spares carry a marking name and the check sets  the check's self-test (a marked spare flop
+      and scan check as plain flops or as scan flops              them apart                                      passes, an unmarked flop off the chains fails)
+      on no chain                                                                                                 and the check on the final layout
+R27   A metal-only change cannot keep to met1 if it     medium    a fix holds the wiring of the nets it does not  not covered: no metal-only fix is made in this
+      reroutes whole nets, and the router also moves              change and works from the DEF in a session of   release
+      neighbouring wires                                          its own
+R28   Islands in the channels add to the overflow at    medium    islands in both bands, the center and the end   ``make spare-report`` (worst reach by kind)
+      their mouths, and none in the bands leaves the              zones, none in a channel; reach counted along   and global-route overflow measured again (run
+      port registers 310 to 340 um away                           the bands                                       022)
+R29   A fix held to met1 and its contacts cannot leave  high      a fix changes metal and vias up to met4 and     not covered: no metal-only fix is made in this
+      its row, since the met1 rails cross the core at             via3, keeps the base layers, li1, the met5      release; the integration notes give the
+      every row edge, so it reaches no island                     straps and via4, holds every other net as       procedure
+                                                                  special wiring, and clears dont_touch on the
+                                                                  spares and tie nets it uses
+R30   The 46 registers in the channels, the window      medium    none in this release: islands stay out of the   ``make spare-report`` (reach in channels),
+      banks' port-0 address registers among them, lie             channels as R28 decided; the report lists the   ``signoff/pending``
+      up to 279 um from an island                                 channel registers apart with their reach
+R31   The reach is a straight line, while wires are     medium    the report states both, and holds the straight  ``make spare-report`` (rectilinear reach
+      rectilinear: by route up to 200 um outside the              line to 150 um; a grid for 150 um by route      reported)
+      channels                                                    would need about twice the islands, over 1.5%
+                                                                  of the cell area
+R32   The mix cannot build a datapath register, and a   medium    the mix serves control fixes of a few bits; a   not covered: no metal-only fix is made; the
+      spare flop put into use has no scan path                    used spare flop stays off the chains and takes  specification states the scope
+                                                                  the clock leaf and reset net of the registers
+                                                                  beside it
+R33   The ECO's frozen check did not look at the        low       the ECO's own frozen check holds every spare    ``make eco-frozen-check`` and its self-test
+      spares, so a moved spare would pass the ECO's               to its cell, place and tie nets                 (moved, resized, reconnected and removed
+      sign-off                                                                                                    spares, a base without spares)
+R34   The specification still said the spare flops'     low       both corrected; the integration notes give the  the documents
+      clock pins were listed as undriven, and the                 spares' share of the fault list and their
+      notes did not say that spares are untestable                leakage
 ====  ================================================  ========  ==============================================  ==============================================

@@ -300,13 +300,19 @@ A logic fix after the base layers are made is a metal-only change of the revisio
 3. It disconnects the chosen spares' inputs from the tie nets and connects them, and the logic pins that
    change, to their new nets. A spare flop takes the clock from the leaf net of the registers beside it and
    the unit's reset from their reset net.
-4. The wiring above each changed net's pin access is held, so that only met1 and its contacts change. The
-   router otherwise moves neighbouring wires too, so the changed nets are routed with every other net held
-   as special wiring, and their wiring is spliced into the patched DEF.
+4. Every net that the fix does not change keeps its wiring. The router otherwise moves neighbouring wires
+   too, so the changed nets are routed in a session read from the DEF with every other net held as special
+   wiring, and their wiring is spliced into the patched DEF. The new wiring uses met1 to met4 and their
+   vias, since a met1 wire cannot cross the rails at the row edges; the base layers, li1, the met5 straps
+   and via4 stay. The spares and tie nets that the fix uses lose their dont_touch mark first.
 5. The fixed layout is signed off like its revision, with ``[frozen]`` keeping the base layers (the same
    cells in the same places, fill included) against the routed database it started from.
 
 No metal-only fix has been made on either revision.
+
+The spares and their tie cells stand in the hand-off netlist like any cell. Their inputs are constant and
+their outputs open, so their stuck-at faults cannot be tested, and a fault coverage figure of the block
+should leave them out. They draw leakage only, under 0.01 mW in sign-off's power table (run 022).
 
 Extended-temperature revision
 -----------------------------

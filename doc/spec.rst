@@ -564,8 +564,7 @@ conb       ``conb_1``   1      a constant for an input whose value the fix chang
 
 Cells are those of ``sky130_fd_sc_hd``. Every input of a spare is tied low by its island's tie cell, a
 flop's reset input high, and outputs are left open, so a spare draws leakage only. A spare flop's clock is
-tied low, so no clock net reaches it and the tree builder never sees it; the structure check lists those
-clock pins as undriven on purpose. Gates and tie cells are dont_touch, flops are not, since a dont_touch
+tied low, so no clock net reaches it and the tree builder never sees it. Gates and tie cells are dont_touch, flops are not, since a dont_touch
 register stops the tree builder. Each spare has a free site on either side, as ``conb_1`` needs, and no
 spare is in a scan chain. A spare is named ``spare_ISLAND_KIND_N``, the tie cell ``spare_ISLAND_tie`` and
 its nets ``spare_ISLAND_lo`` and ``spare_ISLAND_hi``. The floorplan and scan check, the reset report and
@@ -595,9 +594,15 @@ register-to-spare distance for each kind, apart for the registers in channels. I
 lacks a kind or a tie, when a spare input is not on its island's tie net, or when a register outside the
 channels is farther than 150 um from a spare of some kind.
 
+The mix serves fixes of a few bits of control. A datapath register of many bits is beyond it, and a spare
+flop put into use stays off the scan chains. Reach is the straight line between cell centers; the spare
+report gives the rectilinear distance beside it.
+
 A metal-only fix starts from the routed database of the revision that it changes and keeps every cell and
-its place. It reconnects pins to spares and holds the wiring above each changed net's pin access, so that
-only met1 and its contacts change, and it works from the database in a session of its own. Its RTL and any
+its place. It reconnects pins to spares and holds the wiring of every net that it does not change. The base
+layers, li1, the met5 straps and via4 stay as they are, and the new wiring uses met1 to met4, since a met1
+wire cannot cross the rails at the row edges and so cannot reach an island beyond its own row. It works
+from the DEF in a session of its own, and clears dont_touch on the spares and tie nets that it uses. Its RTL and any
 test change are a patch in ``eco/`` that make applies to a copy, as for every ECO. The integration notes
 give the procedure.
 
