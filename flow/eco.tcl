@@ -73,7 +73,22 @@ proc lift_case_analysis {} {
 
 # pins over the transition limit, in both modes, as sign-off reads them and
 # with the test ports free too
+#
+# A pin counts from 95% of the limit, since sign-off's extraction read an
+# SRAM address pin at 1.05 ns where the flow read it under 1.0 ns. The
+# constraints are read again after the count.
+set slew_count_share 0.95
+set sdc_file [open $eco_sdc(func)]
+if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} [read $sdc_file] -> eco_max_transition]} {
+  error "$eco_sdc(func) sets no max transition on the design"
+}
+close $sdc_file
 proc slew_violations {} {
+  foreach mode {func scan_shift} {
+    set_mode $mode
+    set_max_transition [expr {$::eco_max_transition * $::slew_count_share}] [current_design]
+  }
+  set_mode func
   with_output_to_variable slews { report_check_types -max_slew -violators }
   return [regexp -all -line {VIOLATED} $slews]
 }
@@ -1079,6 +1094,11 @@ proc size_losing_paths {losing_ends} {
 }
 set routed_setup_guard 0.02
 set routed_setup_rounds 2
+
+# An endpoint may lose nothing against its start. With 20 ps allowed, the
+# worst func endpoint at sign-off lost 3.7 ps on the first base with spares,
+# and the mode's figure with it.
+set endpoint_loss_tolerance 0.0
 for {set round 1} {1} {incr round} {
   put_fillers_back
   read_routed_parasitics
@@ -1108,7 +1128,7 @@ for {set round 1} {1} {incr round} {
       if {[dict exists $start_endpoint_slacks($mode) $end]} {
         set target [expr {min($reach, [dict get $start_endpoint_slacks($mode) $end])}]
       }
-      if {$now >= $target - $routed_setup_guard} {
+      if {$now >= $target - $endpoint_loss_tolerance} {
         continue
       }
       incr losers
