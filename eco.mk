@@ -34,14 +34,20 @@ $(ECO_BASE_NETLIST): $(BUILD_DIR)/6_final.def scripts/views/netlist.tcl flow/set
 
 # repair, routing, fill, final DEF and netlist, extraction and the report of the changes
 
+# The base's sign-off, where it has run, names the endpoints that may lose no
+# setup slack.
+ECO_SIGNOFF_SETUP_REPORTS = $(wildcard $(CHECKS_DIR)/signoff/timing/*/ss_100C_1v60/setup.rpt)
+
 ECO_INPUTS = flow/eco.tcl flow/settings.tcl flow/read_views.tcl flow/reports.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl) \
-  $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(RCX_RULES) $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(ECO_VIEWS)
+  $(BUILD_DIR)/5_route.odb $(ROUTE_SPEFS) $(RCX_RULES) $(ECO_CONSTRAINTS) $(CONSTRAINTS) $(KIT_FILES) $(FAST_LIB) $(ECO_VIEWS) \
+  $(ECO_SIGNOFF_SETUP_REPORTS)
 
 $(ECO_BUILD_DIR)/5_route.odb.sha256: $(BUILD_DIR)/5_route.odb $(ECO_VIEWS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION))
 
 $(ECO_BUILD_DIR)/5_route.odb: $(ECO_BUILD_DIR)/5_route.odb.sha256
-	$(call run_stage,eco,env BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,eco,env BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) \
+	  ECO_SIGNOFF_SETUP_REPORTS="$(ECO_SIGNOFF_SETUP_REPORTS)" $(PNR_RUN) flow/eco.tcl)
 
 ECO_ROUTE_SPEFS := $(foreach rc,$(RC_CORNERS),$(ECO_BUILD_DIR)/5_route_$(rc).spef)
 

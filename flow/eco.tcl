@@ -1095,10 +1095,47 @@ proc size_losing_paths {losing_ends} {
 set routed_setup_guard 0.02
 set routed_setup_rounds 2
 
-# An endpoint may lose nothing against its start. With 20 ps allowed, the
-# worst func endpoint at sign-off lost 3.7 ps on the first base with spares,
-# and the mode's figure with it.
-set endpoint_loss_tolerance 0.0
+# An endpoint may lose up to 20 ps against its start, except those that the
+# base's sign-off ranks within 50 ps of a mode's worst at ss, which may lose
+# nothing. With 20 ps for all, sign-off's worst func endpoint lost 3.7 ps on
+# the first base with spares, and the mode's figure with it; with nothing
+# for all, 269 endpoints were sized in one round and the worst fell by
+# 0.19 ns. The base's sign-off reports come in by ECO_SIGNOFF_SETUP_REPORTS.
+set endpoint_loss_tolerance 0.02
+set signoff_reach 0.05
+set signoff_worst_ends [dict create]
+if {[info exists ::env(ECO_SIGNOFF_SETUP_REPORTS)] && $::env(ECO_SIGNOFF_SETUP_REPORTS) ne ""} {
+  foreach report $::env(ECO_SIGNOFF_SETUP_REPORTS) {
+    set handle [open $report]
+    set ends {}
+    set end ""
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^Endpoint: (\S+)} $line -> name]} {
+        set end $name
+      } elseif {$end ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack \(} $line -> slack]} {
+        lappend ends [list $end $slack]
+        set end ""
+      }
+    }
+    close $handle
+    if {![llength $ends]} {
+      error "$report holds no path"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap item $ends { lindex $item 1 }]]
+    foreach item $ends {
+      if {[lindex $item 1] <= $worst + $signoff_reach} {
+        dict set signoff_worst_ends [lindex $item 0] 1
+      }
+    }
+  }
+  puts "routed setup: [dict size $signoff_worst_ends] endpoints within $signoff_reach ns of sign-off's worst may lose nothing"
+} else {
+  puts "routed setup: no sign-off setup report of the base, so every endpoint may lose up to $endpoint_loss_tolerance ns"
+}
+proc loss_tolerance {end} {
+  set name [expr {[string first / $end] >= 0 ? [string range $end 0 [expr {[string last / $end] - 1}]] : $end}]
+  return [expr {[dict exists $::signoff_worst_ends $name] ? 0.0 : $::endpoint_loss_tolerance}]
+}
 for {set round 1} {1} {incr round} {
   put_fillers_back
   read_routed_parasitics
@@ -1128,7 +1165,7 @@ for {set round 1} {1} {incr round} {
       if {[dict exists $start_endpoint_slacks($mode) $end]} {
         set target [expr {min($reach, [dict get $start_endpoint_slacks($mode) $end])}]
       }
-      if {$now >= $target - $endpoint_loss_tolerance} {
+      if {$now >= $target - [loss_tolerance $end]} {
         continue
       }
       incr losers
