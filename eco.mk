@@ -27,6 +27,16 @@ $(ECO_BUILD_DIR)/views/%: $(VIEW_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Sign-off's extraction read the long net into an SRAM address pin at 1.05 ns
+# where the flow read 0.85 ns, so the ECO's copy of the SRAM view holds the
+# address and mask pins to 0.75 ns, in place of the kit's 0.04 ns that no
+# cell can drive, and the repairs keep those nets clear of the 1.0 ns limit.
+ECO_SRAM_PIN_SLEW := 0.75
+$(ECO_BUILD_DIR)/views/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -q 'max_transition *: *0\.04 *;' $<
+	sed 's/max_transition *: *0\.04 *;/max_transition : $(ECO_SRAM_PIN_SLEW) ;/' $< > $@
+
 # the frozen netlist, the base revision's final one, which sign-off and
 # make eco-base-equivalence prove the ECO netlist equal to
 $(ECO_BASE_NETLIST): $(BUILD_DIR)/6_final.def scripts/views/netlist.tcl flow/settings.tcl $(KIT_FILES) $(SRAM_VIEWS)

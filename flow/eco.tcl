@@ -11,6 +11,11 @@ read_liberty $fast_lib
 # both modes under the stepping's constraints, at both corners
 set eco_sdc(func) constraints/eco_func.sdc
 set eco_sdc(scan_shift) constraints/eco_scan_shift.sdc
+set sdc_file [open $eco_sdc(func)]
+if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} [read $sdc_file] -> eco_max_transition]} {
+  error "$eco_sdc(func) sets no max transition on the design"
+}
+close $sdc_file
 proc read_eco_constraints {} {
   foreach mode {func scan_shift} {
     read_sdc -mode $mode $::eco_sdc($mode)
@@ -78,11 +83,6 @@ proc lift_case_analysis {} {
 # SRAM address pin at 1.05 ns where the flow read it under 1.0 ns. The
 # constraints are read again after the count.
 set slew_count_share 0.95
-set sdc_file [open $eco_sdc(func)]
-if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} [read $sdc_file] -> eco_max_transition]} {
-  error "$eco_sdc(func) sets no max transition on the design"
-}
-close $sdc_file
 proc slew_violations {} {
   foreach mode {func scan_shift} {
     set_mode $mode
@@ -1093,7 +1093,9 @@ proc size_losing_paths {losing_ends} {
   puts "losing endpoints: $sized sizing steps"
 }
 set routed_setup_guard 0.02
-set routed_setup_rounds 2
+# Each routed round reroutes the nets of what it sized, and a detour then can
+# cost a path 0.2 ns, so four rounds follow one another before the last count.
+set routed_setup_rounds 4
 
 # An endpoint may lose up to 20 ps against its start, except those that the
 # base's sign-off ranks within 50 ps of a mode's worst at ss, which may lose
