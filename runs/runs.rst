@@ -34,4 +34,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 020  2026-12-25  cfcd0c8   sign-off (PASS)  +0.798    0         +0.102    115 adj.  0      1.197 mm2
 020  2026-12-25  cfcd0c8   ECO (PASS)       +0.857    0         +0.081    -         0      1.198 mm2
 021  2026-12-25  b736a58   route (flow)     +0.624    0         +0.115    119 adj.  0      1.215 mm2
+022  2026-12-25  401ed4b   sign-off (PASS)  +0.808    0         +0.099    138 adj.  0      1.215 mm2
+022  2026-12-25  47fdeab   ECO (part)       +0.823    -         +0.035    -         -      -
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
