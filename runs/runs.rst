@@ -36,4 +36,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 021  2026-12-25  b736a58   route (flow)     +0.624    0         +0.115    119 adj.  0      1.215 mm2
 022  2026-12-25  401ed4b   sign-off (PASS)  +0.808    0         +0.099    138 adj.  0      1.215 mm2
 022  2026-12-25  47fdeab   ECO (part)       +0.823    -         +0.035    -         -      -
+023  2026-12-25  04cf1fa   sign-off (PASS)  +0.808    0         +0.099    138 adj.  0      1.215 mm2
+023  2026-12-25  04cf1fa   ECO (PASS)       +0.823    0         +0.035    -         0      1.218 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
