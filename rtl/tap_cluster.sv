@@ -55,6 +55,7 @@ module tap_cluster #(
   logic        active;
   logic        clear;
   logic [15:0] threshold;
+  logic [15:0] frame_threshold;
   logic [15:0] gain_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,6 +70,7 @@ module tap_cluster #(
       active <= 1'b0;
       clear <= 1'b0;
       threshold <= '0;
+      frame_threshold <= '0;
       gain_in <= '0;
     end else begin
       pass_slot <= frame_run && frame_slot == 4'd4;
@@ -83,6 +85,11 @@ module tap_cluster #(
       active <= cluster_active;
       clear <= cluster_clear && cluster_active;
       threshold <= pnlms_threshold;
+
+      // the entry register's value in slot 0 is the one in force at the frame start
+      if (frame_first) begin
+        frame_threshold <= threshold;
+      end
       gain_in <= gain;
     end
   end
@@ -370,6 +377,20 @@ module tap_cluster #(
       pass_gain <= pass_updating ? gain_single : '0;
       pass_gain_triple <= pass_updating ? gain_triple : '0;
       pass_gain_negated <= pass_updating ? gain_negated : '0;
+    end
+  end
+
+  // threshold of the pass
+  //
+  // Taken with the gain, so that the taps that issue in the next frame still
+  // compare with their own frame's threshold.
+  logic [15:0] pass_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_threshold <= '0;
+    end else if (pass_start) begin
+      pass_threshold <= frame_threshold;
     end
   end
 
@@ -703,10 +724,10 @@ module tap_cluster #(
   assign step_imag = product_imag[23:8];
 
   assign i_larger = stage1_magnitude_i >= stage1_magnitude_q;
-  assign excess_i_once = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {2'b00, threshold};
-  assign excess_i_twice = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {1'b0, threshold, 1'b0};
-  assign excess_q_once = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {2'b00, threshold};
-  assign excess_q_twice = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {1'b0, threshold, 1'b0};
+  assign excess_i_once = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {2'b00, pass_threshold};
+  assign excess_i_twice = {2'b00, stage1_magnitude_i} + {3'b000, stage1_magnitude_q[15:1]} - {1'b0, pass_threshold, 1'b0};
+  assign excess_q_once = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {2'b00, pass_threshold};
+  assign excess_q_twice = {2'b00, stage1_magnitude_q} + {3'b000, stage1_magnitude_i[15:1]} - {1'b0, pass_threshold, 1'b0};
   assign reach_once = i_larger ? !excess_i_once[17] : !excess_q_once[17];
   assign reach_twice = i_larger ? !excess_i_twice[17] : !excess_q_twice[17];
 
