@@ -546,6 +546,7 @@ module echo_canceller #(
     .clk                (core_clk),
     .rst_n              (power_est_reset_n),
     .scan_en            (scan_en),
+    .frame_first        (frame_first),
     .window_write_valid (window_write_valid),
     .window_write_data  (window_write_data),
     .step               (cfg_step),

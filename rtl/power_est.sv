@@ -3,6 +3,7 @@ module power_est (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        frame_first,
   input  logic        window_write_valid,
   input  logic [23:0] window_write_data,
 
@@ -16,8 +17,9 @@ module power_est (
 
   // sample and configuration entry
   //
-  // Step and epsilon pass two registers to stay aligned with the samples,
-  // which pass the energy stage behind the squares.
+  // Step and epsilon are taken with the window write in slot 0, from the
+  // entry registers, which then hold the values in force at the frame start.
+  // The gain of the frame uses them in slots 8 and 10.
   logic        sample_valid;
   logic [23:0] sample;
   logic [15:0] step_entry;
@@ -40,8 +42,10 @@ module power_est (
       end
       step_entry <= step;
       epsilon_entry <= epsilon;
-      step_in <= step_entry;
-      epsilon_in <= epsilon_entry;
+      if (frame_first) begin
+        step_in <= step_entry;
+        epsilon_in <= epsilon_entry;
+      end
     end
   end
 
