@@ -24,26 +24,86 @@ module delay_tracker #(
   output logic [31:0] window_base
 );
 
+  // track control of a pass
+  //
+  // The fields in force at the start of frame m go with pass m: to the tap
+  // select from slot 9, where its first beat arrives, and with its last beat
+  // to the update that reads it.
+  logic       entry_enable;
+  logic [2:0] entry_main;
+  logic [3:0] entry_kp;
+  logic [3:0] entry_ki;
+  logic       frame_enable;
+  logic [2:0] frame_main;
+  logic [3:0] frame_kp;
+  logic [3:0] frame_ki;
+  logic       stream_enable;
+  logic [2:0] stream_main;
+  logic [3:0] stream_kp;
+  logic [3:0] stream_ki;
+  logic       update_enable;
+  logic [3:0] update_kp;
+  logic [3:0] update_ki;
+
   // main cluster
-  logic        main_present;
   logic        main_valid;
   logic        main_last;
   logic        main_updating;
   logic [31:0] main_data;
 
   always_comb begin
-    main_present  = 1'b0;
     main_valid    = 1'b0;
     main_last     = 1'b0;
     main_updating = 1'b0;
     main_data     = 32'd0;
     for (int c = 0; c < NUM_CLUSTERS; c++) begin
-      if (cfg_track_main == 3'(c)) begin
-        main_present  = 1'b1;
+      if (stream_main == 3'(c)) begin
         main_valid    = tap_stream_valid[c];
         main_last     = tap_stream_last[c];
         main_updating = tap_stream_updating[c];
         main_data     = tap_stream_data[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_enable  <= 1'b0;
+      entry_main    <= 3'd0;
+      entry_kp      <= 4'd0;
+      entry_ki      <= 4'd0;
+      frame_enable  <= 1'b0;
+      frame_main    <= 3'd0;
+      frame_kp      <= 4'd0;
+      frame_ki      <= 4'd0;
+      stream_enable <= 1'b0;
+      stream_main   <= 3'd0;
+      stream_kp     <= 4'd0;
+      stream_ki     <= 4'd0;
+      update_enable <= 1'b0;
+      update_kp     <= 4'd0;
+      update_ki     <= 4'd0;
+    end else begin
+      entry_enable <= cfg_track_enable;
+      entry_main   <= cfg_track_main;
+      entry_kp     <= cfg_track_kp;
+      entry_ki     <= cfg_track_ki;
+      if (frame_first) begin
+        frame_enable <= entry_enable;
+        frame_main   <= entry_main;
+        frame_kp     <= entry_kp;
+        frame_ki     <= entry_ki;
+      end
+      if (frame_slot == 4'd8) begin
+        stream_enable <= frame_enable;
+        stream_main   <= frame_main;
+        stream_kp     <= frame_kp;
+        stream_ki     <= frame_ki;
+      end
+      if (main_valid && main_last) begin
+        update_enable <= stream_enable;
+        update_kp     <= stream_kp;
+        update_ki     <= stream_ki;
       end
     end
   end
@@ -162,8 +222,8 @@ module delay_tracker #(
     end
   end
 
-  assign balance_shifted = 16'(balance >>> cfg_track_ki);
-  assign integral_limit  = 15'h7fff >> cfg_track_ki;
+  assign balance_shifted = 16'(balance >>> update_ki);
+  assign integral_limit  = 15'h7fff >> update_ki;
 
   always_comb begin
     if (error_high) begin
@@ -198,7 +258,7 @@ module delay_tracker #(
       integrator_valid <= 1'b0;
     end else begin
       integrator_stage <= integrator_next;
-      proportional     <= signed'({error, 8'd0}) >>> cfg_track_kp;
+      proportional     <= signed'({error, 8'd0}) >>> update_kp;
       integrator_valid <= balance_done;
     end
   end
@@ -303,7 +363,7 @@ module delay_tracker #(
     end
   end
 
-  assign commit = commit_armed && !frame_first && cfg_track_enable && main_present;
+  assign commit = commit_armed && !frame_first && update_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
