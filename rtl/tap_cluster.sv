@@ -42,7 +42,7 @@ module tap_cluster #(
   localparam logic [3:0] READ_SLOT = 4'(CLUSTER_INDEX + 1);
   localparam logic [3:0] SECOND_SLOT = 4'(CLUSTER_INDEX + 7);
   localparam logic [4:0] LOAD_PASSES = 5'd18;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   // frame and configuration entry
   logic        pass_slot;
@@ -160,19 +160,26 @@ module tap_cluster #(
   // the frame in which it arrives, or of the frame before when it is the
   // first sample of a repair. Until the load ends the count is set again in
   // the same way at every arrival in a frame that follows two uncut frames,
-  // which mends a load start that came late. A sample that finds the queue
-  // full is lost, so the cluster loads again.
+  // which mends a load start that came late.
+  //
+  // A pass that starts in a realignment frame serves only restart samples,
+  // so it shifts a waiting sample in at every issue in place of rotating the
+  // line. This keeps a run of cut frames from outgrowing the queue, which
+  // then holds at most the reads that arrive while a cut pass completes. The
+  // count saturates only while reads are missing, and the load that follows
+  // sets it again.
   logic       feed_in;
   logic       feed_restart;
-  logic [2:0] feed_count;
-  logic [2:0] owed;
-  logic [3:0] owed_now;
+  logic [3:0] feed_count;
+  logic [3:0] owed;
+  logic [4:0] owed_now;
   logic [1:0] inserts;
-  logic [3:0] owed_left;
-  logic [2:0] count_left;
-  logic [2:0] count_next;
-  logic [2:0] owed_next;
+  logic [4:0] owed_left;
+  logic [3:0] count_left;
+  logic [3:0] count_next;
+  logic [3:0] owed_next;
   logic       overflow;
+  logic       pass_catching;
   logic       steady;
   logic       reached_read;
   logic       reached_second;
@@ -183,39 +190,44 @@ module tap_cluster #(
 
   assign feed_in = feed_valid && feed_cluster == OWN_INDEX;
   assign feed_restart = feed_in && feed_load_start;
-  assign owed_now = {1'b0, owed} + {3'd0, decision};
-  assign owed_left = owed_now - {2'd0, inserts};
-  assign count_left = feed_count - {1'b0, inserts};
-  assign overflow = (feed_in && count_left == 3'(QUEUE_DEPTH)) || owed_left > 4'd7;
+  assign owed_now = {1'b0, owed} + {4'd0, decision};
+  assign owed_left = owed_now - {3'd0, inserts};
+  assign count_left = feed_count - {2'd0, inserts};
+  assign overflow = feed_in && count_left == 4'(QUEUE_DEPTH);
   assign steady = !realign_now && !realign_before;
   assign repaired_load = feed_restart && behind && !arrived;
 
   always_comb begin
     inserts = 2'd0;
     if (last_issue) begin
-      if (owed_now >= 4'd2 && feed_count >= 3'd2) begin
+      if (owed_now >= 5'd2 && feed_count >= 4'd2) begin
         inserts = 2'd2;
-      end else if (owed_now != 4'd0 && feed_count != 3'd0) begin
+      end else if (owed_now != 5'd0 && feed_count != 4'd0) begin
         inserts = 2'd1;
       end
-    end else if (!advance && owed_now != 4'd0 && feed_count != 3'd0) begin
+    end else if ((!advance || pass_catching) && owed_now != 5'd0 && feed_count != 4'd0) begin
       inserts = 2'd1;
     end
   end
 
+  // a reconfiguration empties the queue, and its load start sets the count
   always_comb begin
-    if (feed_in && !overflow) begin
-      count_next = count_left + 3'd1;
+    if (clear) begin
+      count_next = 4'd0;
+    end else if (feed_in && !overflow) begin
+      count_next = count_left + 4'd1;
     end else begin
       count_next = count_left;
     end
 
-    if (feed_in && !overflow && (feed_restart || (!loaded && steady))) begin
-      owed_next = count_left + {2'd0, reached_next} + {2'd0, repaired_load};
-    end else if (owed_left > 4'd7) begin
-      owed_next = 3'd7;
+    if (clear) begin
+      owed_next = 4'd0;
+    end else if (feed_in && !overflow && (feed_restart || (!loaded && steady))) begin
+      owed_next = count_left + {3'd0, reached_next} + {3'd0, repaired_load};
+    end else if (owed_left[4]) begin
+      owed_next = 4'd15;
     end else begin
-      owed_next = owed_left[2:0];
+      owed_next = owed_left[3:0];
     end
   end
 
@@ -333,6 +345,7 @@ module tap_cluster #(
       pass_contributing <= 1'b0;
       pass_clearing <= 1'b0;
       pass_behind <= 1'b0;
+      pass_catching <= 1'b0;
       zero_pending <= 1'b1;
     end else begin
       if (armable) begin
@@ -347,7 +360,8 @@ module tap_cluster #(
         pass_updating <= error_fresh && error_updating && active && loaded_next;
         pass_contributing <= active && loaded_next;
         pass_clearing <= zero_pending;
-        pass_behind <= owed_next != 3'd0;
+        pass_behind <= owed_next != 4'd0;
+        pass_catching <= realign_now;
       end
 
       if (clear) begin
@@ -445,11 +459,11 @@ module tap_cluster #(
       end
     end
     if (feed_in && !overflow) begin
-      queue_next[count_left[1:0]] = feed_data;
+      queue_next[count_left[2:0]] = feed_data;
     end
   end
 
-  assign rotating = advance && !last_issue;
+  assign rotating = advance && !last_issue && !pass_catching;
 
   always_comb begin
     ring_next = sample_ring;
@@ -478,7 +492,7 @@ module tap_cluster #(
   end
 
   assign index_next = rotating ? issue_index + 4'd1 : 4'd0;
-  assign behind_next = armable ? owed_next != 3'd0 : pass_behind;
+  assign behind_next = armable ? owed_next != 4'd0 : pass_behind;
 
   always_comb begin
     if (behind_next) begin
