@@ -20,6 +20,10 @@ MAX_CLUSTERS = 8
 # a write or command is applied at the first frame start after its time plus this many cycles
 CORE_LATENCY = 64
 
+# a write that must take effect in a known frame arrives within these cycles after its time
+ARRIVAL_FIRST = 6
+ARRIVAL_LAST = 11
+
 # the specification leaves these durations to the implementation, so they are only used for
 # busy and done status and must be covered by polls; both lie a little after the design's
 SEARCH_DONE_CYCLES = 160
@@ -498,11 +502,13 @@ class EchoCanceller:
         self.cluster_registers = [OFFSET_MIN] * num_clusters
         self.sticky = 0
         self.pending = []
+        self.latency = CORE_LATENCY
 
         self.step = RESET_REGISTERS[STEP]
         self.epsilon = RESET_REGISTERS[EPSILON]
         self.threshold = RESET_REGISTERS[PNLMS_THRESHOLD]
         self.track_control = RESET_REGISTERS[TRACK_CONTROL]
+        self.track_controls = deque([self.track_control] * 3, maxlen=3)
         self.search_length = RESET_REGISTERS[SEARCH_LENGTH]
         self.placer_threshold = RESET_REGISTERS[PLACER_THRESHOLD]
 
@@ -562,6 +568,7 @@ class EchoCanceller:
 
     def sample_frame(self, frame):
         self.apply_pending(frame)
+        self.track_controls.append(self.track_control)
         self.last_frame = frame
         if frame.realignment:
             self.restart_until = frame.index + 2
@@ -640,10 +647,12 @@ class EchoCanceller:
     # delay tracking
 
     def delay_tracking(self, frame):
-        enable = self.track_control & 1
-        main = (self.track_control >> 4) & 7
-        kp = (self.track_control >> 8) & 15
-        ki = (self.track_control >> 12) & 15
+        # fields in force in frame f-2
+        track = self.track_controls[0]
+        enable = track & 1
+        main = (track >> 4) & 7
+        kp = (track >> 8) & 15
+        ki = (track >> 12) & 15
         if not enable or main >= self.num_clusters:
             return 1
         if frame.realignment or self.realigned[-1]:
@@ -659,7 +668,7 @@ class EchoCanceller:
         if not self.started(time):
             action(None)
         else:
-            self.pending.append((time + CORE_LATENCY, action))
+            self.pending.append((time + self.latency, action))
 
     def apply_pending(self, frame):
         due = [item for item in self.pending if item[0] < frame.start]
@@ -810,7 +819,7 @@ def read_words(path):
     return words[:-1]
 
 
-def replay(directory, num_clusters):
+def replay(directory, num_clusters, latency=CORE_LATENCY):
     rx_words = read_words(directory / "rx.hex")
     rx = list(zip(rx_words[0::2], rx_words[1::2]))
     reference = read_words(directory / "ref.hex")
@@ -820,7 +829,9 @@ def replay(directory, num_clusters):
         raise ModelError(f"{directory / 'apb.hex'} does not hold whole records")
     expected = read_words(directory / "res.hex")
 
-    residuals, replies = EchoCanceller(num_clusters).run(
+    model = EchoCanceller(num_clusters)
+    model.latency = latency
+    residuals, replies = model.run(
         rx, reference, [(time, op, address, data) for time, op, address, data, _ in records])
     mismatches = []
     if len(expected) != len(rx):
@@ -843,11 +854,14 @@ def main():
     parser = argparse.ArgumentParser(description="Replay case folders and compare the expected outputs.")
     parser.add_argument("folders", nargs="+", type=Path)
     parser.add_argument("--clusters", type=int, default=2, help="NUM_CLUSTERS of the design")
+    parser.add_argument("--latency", type=int, default=CORE_LATENCY,
+                        help=f"cycles from a write's time to the latest arrival that the model assumes "
+                             f"({ARRIVAL_LAST} for the cases that write while samples flow)")
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.folders:
         try:
-            mismatches = replay(folder, arguments.clusters)
+            mismatches = replay(folder, arguments.clusters, arguments.latency)
         except (ModelError, OSError, ValueError) as error:
             mismatches = [str(error)]
         for line in mismatches[:10]:

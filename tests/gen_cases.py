@@ -1311,9 +1311,9 @@ def case_realign(num_clusters, faults):
                 counts[slot]["in time" if sampled else "after a gap"] += 1
             else:
                 counts[slot][frame.realignment] += 1
-                main = (model.track_control >> 4) & 7
+                main = (model.track_controls[0] >> 4) & 7
                 updating = model.clusters[main].passes.get(frame.index - 2, (False, 0, 0))[0]
-                if model.track_control & 1 and updating:
+                if model.track_controls[0] & 1 and updating:
                     counts[slot]["armed"] += 1
         previous[frame.index] = (frame.length, frame.sample is not None)
         previous.pop(frame.index - 2, None)
