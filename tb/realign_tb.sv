@@ -79,6 +79,7 @@ module realign_tb;
 
   // failures
   string case_path   = "tests/cases/realign";
+  bit    plain       = 1'b0;
   int    pass_number = 0;
   int    error_count = 0;
   int    residual_errors = 0;
@@ -511,6 +512,11 @@ module realign_tb;
     bit          matched;
 
     for (int record = 0; record < apb_records; record++) begin
+      // a write with a mask must act in a known frame, so the record before it must have ended
+      if (apb_word(record, 1) == 32'd0 && apb_word(record, 4) != 0 &&
+          core_edges - origin_edge >= longint'(apb_word(record, 0)))
+        fail($sformatf("apb record %0d: write of %03h at cycle %0d starts late, at cycle %0d", record,
+                       apb_word(record, 2), apb_word(record, 0), core_edges - origin_edge));
       do
         @(posedge apb_clk);
       while (core_edges - origin_edge < longint'(apb_word(record, 0)));
@@ -608,7 +614,10 @@ module realign_tb;
     if (ref_pointer > ref_count)
       fail("the reference list ran out");
     traffic_on = 1'b0;
-    report_counts();
+    if (plain)
+      $display("pass %0d: %0d residuals and %0d APB records", pass_number, residuals_seen, apb_records);
+    else
+      report_counts();
   endtask
 
   initial begin
@@ -616,6 +625,7 @@ module realign_tb;
 
     if (!$value$plusargs("case=%s", case_path))
       case_path = "tests/cases/realign";
+    plain = $test$plusargs("plain");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 9.042;
     if (core_period < 4.0 || core_period > 100.0) begin
