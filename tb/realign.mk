@@ -31,20 +31,24 @@ realign: $(REALIGN_BINARY)
 	printf 'realign %s in %.2f s, log %s\n' "$$last" "$$(awk "BEGIN { print $$finish - $$start }")" $(REALIGN_BUILD)/realign.log; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(REALIGN_BUILD)/realign.log
 
-# the same run on a copy of the case with one expected residual changed must fail on that residual
+# the same run on a copy of a case with one expected residual changed must fail on that residual
+define altered_run
+	@rm -rf $(REALIGN_BUILD)/$(3) && mkdir -p $(REALIGN_BUILD)/$(3)
+	@cp $(1)/*.hex $(REALIGN_BUILD)/$(3)/
+	@line=$$(( $(2) + 2 )); value=$$(sed -n "$${line}p" $(1)/res.hex); \
+	sed "$${line}s/.*/$$(printf '%08x' $$(( 0x$$value ^ 1 )))/" $(1)/res.hex > $(REALIGN_BUILD)/$(3)/res.hex
+	@! cmp -s $(1)/res.hex $(REALIGN_BUILD)/$(3)/res.hex
+	@status=0; timeout 120 $(REALIGN_BINARY) $(4) +case=$(REALIGN_BUILD)/$(3) +period_ns=$(REALIGN_PERIOD) \
+	  > $(REALIGN_BUILD)/$(3).log 2>&1 || status=$$?; \
+	grep -m 4 'BENCH FAIL' $(REALIGN_BUILD)/$(3).log || true; \
+	last=$$(grep -v '^- ' $(REALIGN_BUILD)/$(3).log | tail -n 1); \
+	if [ "$$last" = "BENCH FAIL" ] && grep -q "residual of sample $(2) " $(REALIGN_BUILD)/$(3).log; \
+	then echo "$@: the altered residual $(2) failed the run, as it must"; \
+	else echo "$@: the run passed or failed elsewhere with residual $(2) altered"; exit 1; fi
+endef
+
 realign-selftest: $(REALIGN_BINARY)
-	@rm -rf $(REALIGN_BUILD)/altered && mkdir -p $(REALIGN_BUILD)/altered
-	@cp $(REALIGN_CASE)/*.hex $(REALIGN_BUILD)/altered/
-	@line=$$(( $(REALIGN_ALTERED) + 2 )); value=$$(sed -n "$${line}p" $(REALIGN_CASE)/res.hex); \
-	sed "$${line}s/.*/$$(printf '%08x' $$(( 0x$$value ^ 1 )))/" $(REALIGN_CASE)/res.hex > $(REALIGN_BUILD)/altered/res.hex
-	@! cmp -s $(REALIGN_CASE)/res.hex $(REALIGN_BUILD)/altered/res.hex
-	@status=0; timeout 120 $(REALIGN_BINARY) +case=$(REALIGN_BUILD)/altered +period_ns=$(REALIGN_PERIOD) \
-	  > $(REALIGN_BUILD)/altered.log 2>&1 || status=$$?; \
-	grep -m 4 'BENCH FAIL' $(REALIGN_BUILD)/altered.log || true; \
-	last=$$(grep -v '^- ' $(REALIGN_BUILD)/altered.log | tail -n 1); \
-	if [ "$$last" = "BENCH FAIL" ] && grep -q "residual of sample $(REALIGN_ALTERED) " $(REALIGN_BUILD)/altered.log; \
-	then echo "realign-selftest: the altered residual $(REALIGN_ALTERED) failed the run, as it must"; \
-	else echo "realign-selftest: the run passed or failed elsewhere with residual $(REALIGN_ALTERED) altered"; exit 1; fi
+	$(call altered_run,$(REALIGN_CASE),$(REALIGN_ALTERED),altered,)
 
 # the four-state simulator's command line comes from tools/sim.mk, and its own lines may follow the verdict
 ifdef four_state_run
@@ -55,3 +59,25 @@ realign-four-state:
 	@grep '^BENCH' $(REALIGN_BUILD)/four-state.log | tail -n 1 | grep -qx 'BENCH PASS'
 	@! grep -q 'BENCH FAIL' $(REALIGN_BUILD)/four-state.log
 endif
+
+# cases of the frame rules, each run once with plain case checking
+
+REALIGN_CASE_RUNS := threshold-change gain-change track-change cluster-change cut-chains cut-runs strobe-burst
+
+# the self-test alters the residual of sample n+3 after the first chain, the first that cluster 0
+# must give exactly
+CUT_CHAINS_ALTERED ?= 406
+
+.PHONY: $(REALIGN_CASE_RUNS) cut-chains-selftest
+
+$(REALIGN_CASE_RUNS): $(REALIGN_BINARY)
+	@start=$$(date +%s.%N); status=0; \
+	timeout 120 $(REALIGN_BINARY) +plain +case=tests/cases/$(subst -,_,$@) +period_ns=$(REALIGN_PERIOD) \
+	  > $(REALIGN_BUILD)/$@.log 2>&1 || status=$$?; finish=$$(date +%s.%N); \
+	grep -m 10 'BENCH FAIL' $(REALIGN_BUILD)/$@.log || true; \
+	last=$$(grep -v '^- ' $(REALIGN_BUILD)/$@.log | tail -n 1); \
+	printf '%s %s in %.2f s, log %s\n' $@ "$$last" "$$(awk "BEGIN { print $$finish - $$start }")" $(REALIGN_BUILD)/$@.log; \
+	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(REALIGN_BUILD)/$@.log
+
+cut-chains-selftest: $(REALIGN_BINARY)
+	$(call altered_run,tests/cases/cut_chains,$(CUT_CHAINS_ALTERED),cut_chains_altered,+plain)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import itertools
 import math
 import random
 import sys
@@ -100,12 +101,13 @@ class Script:
             raise StimulusError(f"APB script goes back in time from {self.time} to {cycle}")
         self.time = cycle
 
-    def add(self, op, address, data=0, mask=0, step=OP_CYCLES):
-        self.records.append(Record(self.time, op, address, data, mask))
+    def add(self, op, address, data=0, mask=0, step=OP_CYCLES, exact=False):
+        self.records.append(Record(self.time, op, address, data, mask, exact))
         self.time += step
 
-    def write(self, address, data):
-        self.add(WRITE, address, data)
+    def write(self, address, data, exact=False):
+        # the bench fails a write with a mask that starts after its time
+        self.add(WRITE, address, data, ALL if exact else 0, exact=exact)
 
     def settle(self):
         # a command acts at a frame start after it reaches the core
@@ -135,6 +137,7 @@ class Record:
     address: int
     data: int | None
     mask: int
+    exact: bool = False
 
 
 @dataclass
@@ -150,6 +153,7 @@ class Case:
     prepare: object = None
     observer: object = None
     model_class: type = EchoCanceller
+    latency: int = em.CORE_LATENCY
     rx: list = field(default_factory=list)
     residuals: list = field(default_factory=list)
     injected: list = field(default_factory=list)
@@ -267,6 +271,7 @@ def frame_indices(cycles):
 def run_model(case, num_clusters, times=None, rx=None, observer=None):
     model = case.model_class(num_clusters)
     model.observer = observer
+    model.latency = case.latency
     times = times or [record.time for record in case.script.records]
     operations = [(time, record.op, record.address, record.data)
                   for time, record in zip(times, case.script.records)]
@@ -310,7 +315,7 @@ def check_determinism(case, starts):
     cycles = case.traffic.cycles
     first = cycles[0]
     for record, start in zip(case.script.records, starts):
-        if record.op != WRITE or record.address == READ_ADDRESS:
+        if record.op != WRITE or record.address == READ_ADDRESS or record.exact:
             continue
         arrival = start + ACCESS_CYCLES
         if arrival + em.CORE_LATENCY + 4 * FRAME < first:
@@ -323,6 +328,47 @@ def check_determinism(case, starts):
         if after is not None and after < arrival + em.CORE_LATENCY + GAP_AFTER_WRITE * FRAME:
             raise StimulusError(f"{case.name}: write to {record.address:#05x} at {record.time} "
                               f"lies too close before the sample at {after}")
+
+
+def frame_of(cycles, cycle):
+    for frame in em.sample_frames(cycles):
+        if frame.start + frame.length > cycle:
+            return frame
+
+
+def check_arrivals(case, starts):
+    # a write while samples flow starts at its time and arrives inside one whole frame, clear of
+    # its first and last slot, so the model takes it at the next frame start
+    for record, start in zip(case.script.records, starts):
+        if not record.exact:
+            continue
+        name = f"{case.name}: write to {record.address:#05x} at {record.time}"
+        if record.op != WRITE or case.latency != em.ARRIVAL_LAST:
+            raise StimulusError(f"{name} cannot be placed in a frame")
+        if start != record.time + APB_EDGE_CYCLES:
+            raise StimulusError(f"{name} waits for the record before it")
+        first = record.time + em.ARRIVAL_FIRST
+        last = record.time + em.ARRIVAL_LAST
+        frame = frame_of(case.traffic.cycles, first)
+        if frame.cut or first < frame.start + 1 or last > frame.start + FRAME - 2:
+            raise StimulusError(f"{name} may arrive in slots {first - frame.start} to {last - frame.start} "
+                                f"of frame {frame.index}, which is {frame.length} cycles long")
+
+
+def check_write_frames(case, num_clusters):
+    # every write while samples flow must change a residual or a read when it acts a frame early
+    # or a frame late
+    times = [record.time for record in case.script.records]
+    for position, record in enumerate(case.script.records):
+        if not record.exact:
+            continue
+        for shift, label in ((-FRAME, "early"), (FRAME, "late")):
+            moved = list(times)
+            moved[position] += shift
+            other, replies = run_model(case, num_clusters, moved)
+            if other.residuals == case.residuals and expected_reads(case, replies) == case.expected:
+                raise CheckFailed(f"{case.name}: the write to {record.address:#05x} at {record.time} "
+                                  f"changes nothing when it acts a frame {label}")
 
 
 def check_live_status(case, model, starts):
@@ -350,6 +396,7 @@ def build(case, num_clusters):
     records = case.script.records
     starts = latest_starts(records)
     check_determinism(case, starts)
+    check_arrivals(case, starts)
 
     model, replies = run_model(case, num_clusters, observer=case.observer)
     case.model = model
@@ -359,8 +406,9 @@ def build(case, num_clusters):
         raise StimulusError(f"{case.name}: a receive sample has no residual")
     check_live_status(case, model, starts)
 
-    timings = (("early", [record.time - JITTER_CYCLES for record in records]),
-               ("late", [start + JITTER_CYCLES for start in starts]))
+    timings = (("early", [record.time - (0 if record.exact else JITTER_CYCLES) for record in records]),
+               ("late", [record.time if record.exact else start + JITTER_CYCLES
+                         for record, start in zip(records, starts)]))
     for label, times in timings:
         other, other_replies = run_model(case, num_clusters, times)
         if other.residuals != case.residuals:
@@ -383,6 +431,7 @@ def build(case, num_clusters):
         if not changed or changed[0] != position + 2:
             raise StimulusError(f"{case.name}: the injected error does not show two samples later")
 
+    check_write_frames(case, num_clusters)
     for check in case.checks:
         check(case)
     return case
@@ -1346,6 +1395,472 @@ def case_realign(num_clusters, faults):
     return case
 
 
+# writes while samples flow
+
+def arrival_fits(slot):
+    first = slot + em.ARRIVAL_FIRST
+    last = slot + em.ARRIVAL_LAST
+    return first // FRAME == last // FRAME and first % FRAME >= 1 and last % FRAME <= FRAME - 2
+
+
+FIT_SLOTS = [slot for slot in range(FRAME) if arrival_fits(slot)]
+
+# start slots 0, 5, 10, 15, 4, ... with those whose arrival could straddle a frame start left out
+SLOT_ORDER = [slot for slot in (5 * n % FRAME for n in range(FRAME)) if arrival_fits(slot)]
+
+# a write is followed by at least this many samples before the next, so that it starts at its time
+WRITE_SPACING = 4
+
+
+def write_in_frame(script, traffic, slot, address, data):
+    # starts at the slot of the frame that the last sample opened; the traffic must go on past it
+    script.at(traffic.last + 1 + slot)
+    script.write(address, data, exact=True)
+
+
+def arrival_slots(case):
+    # the slot in which the arrival window of each write while samples flow begins
+    slots = []
+    for record in case.script.records:
+        if record.exact:
+            first = record.time + em.ARRIVAL_FIRST
+            slots.append(first - frame_of(case.traffic.cycles, first).start)
+    return slots
+
+
+def report_arrivals(case):
+    slots = arrival_slots(case)
+    report(case, f"{len(slots)} writes while samples flow, their arrival windows beginning in slots "
+                 f"{min(slots)} to {max(slots)}")
+
+
+def clipped_link(reference, paths, noise, limit, seed):
+    link = WhiteLink(reference, paths, noise, seed)
+
+    def receive(index):
+        y_i, y_q = unpack(link(index))
+        return pack((em.clamp(y_i, -limit, limit), em.clamp(y_q, -limit, limit)))
+
+    return receive
+
+
+# threshold change
+
+THRESHOLD_CHANGE = {
+    "offsets": (3, 40),
+    "settle": 60,
+    "writes": 40,
+    "spacing": (WRITE_SPACING, 7),
+    "tail": 8,
+    "parts": (-2048, -2047, -1, 0, 1, 2046, 2047),
+}
+
+
+def case_threshold_change(num_clusters, faults):
+    rng = random.Random(91)
+    settings = THRESHOLD_CHANGE
+    script = Script()
+    script.write(STEP, 65535)
+    script.write(EPSILON, 0)
+    script.write(PNLMS_THRESHOLD, 0)
+    setup_clusters(script, list(enumerate(settings["offsets"])))
+
+    # T = 0 gives every tap the step 2 and T = 65535 the step 0
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    for number in range(settings["writes"]):
+        slot = 6 if "straddle" in faults and number == 0 else rng.choice(FIT_SLOTS)
+        value = 0 if number % 2 or "idle-write" in faults else 65535
+        write_in_frame(script, traffic, slot, PNLMS_THRESHOLD, value)
+        traffic.samples(rng.randint(*settings["spacing"]))
+    traffic.samples(settings["tail"])
+
+    script.at(traffic.last + 6 * FRAME)
+    read_taps(script, range(len(settings["offsets"])))
+
+    parts = settings["parts"]
+    frames = reference_length(traffic, script)
+    reference = reference_words((rng.choice(parts), rng.choice(parts)) for _ in range(frames))
+    noise = random.Random(92)
+
+    def receive(index):
+        return pack((noise.choice(parts), noise.choice(parts)))
+
+    case = Case("threshold_change", traffic, script, reference, receive, latency=em.ARRIVAL_LAST)
+    case.checks.append(report_arrivals)
+    return case
+
+
+# gain change
+
+GAIN_CHANGE = {
+    "offsets": (3, 40),
+    "step": 40000,
+    "settle": 200,
+    "rounds": 2,
+    "reference": 300,
+    "receive": 1500,
+    "paths": ((8, 2.5, 40), (49, 1.5, -70)),
+    "noise": 60,
+}
+
+
+def case_gain_change(num_clusters, faults):
+    rng = random.Random(101)
+    settings = GAIN_CHANGE
+    script = Script()
+    script.write(STEP, settings["step"])
+    script.write(EPSILON, 0)
+    setup_clusters(script, list(enumerate(settings["offsets"])))
+
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    for address, values in ((EPSILON, (65535, 0)), (STEP, (100, 65535))):
+        for number in range(settings["rounds"] * len(SLOT_ORDER)):
+            write_in_frame(script, traffic, SLOT_ORDER[number % len(SLOT_ORDER)], address, values[number % 2])
+            traffic.samples(WRITE_SPACING + number % 3)
+        traffic.samples(WRITE_SPACING)
+
+    script.at(traffic.last + 6 * FRAME)
+    read_taps(script, range(len(settings["offsets"])))
+
+    limit = settings["reference"]
+    frames = reference_length(traffic, script)
+    reference = reference_words((rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(frames))
+    paths = [(lag, polar(gain, angle)) for lag, gain, angle in settings["paths"]]
+    receive = clipped_link(reference, paths, settings["noise"], settings["receive"], 102)
+    case = Case("gain_change", traffic, script, reference, receive, latency=em.ARRIVAL_LAST)
+
+    def spread(case):
+        report_arrivals(case)
+        require(sorted(set(arrival_slots(case))) == list(range(1, 10)),
+                "gain_change: the arrival windows do not begin in every slot from 1 to 9")
+
+    case.checks.append(spread)
+    return case
+
+
+# track change
+
+TRACK_CHANGE = {
+    "offsets": (5, 9),
+    "tap": 12,
+    "step": 24000,
+    "threshold": 1000,
+    "settle": 400,
+    "enable": 0xFF01,
+    "enable_slots": (3, 2, 1, 15, 12),
+    "run": 40,
+    "ki": 6,
+    "switches": 18,
+}
+
+
+def case_track_change(num_clusters, faults):
+    rng = random.Random(111)
+    settings = TRACK_CHANGE
+    offsets = settings["offsets"]
+    script = Script()
+    script.write(STEP, settings["step"])
+    script.write(PNLMS_THRESHOLD, settings["threshold"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+
+    # tracking enabled from the reset values in one write, the first arriving late in its frame
+    for slot in settings["enable_slots"]:
+        write_in_frame(script, traffic, slot, TRACK_CONTROL, settings["enable"])
+        traffic.samples(settings["run"])
+        script.at(traffic.last + 6 * FRAME)
+        script.read(PHASE)
+        script.read(WINDOW_BASE)
+        script.write(TRACK_CONTROL, 0)
+        traffic.resume_after(after_writes(script))
+
+    # MAIN_CLUSTER alone changes while the taps stay fixed and every update moves the phase far
+    def track(main):
+        return 1 | main << 4 | settings["ki"] << 12
+
+    script.at(traffic.last + 6 * FRAME)
+    script.write(STEP, 0)
+    script.write(TRACK_CONTROL, track(0))
+    traffic.resume_after(after_writes(script))
+    traffic.samples(WRITE_SPACING)
+    for number in range(settings["switches"]):
+        write_in_frame(script, traffic, SLOT_ORDER[number % len(SLOT_ORDER)], TRACK_CONTROL, track((number + 1) % 2))
+        traffic.samples(WRITE_SPACING + number % 3)
+    traffic.samples(WRITE_SPACING)
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(PHASE)
+    script.read(WINDOW_BASE)
+    script.read(STATUS)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script) + 200
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offsets[0] + settings["tap"], polar(0.5, 30))]
+    link = WhiteLink(reference, paths, 3, 112)
+    case = Case("track_change", traffic, script, reference, link, latency=em.ARRIVAL_LAST)
+
+    def tracked(case):
+        model = case.model
+        report_arrivals(case)
+        report(case, f"{len(model.tracker.wraps)} phase wraps, window base {model.tracker.window_base}")
+        require(not model.sticky & em.REF_UNDERFLOW, "track_change: the reference FIFO ran dry")
+
+    case.checks.append(tracked)
+    return case
+
+
+# cluster change
+
+CLUSTER_CHANGE = {
+    "offsets": (5, 40),
+    "step": 16384,
+    "settle": 300,
+    "run": 26,
+    "changes": ((1, 0, 40), (1, ENABLE, 40), (1, ENABLE, 44), (0, 0, 5), (0, ENABLE, 5), (0, ENABLE, 8),
+                (1, ENABLE, 40), (0, 0, 8), (0, ENABLE, 5), (1, 0, 40), (1, ENABLE, 40), (0, ENABLE, 3)),
+}
+
+
+def case_cluster_change(num_clusters, faults):
+    rng = random.Random(121)
+    settings = CLUSTER_CHANGE
+    offsets = settings["offsets"]
+    script = Script()
+    script.write(STEP, settings["step"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    # every write changes the enable or the offset, and the samples after it cover the load
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    for number, (c, enable, offset) in enumerate(settings["changes"]):
+        write_in_frame(script, traffic, SLOT_ORDER[number % len(SLOT_ORDER)], CLUSTER_CONFIG + 4 * c,
+                       enable | offset)
+        traffic.samples(settings["run"])
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(STATUS)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script)
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(12, polar(0.5, 30)), (47, polar(0.3, -100))]
+    link = WhiteLink(reference, paths, 3, 122)
+    case = Case("cluster_change", traffic, script, reference, link, latency=em.ARRIVAL_LAST)
+    case.checks.append(report_arrivals)
+    return case
+
+
+# runs of cut frames
+
+def cluster_log(cluster_count):
+    # per cluster and frame: loading after the frame's feed reads, and whether its pass updated
+    log = {c: {} for c in range(cluster_count)}
+
+    def observe(model, frame):
+        for c in range(cluster_count):
+            cluster = model.clusters[c]
+            updating = cluster.passes.get(frame.index, (False, 0, 0))[0]
+            log[c][frame.index] = (cluster.loading, updating)
+
+    return log, observe
+
+
+CUT_CHAINS = {
+    "offsets": (19, 25, 31, 37, 43, 49),
+    "step": 12000,
+    "settle": 400,
+    "after": 24,
+    "first": ((5, 3, 3, 3), (5, 3, 2, 4), (7, 2, 2, 2)),
+}
+
+
+def case_cut_chains(num_clusters, faults):
+    rng = random.Random(131)
+    settings = CUT_CHAINS
+    offsets = settings["offsets"][:num_clusters]
+    script = Script()
+    script.write(STEP, settings["step"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    # four frames in a row cut to a, b, c and d cycles, then samples on the frame boundary
+    chains = [chain for chain in itertools.product(range(5, 15), range(2, 15), range(2, 15), range(2, 15))
+              if sum(chain) <= 14]
+    chains = list(settings["first"]) + [chain for chain in chains if chain not in settings["first"]]
+    if "chains" in faults:
+        chains[0] = (1, 3, 3, 3)
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    chain_frames = []
+    for chain in chains:
+        for length in chain:
+            traffic.overrun(length)
+        chain_frames.append(traffic.count - 1)
+        traffic.samples(settings["after"])
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(STATUS, STICKY)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script)
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offset + (3 if c % 2 == 0 else 12), polar(0.4 - 0.04 * c, 70 * c)) for c, offset in enumerate(offsets)]
+    link = WhiteLink(reference, paths, 3, 132)
+    case = Case("cut_chains", traffic, script, reference, link)
+    log, case.observer = cluster_log(len(offsets))
+
+    def chained(case):
+        model = case.model
+        indices = frame_indices(case.traffic.cycles)
+        first = indices[chain_frames[0]] - 8
+        loading = [frame for frame, (load, _) in log[0].items() if frame >= first and load]
+        report(case, f"{len(chains)} chains, cluster reloads {model.reloads}")
+        require(len(chains) == 35, "cut_chains: the chains are not the 35 of the specification's limits")
+        require(model.reloads[0] == 0 and not loading, "cut_chains: cluster 0 reloads")
+        require(model.reloads[1] > 0, "cut_chains: cluster 1 never reloads")
+
+    case.checks.append(chained)
+    return case
+
+
+CUT_RUNS = {
+    "offsets": (7, 26),
+    "step": 12000,
+    "settle": 400,
+    "after": 24,
+    "first": (2,) * 7,
+    "counts": range(3, 11),
+    "lengths": range(1, 5),
+}
+
+
+def case_cut_runs(num_clusters, faults):
+    rng = random.Random(141)
+    settings = CUT_RUNS
+    offsets = settings["offsets"]
+    script = Script()
+    script.write(STEP, settings["step"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    # seven frames cut to 2 cycles first, then runs of every count of one length and of mixed lengths
+    runs = [settings["first"]]
+    runs += [(length,) * count for count in settings["counts"] for length in settings["lengths"]]
+    runs += [tuple(rng.choice(settings["lengths"]) for _ in range(count)) for count in settings["counts"]]
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    run_frames = []
+    for run in runs:
+        for length in run:
+            traffic.overrun(length)
+        run_frames.append(traffic.count - 1)
+        traffic.samples(settings["after"])
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(STATUS, STICKY)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script)
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offsets[0] + 5, polar(0.4, 20)), (offsets[1] + 10, polar(0.3, -110))]
+    link = WhiteLink(reference, paths, 3, 142)
+    case = Case("cut_runs", traffic, script, reference, link)
+    log, case.observer = cluster_log(len(offsets))
+
+    def reloaded(case):
+        model = case.model
+        indices = frame_indices(case.traffic.cycles)
+        after_first = indices[run_frames[0]]
+        updating = [frame for frame in range(after_first, after_first + settings["after"])
+                    if log[1][frame][1]]
+        report(case, f"{len(runs)} runs, cluster reloads {model.reloads}, cluster 1 updates again "
+                     f"{updating[0] - after_first} frames after the seven cuts")
+        require(model.reloads[1] >= len(runs) // 2, "cut_runs: cluster 1 seldom reloads")
+        require(updating, "cut_runs: cluster 1 does not update again after the seven cuts")
+
+    case.checks.append(reloaded)
+    return case
+
+
+STROBE_BURST = {
+    "offsets": (7, 26),
+    "step": 12000,
+    "settle": 400,
+    "strobes": 8,
+    "before": 60,
+    "off": 30,
+    "restep": 6,
+    "on": 200,
+}
+
+
+def case_strobe_burst(num_clusters, faults):
+    rng = random.Random(151)
+    settings = STROBE_BURST
+    offsets = settings["offsets"]
+    script = Script()
+    script.write(STEP, settings["step"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+    bursts = []
+    slots = iter(SLOT_ORDER * 2)
+    for burst in range(2):
+        # the taps stay fixed, so that cluster 0's estimate shows whether it loads again
+        script.at(traffic.last + 6 * FRAME)
+        script.write(STEP, 0)
+        if burst == 0:
+            traffic.resume_after(after_writes(script))
+            traffic.samples(20)
+            strobes = settings["strobes"]
+        else:
+            traffic.restart_after(after_writes(script), 1)
+            strobes = settings["strobes"] - 1
+        for _ in range(strobes):
+            traffic.overrun(1)
+        bursts.append(traffic.count - 1)
+
+        # cluster 0 disabled and enabled again, with STEP back so that it adapts from zero taps
+        traffic.samples(settings["before"])
+        write_in_frame(script, traffic, next(slots), CLUSTER_CONFIG, offsets[0])
+        traffic.samples(settings["off"])
+        write_in_frame(script, traffic, next(slots), STEP, settings["step"])
+        traffic.samples(settings["restep"])
+        write_in_frame(script, traffic, next(slots), CLUSTER_CONFIG, ENABLE | offsets[0])
+        traffic.samples(settings["on"])
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(STATUS, STICKY)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script)
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offsets[0] + 5, polar(0.4, 20)), (offsets[1] + 10, polar(0.3, -110))]
+    link = WhiteLink(reference, paths, 3, 152)
+    case = Case("strobe_burst", traffic, script, reference, link, latency=em.ARRIVAL_LAST)
+    log, case.observer = cluster_log(len(offsets))
+
+    def recovered(case):
+        model = case.model
+        indices = frame_indices(case.traffic.cycles)
+        for burst in bursts:
+            frame = indices[burst]
+            following = [indices[burst] + n for n in range(settings["before"])]
+            updating = [n for n in following if log[0][n][1]]
+            require(updating, "strobe_burst: cluster 0 does not update again after the burst")
+            report(case, f"cluster 0 updates again {updating[0] - frame} frames after the burst of frame {frame}")
+        span = case.frames - indices[bursts[0]]
+        require(span - 1 >= 280 + 2 * settings["strobes"], "strobe_burst: fewer than 280 frames follow the burst")
+        report_arrivals(case)
+
+    case.checks.append(recovered)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "adapt": case_adapt,
@@ -1355,6 +1870,13 @@ CASES = {
     "level": case_level,
     "misc": case_misc,
     "realign": case_realign,
+    "threshold_change": case_threshold_change,
+    "gain_change": case_gain_change,
+    "track_change": case_track_change,
+    "cluster_change": case_cluster_change,
+    "cut_chains": case_cut_chains,
+    "cut_runs": case_cut_runs,
+    "strobe_burst": case_strobe_burst,
 }
 
 BREAKS = {
@@ -1368,6 +1890,9 @@ BREAKS = {
     "late": ("adapt", StimulusError),
     "poll": ("misc", StimulusError),
     "realign": ("realign", CheckFailed),
+    "straddle": ("threshold_change", StimulusError),
+    "idle-write": ("threshold_change", CheckFailed),
+    "chains": ("cut_chains", CheckFailed),
 }
 
 
