@@ -194,6 +194,12 @@ module tap_cluster #(
   assign owed_left = owed_now - {3'd0, inserts};
   assign count_left = feed_count - {2'd0, inserts};
   assign overflow = feed_in && count_left == 4'(QUEUE_DEPTH);
+
+  // The queue holds every read that a run of cut frames can bring, so an
+  // arrival must never find it full. The load that overflow starts is only a
+  // fallback.
+  queue_room_check : assert property (@(posedge clk) disable iff (!rst_n) !overflow);
+
   assign steady = !realign_now && !realign_before;
   assign repaired_load = feed_restart && behind && !arrived;
 
