@@ -136,17 +136,19 @@ Firmware sequence
 
 1. Program STEP, EPSILON, PNLMS_THRESHOLD and SEARCH_LENGTH before the first receive sample, or during a
    receive gap.
-2. Write SEARCH_START and poll STATUS until SEARCH_DONE. The search needs 32 x 2^L receive samples plus one
-   drain period.
+2. Write SEARCH_START and poll STATUS until SEARCH_DONE. The search needs 32 x 2^L receive samples, and
+   SEARCH_DONE is set at most 150 ``core_clk`` cycles after the frame of the last search sample.
 3. Optionally read the energy map through READ_ADDRESS (SPACE 0) and READ_DATA.
 4. Set PLACER_THRESHOLD, write PLACER_START and poll until PLACER_DONE, then copy each valid
-   PLACER_RESULT offset into CLUSTER_CONFIG with ENABLE set.
+   PLACER_RESULT offset into CLUSTER_CONFIG with ENABLE set. A placement takes at most 2,053 x NUM_CLUSTERS + 1
+   ``core_clk`` cycles after the start command reaches the core, plus one for each drain write or APB map read
+   that it waits for.
 5. Select the main cluster, set KP and KI for its offset, and enable tracking in TRACK_CONTROL.
 
 Because the LMS delay is one sample, the adaptation is less stable than plain NLMS: with an oversampled
 reference a STEP of 0.5 (32,768) can diverge, and 0.25 is a safe start. Configuration changes take effect at
 the next frame boundary after they reach the core. A reconfigured
-cluster clears its taps and contributes nothing for 18 frames.
+cluster clears its taps and contributes nothing for 18 passes.
 
 Test
 ----

@@ -103,7 +103,7 @@ Offset    Name                 Access  Fields
 Writes to read-only registers are ignored and end without error. FRAME_COUNT reads the number of the
 running frame. An invalid PLACER_RESULT reads 0 in every field. CLUSTER_CONFIG[c] and PLACER_RESULT[q]
 exist for c and q from 0 to 7. Entries at or above NUM_CLUSTERS
-read 0 and ignore writes. An OFFSET written outside 3 to 4,078 is stored clamped and sets
+read 0, ignore writes and set no status bit. An OFFSET written outside 3 to 4,078 is stored clamped and sets
 OFFSET_CLAMPED. A MAIN_CLUSTER at or above NUM_CLUSTERS leaves tracking idle.
 
 STATUS fields:
@@ -125,32 +125,43 @@ Bit    Name              Kind      Set when
 
 Writing 1 to a sticky bit clears it. A sticky event in the same cycle as its clear leaves the bit set.
 
+SEARCH_DONE is set at most 150 ``core_clk`` cycles after the frame of the last search sample. A placement
+takes at most 2,053 x NUM_CLUSTERS + 1 ``core_clk`` cycles after the start command reaches the core, plus
+one for each drain write or APB map read that it waits for.
+
 READ_DATA in SPACE 0 (map) returns map word INDEX (bits 10:0, 0 to 2,047): lags 2 INDEX (bits 15:0) and
-2 INDEX + 1 (bits 31:16), and INDEX advances modulo 2,048. In SPACE 1 (taps) INDEX bits 7:5 select the
-cluster, 4:1 the tap and 0 the part (0 for I, 1 for Q). The data is W sign-extended to 32 bits, and INDEX
-advances modulo 256. Clusters at or above NUM_CLUSTERS read 0.
+2 INDEX + 1 (bits 31:16), and INDEX advances modulo 2,048, which clears bit 11. A map word that no search has
+written since power-up is undefined, and neither reset clears the map. In SPACE 1 (taps) INDEX bits 7:5 select
+the cluster, 4:1 the tap and 0 the part (0 for I, 1 for Q). The data is W sign-extended to 32 bits, and INDEX
+advances modulo 256, which clears bits 11:8. Clusters at or above NUM_CLUSTERS read 0.
 
 Outcomes where requests meet
 ----------------------------
 
-============================================  ===============================================================
-Requests                                      Outcome
-============================================  ===============================================================
-Drain write and APB read on one map bank      the write goes first; the APB read waits a cycle
-Drain write or APB read and placer read       the placer waits; its result is the same
-APB map read during a search                  order free: the word read is the old or the new energy
-Window write and correlator or cluster read   never on one address in one cycle (fixed slot schedule)
-Tap read over APB during an updating pass     order free: the old or the new value of that tap
-Configuration write mid-frame                 takes effect in the first frame that starts after it arrives
-Configuration write during a search           order free for STEP, EPSILON and the threshold
-SEARCH_LENGTH written during a search         takes effect at the next start
-SEARCH_START while a search runs              ignored, START_IGNORED set
-PLACER_START while the placer runs            ignored, START_IGNORED set
-PLACER_START while a search runs              order free: the placer reads whatever the map holds
-Reference underflow                           history held, REF_UNDERFLOW set, frames and outputs go on
-Receive overrun or restart                    realignment, restart samples, RX_OVERRUN or RX_RESTART
-Sticky event in the cycle of its clear        the bit stays set
-============================================  ===============================================================
+============================================================  ==============================================================
+Requests                                                      Outcome
+============================================================  ==============================================================
+Drain write and APB read on one map bank                      the write goes first; the APB read waits a cycle
+Drain write or APB read and placer read                       the placer waits; its result is the same
+APB map read during a search                                  order free: the word read is the old or the new energy
+Map read or PLACER_START before a search has written the map  the words and the results are undefined
+Window write and correlator or cluster read                   never on one address in one cycle (fixed slot schedule)
+Tap read over APB during an updating pass                     order free: the old or the new value of that tap
+Configuration write mid-frame                                 takes effect in the first frame that starts after it arrives
+Configuration write during a search                           as a mid-frame write, and the search integrates the residuals
+                                                              that result
+SEARCH_LENGTH written during a search                         takes effect at the next start
+SEARCH_START while a search runs                              ignored, START_IGNORED set
+PLACER_START while the placer runs                            ignored, START_IGNORED set
+PLACER_START while a search runs                              order free: the placer reads whatever the map holds
+PLACER_THRESHOLD written while the placer runs                order free, each result is judged against the old or the new
+                                                              value
+SEARCH_START while the placer runs                            order free, the placer reads the old or the new energy of each
+                                                              word
+Reference underflow                                           history held, REF_UNDERFLOW set, frames and outputs go on
+Receive overrun or restart                                    realignment, restart samples, RX_OVERRUN or RX_RESTART
+Sticky event in the cycle of its clear                        the bit stays set
+============================================================  ==============================================================
 
 Deterministic results from the bench need configuration writes, search starts and placer starts during a
 receive gap of at least 24 frames, or before frame 0, since the cycle in which they reach the core depends
@@ -166,18 +177,22 @@ leaves reset, and lets the core drop an acknowledge before the APB slave leaves 
 =====================  ======================================================================================
 Event                  What is seen
 =====================  ======================================================================================
-core_rst_n low         at once: ``ref_ready`` = 0, ``res_valid`` = 0, frame counter idle, taps, search,
-                       placer, FIFO, phase, status and configuration at reset values. APB accesses to core
-                       registers end with ``apb_pslverr`` = 1 from the cycle in which the slave sees the reset
-                       (at most 3 ``apb_clk`` cycles later). An access already waiting for the core ends the
-                       same way, and has taken effect in the core only if the core answered it.
+core_rst_n low         at once: ``ref_ready`` = 0, ``res_valid`` = 0, ``res_data`` = 0 until the first
+                       residual, frame counter idle, taps, search, placer, FIFO, phase, status and
+                       configuration at reset values. APB accesses to core registers end with
+                       ``apb_pslverr`` = 1 from the cycle in which the slave sees the reset (at most 3
+                       ``apb_clk`` cycles later). An access already waiting for the core ends the same way,
+                       and has taken effect in the core only if the core answered it.
 core_rst_n released    the core leaves reset at the third ``core_clk`` rising edge after the release.
-                       ``ref_ready`` rises a cycle later. The first ``rx_valid`` after that starts frame 0.
-                       APB accesses that start before the slave sees the release (at most 3 ``apb_clk``
-                       cycles) end with ``apb_pslverr`` = 1, later ones complete normally. Registers read
-                       their reset values, so firmware must program the configuration again.
+                       ``ref_ready`` rises a cycle later. A strobe taken at the fourth ``core_clk`` rising edge
+                       after the release, or later, starts frame 0. APB accesses that start before the slave
+                       sees the release (at most 3 ``core_clk`` cycles and then 2 ``apb_clk`` cycles, under 4
+                       ``apb_clk`` cycles with the func clocks) end with ``apb_pslverr`` = 1, later ones
+                       complete normally. Registers read their reset values, so firmware must program the
+                       configuration again.
 apb_rst_n low          the slave is idle: ``apb_pready`` = 0, ``apb_pslverr`` = 0, ``apb_prdata`` = 0. The
-                       core keeps running with its configuration. An access in flight is dropped. If the core
+                       core keeps running with its configuration. An access in flight is dropped. The core
+                       takes it, if at all, within 3 ``core_clk`` cycles after ``apb_rst_n`` falls. If the core
                        had taken it, its effect stands.
 apb_rst_n released     the slave leaves reset at the second ``apb_clk`` rising edge after the release and
                        answers from then on. An access started in the first cycle waits with

@@ -147,6 +147,8 @@ Update lane, for an updating pass:
     u16  = sat16(asr(u, 8))
     W_k  = sat24(W_k + asr(u16 G[m-1] 2^s, 8))
 
+Every tap of pass m uses the PNLMS_THRESHOLD in force in frame m, also the taps that issue in frame m+1.
+
 MAC lane and estimate:
 
 ::
@@ -165,10 +167,11 @@ the taps keep their values. In a gap frame the pass still runs, so the delay lin
 of the next sample is formed, but the update is zero. A sample that returns on a frame boundary after a
 gap is therefore cancelled at once.
 
-A cluster is reconfigured when its enable or offset changes. The change takes effect in the first frame
-that starts after it reaches the core, from that frame's feed reads and pass on. An enabled cluster then clears its taps and loads its delay line
-for 18 passes, in which it contributes zero and does not update. A disabled cluster contributes zero and
-keeps its taps. Offsets outside 3 to 4,078 are clamped when written (Interface specification).
+A cluster is reconfigured when its enable or offset changes. The change takes effect in the first frame that
+starts after it reaches the core, from that frame's feed reads and pass on. An enabled cluster then clears its
+taps and loads its delay line for 18 passes that start (a skipped pass does not count), in which it
+contributes zero and does not update. A disabled cluster contributes zero and keeps its taps. Offsets outside
+3 to 4,078 are clamped when written (Interface specification).
 
 Restart after a realignment
 ---------------------------
@@ -180,8 +183,10 @@ still issuing at its slot 4. The residual of every receive sample is still given
 
 Feed reads that the cut frame missed are made up in frame n. A cluster that is one sample behind reads the
 missed sample in its slot c+1 and the current feed sample in slot c+7. If frame n is also cut before a
-cluster's slot c+7, that cluster reloads its delay line for 18 passes as after a reconfiguration, but
-keeps its taps. Estimates from sample n+3 on are then exact for every cluster that needed no reload.
+cluster's slot c+7, that cluster reloads its delay line for 18 passes as after a reconfiguration, but keeps
+its taps. A reload that begins while the cluster is loading starts the 18 passes again. A cluster whose reload
+begins in a frame is not behind in that frame. Estimates from sample n+3 on are then exact for every cluster
+that needed no reload.
 
 Normalization gain
 ------------------
@@ -205,10 +210,10 @@ Dn = max(1, Pmax[f] + EPSILON):
     recip  = 65536 div (16 + frac)
     G[f]   = min(65535, (STEP * recip * 2) div 2^ex)
 
-Pass m uses G[m-1], which includes the newest sample x[m-1] that any cluster reads in pass m. A rise in
-level therefore lowers the gain before the loud sample reaches a cluster, and a drop raises it only when
-the loud samples have left the span of every offset. With STEP = 65536 mu the effective step of a tap with
-s = 0 is about mu times the NLMS step on 16 taps.
+Pass m uses G[m-1], which includes the newest sample x[m-1] that any cluster reads in pass m. G[f] uses the
+STEP and EPSILON in force in frame f. A rise in level therefore lowers the gain before the loud sample reaches
+a cluster, and a drop raises it only when the loud samples have left the span of every offset. With STEP =
+65536 mu the effective step of a tap with s = 0 is about mu times the NLMS step on 16 taps.
 
 Correlation search
 ------------------
@@ -229,8 +234,8 @@ every frame by the correlator that reads its bank:
 
 A product is at most 2^14 in magnitude and N at most 2^10, so the accumulator needs 25 bits and has 26.
 Energies of a block are written to the map while the next block integrates, and after block 31 in a final
-drain. Only then does the search report done and close the clock gate. The first block starts with the
-first search sample of a frame that begins at least two frames after the start command reaches the core.
+drain. Only then does the search report done and close the clock gate. The first block starts with the first
+search sample of a frame that begins at least 32 ``core_clk`` cycles after the start command reaches the core.
 Gap frames and restart samples add nothing and are not counted.
 
 A realignment during the integration of a block (also of its last sample, before its frame has completed)
@@ -245,10 +250,10 @@ unused.
 Cluster placer
 --------------
 
-On a start command the placer reads the whole map NUM_CLUSTERS times. Pass q finds the lag l_q of the
-largest energy, excluding lags within 15 of an earlier peak, with ties to the lowest lag.
-If that energy is below PLACER_THRESHOLD, result q and all later results are invalid. Otherwise result q
-holds offset clamp(l_q - 7, 3, 4078), so that the peak lies at tap 7, and the energy. Firmware copies
+On a start command the placer reads the whole map NUM_CLUSTERS times. Pass q finds the lag l_q of the largest
+energy, excluding lags l with ``|l - l_p| <= 15`` for an earlier peak l_p (lags do not wrap), with ties to the
+lowest lag. If that energy is below PLACER_THRESHOLD, result q and all later results are invalid. Otherwise
+result q holds offset clamp(l_q - 7, 3, 4078), so that the peak lies at tap 7, and the energy. Firmware copies
 results into the cluster configuration.
 
 Delay tracking
