@@ -280,6 +280,10 @@ pass, and neither frame f-1 nor frame f-2 was cut. Otherwise P, F and WINDOW_BAS
 loop therefore stops in gaps and after realignments. A correction reaches the main cluster after its
 offset in frames, and KP and KI must be chosen for that delay.
 
+The update of frame f takes ENABLE, MAIN_CLUSTER, KP and KI together from the TRACK_CONTROL in force in frame
+f-2, the frame of the pass that it reads. A write of TRACK_CONTROL that arrives in frame g therefore first
+acts on the update of frame g+3.
+
 The window base is only the count of integer steps. The reference source must follow ``ref_ready``
 (Integration notes), because each upward wrap takes one extra sample and each downward wrap one fewer.
 
@@ -296,8 +300,8 @@ Clock           Period                       Uncertainty (setup, hold)   Source
 The clocks are asynchronous. The crossings are the two reset synchronizers, the register request from APB
 to the core and the response back, and the synchronized core-reset state seen by the APB slave. Both
 handshakes are four-phase with the payload held stable while the request or acknowledge is high. The
-configuration has a single copy, in the core register file, so APB readback always shows what the core
-uses, after either reset alone.
+configuration is held once, in the core register file, and the units take it from there at frame starts,
+so APB readback shows what the core uses from the next frame on, after either reset alone.
 
 Each reset is asserted asynchronously and released through its own two-flop synchronizer. The core reset
 then passes one more flop for each unit, so that its release reaches every unit in the same cycle over a

@@ -24,8 +24,8 @@ CORE_LATENCY = 64
 ARRIVAL_FIRST = 6
 ARRIVAL_LAST = 11
 
-# the specification leaves these durations to the implementation, so they are only used for
-# busy and done status and must be covered by polls; both lie a little after the design's
+# busy and done times, used only for status, which polls must cover; they lie a little after
+# the bounds of the Interface specification
 SEARCH_DONE_CYCLES = 160
 PLACER_PASS_CYCLES = 2053
 PLACER_START_CYCLES = 16
