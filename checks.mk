@@ -109,7 +109,7 @@ signoff: final
 	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(CHECKS_DIR)/signoff
 	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan spare-report views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
-	$(MAKE) --no-print-directory realign realign-four-state
+	$(MAKE) --no-print-directory realign realign-four-state $(REALIGN_CASE_RUNS) cut-chains-selftest
 	$(MAKE) --no-print-directory random-starts
 	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
 	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-spare-report eco-views eco-views-check
