@@ -622,7 +622,7 @@ The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline a
 1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
 
-Three changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
+Four changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
 order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
@@ -644,3 +644,18 @@ the closed search gate (testbench README, section Random starts). The assertion 
 core was out of reset at the search clock edge 15 back, which the history shows only from the run's 16th edge
 on. The function is unchanged, the locked testbench's ten runs and the realignment bench pass, and synthesis,
 which leaves assertions out, writes the same netlist as release 1.2, byte for byte.
+
+The fourth, for release 1.4, mends two faults that break the specifications' rules. Three units read
+configuration in the cycle that used it, so a write that arrived mid-frame acted within that frame: the tap
+clusters compared each tap with PNLMS_THRESHOLD as it stood when the tap issued, the gain took STEP and
+EPSILON at different slots of the frame that it served, and the delay tracker took MAIN_CLUSTER, KP, KI and
+ENABLE for one update in different frames. Each now takes the values in force at a frame start and keeps them
+with the pass or the update that they belong to (sections Tap clusters, Normalization gain and Delay
+tracking). A tap cluster's feed queue of four entries and its count of owed samples overflowed on runs of
+cut frames, and the overflow restarted a load that the restart rules do not call for, in one case for good.
+A pass that starts in a realignment frame now takes waiting samples in as it issues, the queue holds eight
+and the count 15, and a reconfiguration empties both. The assertion ``queue_room_check`` requires that no
+read finds the queue full. The reasons are failing runs of the realignment bench (testbench README, section
+Runs of the frame rules), each of which failed on the earlier RTL and passes now. The locked testbench's
+ten runs pass with the same figures (16 cycles a sample, residual latency 2 cycles, adaptation delay 1
+sample), and synthesis maps 85,428 cells in place of 85,325.

@@ -92,11 +92,11 @@ figure = "instances_touched"
 value = "cells_added + cells_resized + cells_moved"
 max = 3000
 
-# no setup loss in either mode, against the base revision's sign-off (run 022)
+# no setup loss in either mode, against the base revision's sign-off (run 024)
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.808306
+min = 0.710485
 
 [[goal]]
 figure = "setup_slack_scan_shift_ss_100C_1v60_ns"
-min = 1.739801
+min = 1.418549
