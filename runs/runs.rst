@@ -38,4 +38,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 022  2026-12-25  47fdeab   ECO (part)       +0.823    -         +0.035    -         -      -
 023  2026-12-25  04cf1fa   sign-off (PASS)  +0.808    0         +0.099    138 adj.  0      1.215 mm2
 023  2026-12-25  04cf1fa   ECO (PASS)       +0.823    0         +0.035    -         0      1.218 mm2
+024  2026-12-26  fe78cfb   sign-off (part)  +0.710    0         +0.084    44 adj.   -      -
+024  2026-12-26  024d0fc   ECO (part)       +0.752    -         +0.063    -         -      -
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
