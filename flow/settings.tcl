@@ -272,7 +272,11 @@ set clock_ndr_layers {met3 met4}
 set clock_ndr_width *1
 set clock_ndr_spacing *2
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_balance_step 0.2
+
+# One delay buffer, legalized beside its cell, adds about 0.3 ns at ss on
+# estimated wires. At 0.2 the taps overshot by up to 6.7 ns in the second
+# round and ended 0.65 ns apart after the last.
+set clock_balance_step 0.3
 set clock_balance_rounds 4
 set clock_balance_samples 40
 set hold_margin 0.05
