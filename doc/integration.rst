@@ -394,8 +394,8 @@ Routed setup
 The guard reads the new nets by estimate. After routing, the ECO extracts and times the layout with the
 fillers back in place, since the flow's extraction reads func setup up to 91 ps worse with them than
 without; while a mode's worst setup at ss lies below its start, it sizes the cells of the short paths,
-legalizes them and routes their nets again, for at most four rounds, since the rerouting of one round can
-cost a path 0.2 ns through a detour (run 022). Transition is counted from 95% of the stepping's limit, and the
+legalizes them and routes their nets again, for at most eight rounds, since the rerouting of one round can
+cost a path 0.2 ns through a detour (run 022), or 0.4 ns where the slew repair buffers a long net again (run 024). Transition is counted from 95% of the stepping's limit, and the
 ECO's copy of the SRAM view holds the address and mask pins to 0.75 ns, since sign-off read the long net into
 one such pin at 1.05 ns where the flow read 0.85 ns.
 

@@ -996,7 +996,7 @@ proc put_fillers_back {} {
 # setup at ss lies below its start, the fillers are taken out again and the
 # cells of its paths below the start and 20 ps more are sized, with no new
 # cell and so no new net, legalized, and their nets routed again, for at
-# most two rounds.
+# most the rounds set below.
 proc read_routed_parasitics {} {
   dict for {rc_corner rules} $::rcx_rules {
     extract_parasitics -ext_model_file $rules
@@ -1094,8 +1094,11 @@ proc size_losing_paths {losing_ends} {
 }
 set routed_setup_guard 0.02
 # Each routed round reroutes the nets of what it sized, and a detour then can
-# cost a path 0.2 ns, so four rounds follow one another before the last count.
-set routed_setup_rounds 4
+# cost a path 0.2 ns, or 0.4 ns where the slew repair buffers a long net
+# again. Four rounds left func setup 0.28 ns below its start and three pins
+# over the transition limit on one base, where the eighth round ended above
+# the start with none.
+set routed_setup_rounds 8
 
 # An endpoint may lose up to 20 ps against its start, except those that the
 # base's sign-off ranks within 50 ps of a mode's worst at ss, which may lose
