@@ -40,4 +40,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 023  2026-12-25  04cf1fa   ECO (PASS)       +0.823    0         +0.035    -         0      1.218 mm2
 024  2026-12-26  fe78cfb   sign-off (part)  +0.710    0         +0.084    44 adj.   -      -
 024  2026-12-26  024d0fc   ECO (part)       +0.752    -         +0.063    -         -      -
+024  2026-12-26  fce38d7   sign-off (part)  +0.712    0         +0.084    48 adj.   -      -
+024  2026-12-26  62373f3   ECO (part)       +0.792    -         +0.002    -         -      -
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============

@@ -95,8 +95,8 @@ max = 3000
 # no setup loss in either mode, against the base revision's sign-off (run 024)
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.710485
+min = 0.712238
 
 [[goal]]
 figure = "setup_slack_scan_shift_ss_100C_1v60_ns"
-min = 1.418549
+min = 1.423231
