@@ -4,11 +4,13 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
-The figures below are those of release 1.3 (commit 04cf1fa, ``runs/023_release_1_3.rst``), whose hand-off
-views a chip team takes. Release 1.3 carries islands of spare cells for metal-only fixes (specification,
-section Spare cells), and its ports, registers and function are those of release 1.2, which clocks 21 groups
-of rarely loading registers through clock gates of their own. Release 1.2's figures (commit cfcd0c8) are in
-``runs/020_release_1_2.rst``, release 1.1's (commit d045961) in ``runs/016_release_1_1.rst`` and release
+The figures below are those of release 1.4 (commit 691886d, ``runs/025_release_1_4.rst``), whose hand-off
+views a chip team takes. Release 1.4 takes configuration at frame starts in every unit and keeps the tap
+clusters' delay lines exact through runs of cut frames (specification, section RTL freeze). Its ports and
+registers are those of release 1.3, which carries islands of spare cells for metal-only fixes (specification,
+section Spare cells) and clocks 21 groups of rarely loading registers through clock gates of their own.
+Release 1.3's figures (commit 04cf1fa) are in ``runs/023_release_1_3.rst``, release 1.2's (commit cfcd0c8)
+in ``runs/020_release_1_2.rst``, release 1.1's (commit d045961) in ``runs/016_release_1_1.rst`` and release
 1.0's (commit ff89f5b) in ``runs/013_release_1_0.rst``.
 
 Placement in the chip
@@ -71,24 +73,24 @@ Clock insertion delay
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
 (maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
-``make eco-clock-report`` in the release 1.3 run, on the clock structure that the specification describes.
+``make eco-clock-report`` in the release 1.4 run, on the clock structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  4.732 to 5.169 ns (4.948)     4.723 to 5.160 ns (4.936)     0.437 ns   0.437 ns
-ss_100C_1v60  apb_clk   0.897 to 0.905 ns (0.901)     0.897 to 0.906 ns (0.902)     0.008 ns   0.009 ns
-tt_025C_1v80  core_clk  2.574 to 2.842 ns (2.714)     2.568 to 2.834 ns (2.706)     0.268 ns   0.267 ns
-tt_025C_1v80  apb_clk   0.513 to 0.519 ns (0.516)     0.513 to 0.520 ns (0.516)     0.006 ns   0.007 ns
-ff_n40C_1v95  core_clk  1.656 to 1.864 ns (1.774)     1.653 to 1.859 ns (1.770)     0.207 ns   0.206 ns
-ff_n40C_1v95  apb_clk   0.352 to 0.357 ns (0.354)     0.352 to 0.357 ns (0.354)     0.005 ns   0.006 ns
+ss_100C_1v60  core_clk  4.700 to 5.184 ns (4.954)     4.698 to 5.179 ns (4.952)     0.485 ns   0.481 ns
+ss_100C_1v60  apb_clk   0.905 to 0.916 ns (0.911)     0.905 to 0.916 ns (0.911)     0.011 ns   0.011 ns
+tt_025C_1v80  core_clk  2.584 to 2.870 ns (2.721)     2.582 to 2.865 ns (2.720)     0.286 ns   0.283 ns
+tt_025C_1v80  apb_clk   0.511 to 0.518 ns (0.516)     0.511 to 0.518 ns (0.516)     0.007 ns   0.007 ns
+ff_n40C_1v95  core_clk  1.673 to 1.881 ns (1.779)     1.672 to 1.879 ns (1.779)     0.208 ns   0.207 ns
+ff_n40C_1v95  apb_clk   0.346 to 0.351 ns (0.349)     0.346 to 0.351 ns (0.349)     0.006 ns   0.006 ns
 ============  ========  ============================  ============================  =========  =========
 
 Both revisions have the same clock buffers, clock gates, clock wires and clock pins. The ECO's ``core_clk``
-tree's least, greatest and mean insertion lie within 12 ps of the base's at every corner, since the ECO keeps
+tree's least, greatest and mean insertion lie within 5 ps of the base's at every corner, since the ECO keeps
 the tracks beside the clock wires free while it routes (see Extended-temperature revision). Against release
-1.2 the latest pin at ss is 0.06 ns earlier (5.233 ns then), and against release 1.1 0.05 ns later (5.123
-ns). Sign-off's mean ``core_clk`` arrival at ss is 4.746 ns on the base layout and 4.740 ns on the ECO's.
+1.3 the latest pin at ss is 0.015 ns later (5.169 ns then), and against release 1.1 0.06 ns later (5.123
+ns). Sign-off's mean ``core_clk`` arrival at ss is 4.744 ns on the base layout and 4.751 ns on the ECO's.
 
 The registers behind the 22 clock gates (13,360 register and SRAM clock pins, 11,895 of them behind the
 search gate) are balanced with the others, and the skew above counts them. Every gate's test enable is
@@ -122,13 +124,13 @@ synchronizer (``max``). In scan_shift they drive the flops directly and count fr
 the other inputs.
 
 The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
-(hand-off SDCs of the release 1.3 run):
+(hand-off SDCs of the release 1.4 run):
 
 ==========  =============================================================  =============================================================
 Clock       Base                                                           ECO
 ==========  =============================================================  =============================================================
-core_clk    ``gen_correlator[1].u_correlator.ring_stage[8][36]``           ``gen_correlator[3].u_correlator.scaled_q[3]``
-apb_clk     ``u_access_cdc.payload_q[9]``                                  ``u_access_cdc.payload_q[12]``
+core_clk    ``gen_correlator[0].u_correlator.ring_stage[2][32]``           ``gen_correlator[7].u_correlator.scaled_q[14]``
+apb_clk     ``u_apb_regs.prdata_q[16]``                                    ``u_apb_regs.prdata_q[23]``
 ==========  =============================================================  =============================================================
 
 Firmware sequence
@@ -160,16 +162,16 @@ nine chains, eight on ``core_clk`` and one on ``apb_clk``. The SRAMs are not in 
 =======  ==========  ========  ==================  =====================
 Chain    Clock       Flops     In, out             Shift period
 =======  ==========  ========  ==================  =====================
-0 to 7   core_clk    2,665 or  ``scan_in[n]``,     40 ns
-                     2,666     ``scan_out[n]``
+0 to 7   core_clk    2,704     ``scan_in[n]``,     40 ns
+                               ``scan_out[n]``
 8        apb_clk     112       ``scan_in[8]``,     40 ns
                                ``scan_out[8]``
 =======  ==========  ========  ==================  =====================
 
-Chains 0, 2, 5, 6 and 7 hold 2,666 flops and chains 1, 3 and 4 hold 2,665 (``scan_chains.txt`` of the
-release 1.3 build). Registers behind a clock gate shift like the others, since every gate is open while
-``scan_en`` is 1. The ECO keeps every register and the chain order, since its netlist is proved equal to the
-base netlist register by register. Its chains were not shifted in simulation.
+Each of chains 0 to 7 holds 2,704 flops (``scan_chains.txt`` of the release 1.4 build). Registers behind a
+clock gate shift like the others, since every gate is open while ``scan_en`` is 1. The ECO keeps every
+register and the chain order, since its netlist is proved equal to the base netlist register by register,
+and all nine of its chains shifted in the release 1.4 run (``make eco-scan-shift-sim``).
 
 Supplies and power
 ------------------
@@ -187,31 +189,31 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 =======  =====  ======  =========  ==========  ====================================================
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
-IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release 1.3
-run sign-off read 0.06% (1.13 mV) at 291.91 mW on the base layout and 0.06% (1.13 mV) at 292.03 mW on the ECO's, within the
-specification's power goal of at most 295 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
+IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release
+1.4 run sign-off read 0.06% (1.13 mV) at 290.66 mW on the base layout and 0.06% (1.13 mV) at 290.82 mW on the
+ECO's, within the specification's power goal of at most 295 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
 top of the macro's own Liberty power, where the specification counts 8 mW per window bank and 3 mW per map
 bank, so both figures hold 20 mW more SRAM power than the specification's count.
 
 Power by unit on the base layout in the sustained workload at tt comes from sign-off's per-instance table in
-the release run, broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_release_1_3.txt``).
+the release run, broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_release_1_4.txt``).
 The clock tree, its gates and delay buffers included, stands apart from the units, and the SRAMs carry their
-Liberty power and sign-off's 8 mW each. The rows add up to 291.95 mW, 0.04 mW over the total by rounding.
+Liberty power and sign-off's 8 mW each. The rows add up to 290.67 mW, 0.01 mW over the total by rounding.
 The spare and tie cells draw under 0.01 mW.
 
 ==========================================  =========
 Part                                        mW
 ==========================================  =========
 SRAMs (12)                                  147.06
-Clock tree (1,932 cells, 22 clock gates)    47.81
-Tap clusters (2)                            40.79
+Clock tree (1,995 cells, 22 clock gates)    45.88
+Tap clusters (2)                            42.18
 Correlators (8)                             33.72
-Window control                              3.84
-Power estimate                              2.81
-Interpolator                                2.23
-Delay tracker                               2.01
-Other units                                 5.29
-Buffers and tie cells of the layout         6.39
+Window control                              3.76
+Power estimate                              2.80
+Delay tracker                               2.18
+Interpolator                                2.10
+Other units                                 5.22
+Buffers and tie cells of the layout         5.77
 ==========================================  =========
 
 Hand-off views
@@ -354,13 +356,13 @@ therefore takes every path group within 0.3 ns of a mode's worst slack on its ow
 of the group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell
 on the paths of two groups is repaired for the group with the lower target only. The change report gives
 the worst slack of each guarded group before and after, as the flow reads it on its own extractions (ECO
-of the release 1.3 run):
+of the release 1.4 run):
 
 ==================================  ==========  ==========
 Figure (``eco_changes.txt``)        Start       ECO
 ==================================  ==========  ==========
-``guard_func_core_clk``             +0.2917 ns  +0.6502 ns
-``guard_scan_shift_path_delay``     +1.7529 ns  +1.7656 ns
+``guard_func_core_clk``             +0.2214 ns  +0.5893 ns
+``guard_scan_shift_path_delay``     +1.4242 ns  +1.4245 ns
 ==================================  ==========  ==========
 
 Chain bypass
@@ -374,7 +376,7 @@ and feeds it from the net ahead of the chain through a buffer of its own, of the
 place. Only a buffer is added, and both equivalence runs prove the function unchanged. Since release 1.1 the
 reset distribution is built as trees whose nets keep a dont_touch mark, and the bypass leaves a tree's net
 alone. Since release 1.2 the synchronizer's first stage hangs on the root net of its reset, outside the
-tree, and in the release 1.2 and 1.3 ECOs no bypass was added.
+tree, and in the ECOs of releases 1.2 to 1.4 no bypass was added.
 
 Clock wires during routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,9 +397,11 @@ The guard reads the new nets by estimate. After routing, the ECO extracts and ti
 fillers back in place, since the flow's extraction reads func setup up to 91 ps worse with them than
 without; while a mode's worst setup at ss lies below its start, it sizes the cells of the short paths,
 legalizes them and routes their nets again, for at most eight rounds, since the rerouting of one round can
-cost a path 0.2 ns through a detour (run 022), or 0.4 ns where the slew repair buffers a long net again (run 024). Transition is counted from 95% of the stepping's limit, and the
-ECO's copy of the SRAM view holds the address and mask pins to 0.75 ns, since sign-off read the long net into
-one such pin at 1.05 ns where the flow read 0.85 ns.
+cost a path 0.2 ns through a detour (run 022), or 0.4 ns where the slew repair buffers a long net again (run
+024). On the base of release 1.4 the rounds read func setup at +0.070, +0.628, +0.201, +0.228, +0.189, +0.628,
++0.612, +0.615 and +0.589 ns against a start of +0.474 ns. Transition is counted from 95% of the stepping's
+limit, and the ECO's copy of the SRAM view holds the address and mask pins to 0.75 ns, since sign-off read
+the long net into one such pin at 1.05 ns where the flow read 0.85 ns.
 
 Sign-off ranks paths otherwise than the flow, so a path that the ECO slowed can become sign-off's worst
 while the flow's worst stands ahead of it: on release 1.1's base a ``buf_1`` of the slew repair slowed the
@@ -415,24 +419,27 @@ and with no loss allowed anywhere 269 endpoints were sized in one round and the 
 Figures
 ~~~~~~~
 
-Figures are from the whole sign-off of both revisions in the release 1.3 run. Earlier ECO figures are in
-runs 008, 010, 012, 013 (release 1.0), 014, 015, 016 (release 1.1), 019, 020 (release 1.2) and 022.
+Figures are from the whole sign-off of both revisions in the release 1.4 run. Earlier ECO figures are in
+runs 008, 010, 012, 013 (release 1.0), 014, 015, 016 (release 1.1), 019, 020 (release 1.2), 022, 023
+(release 1.3) and 024.
 
 =======================================  ===============  ===============
 Figure                                   Base             ECO
 =======================================  ===============  ===============
 hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.808 ns        +0.823 ns
-setup, scan_shift at ss_100C_1v60        +1.740 ns        +1.749 ns
-hold at ff_n40C_1v95                     +0.099 ns        +0.035 ns
-cells added, resized, moved (ECO)        -                738, 653, 2
-instances touched (sign-off)             -                1,538
-hold buffers, share of cell area         -                692, 0.256%
+setup, func at ss_100C_1v60              +0.712 ns        +0.792 ns
+setup, scan_shift at ss_100C_1v60        +1.423 ns        +1.438 ns
+hold at ff_n40C_1v95                     +0.084 ns        +0.002 ns
+cells added, resized, moved (ECO)        -                652, 920, 7
+instances touched (sign-off)             -                1,806
+hold buffers, share of cell area         -                797, 0.307%
 =======================================  ===============  ===============
 
 Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in
-both modes at ss against the base (func +0.823 against +0.808 ns, scan_shift +1.749 against +1.740 ns), and
-its whole sign-off ended SIGNOFF PASS with 30 checks passed.
+both modes at ss against the base (func +0.792 against +0.712 ns, scan_shift +1.438 against +1.423 ns), and
+its whole sign-off ended SIGNOFF PASS with 30 checks passed. Its hold at ff is met by 2 ps on one path,
+``u_frac_interp.interp_sample[7]`` to ``u_power_est.square_sum[1][20]``, which the ECO's own timing read at
++0.043 ns. The next path has +0.064 ns.
 ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special pins,
 the 12 SRAMs' places and the 1,632 spares and 96 tie cells with their places and tie nets, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen base
 netlist (exit 0).
@@ -440,15 +447,15 @@ netlist (exit 0).
 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  ============================================  ==============================================
-Item                                Base                                          ECO
-==================================  ============================================  ==============================================
-hold uncertainty, both clocks       40 ps                                         60 ps
-transition limit                    1.5 ns                                        1.0 ns
-pins, outline, grid, macros         as built                                      the base's
-clock tree and clock wires          as built                                      the base's
-core_clk insertion at ss (mean)     5.039 ns                                      5.033 ns
-reference register, core_clk        ``gen_cluster[0]...stage2_gain_negated[11]``  ``u_power_est.scale_partial_sum[18]``
-data-path cells                     as built                                      402 added, 524 resized
-hand-off views                      ``make views``                                ``make eco-views``
-==================================  ============================================  ==============================================
+==================================  ====================================================  =================================================
+Item                                Base                                                  ECO
+==================================  ====================================================  =================================================
+hold uncertainty, both clocks       40 ps                                                 60 ps
+transition limit                    1.5 ns                                                1.0 ns
+pins, outline, grid, macros         as built                                              the base's
+clock tree and clock wires          as built                                              the base's
+core_clk insertion at ss (mean)     4.954 ns                                              4.952 ns
+reference register, core_clk        ``gen_correlator[0].u_correlator.ring_stage[2][32]``  ``gen_correlator[7].u_correlator.scaled_q[14]``
+data-path cells                     as built                                              652 added, 920 resized, 7 moved
+hand-off views                      ``make views``                                        ``make eco-views``
+==================================  ====================================================  =================================================

@@ -658,4 +658,4 @@ and the count 15, and a reconfiguration empties both. The assertion ``queue_room
 read finds the queue full. The reasons are failing runs of the realignment bench (testbench README, section
 Runs of the frame rules), each of which failed on the earlier RTL and passes now. The locked testbench's
 ten runs pass with the same figures (16 cycles a sample, residual latency 2 cycles, adaptation delay 1
-sample), and synthesis maps 85,428 cells in place of 85,325.
+sample), and synthesis maps 85,416 cells in place of 85,313 (sign-off's count in runs 025 and 023).

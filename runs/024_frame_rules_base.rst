@@ -18,7 +18,7 @@ start. After it all seven pass, with realign, its self-test, the random starts a
 ten runs (16.000 cycles a sample, residual latency 2 cycles, adaptation delay 1 sample). A copy of the RTL
 with the feed queue cut back to four entries failed cut-chains on ``queue_room_check`` at 76,979 ns.
 
-Synthesis maps 85,428 cells in place of 85,325, with 21,744 registers in place of 21,437. The other
+The synthesis log counts 85,428 cells in place of 85,325, with 21,744 registers in place of 21,437. The other
 configuration consumers were read against the specifications: cluster enable and offset were already taken
 at the frame start in the window control, SEARCH_LENGTH is taken with the start command, and PLACER_THRESHOLD
 is read at the end of each placer pass, which the Interface specification leaves free.

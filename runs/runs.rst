@@ -42,4 +42,6 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 024  2026-12-26  024d0fc   ECO (part)       +0.752    -         +0.063    -         -      -
 024  2026-12-26  fce38d7   sign-off (part)  +0.712    0         +0.084    48 adj.   -      -
 024  2026-12-26  62373f3   ECO (part)       +0.792    -         +0.002    -         -      -
+025  2026-12-26  691886d   sign-off (PASS)  +0.712    0         +0.084    48 adj.   0      1.222 mm2
+025  2026-12-26  691886d   ECO (PASS)       +0.792    0         +0.002    -         0      1.226 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
