@@ -78,7 +78,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
 TEST_STEPS := function realign realign-selftest threshold-change gain-change track-change cluster-change cut-chains \
-  cut-runs strobe-burst cut-chains-selftest random-starts $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan \
+  cut-runs strobe-burst main-return cut-chains-selftest random-starts $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan \
   check-floorplan-selftest final spare-report spare-report-selftest clock-report clock-report-selftest scan-shift-sim \
   scan-shift-sim-selftest views views-check
 

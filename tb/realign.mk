@@ -62,7 +62,8 @@ endif
 
 # cases of the frame rules, each run once with plain case checking
 
-REALIGN_CASE_RUNS := threshold-change gain-change track-change cluster-change cut-chains cut-runs strobe-burst
+REALIGN_CASE_RUNS := threshold-change gain-change track-change cluster-change cut-chains cut-runs strobe-burst \
+  main-return
 
 # the self-test alters the residual of sample n+3 after the first chain, the first that cluster 0
 # must give exactly

@@ -101,13 +101,13 @@ class Script:
             raise StimulusError(f"APB script goes back in time from {self.time} to {cycle}")
         self.time = cycle
 
-    def add(self, op, address, data=0, mask=0, step=OP_CYCLES, exact=False):
-        self.records.append(Record(self.time, op, address, data, mask, exact))
+    def add(self, op, address, data=0, mask=0, step=OP_CYCLES, exact=False, hidden=False):
+        self.records.append(Record(self.time, op, address, data, mask, exact, hidden))
         self.time += step
 
-    def write(self, address, data, exact=False):
+    def write(self, address, data, exact=False, hidden=False):
         # the bench fails a write with a mask that starts after its time
-        self.add(WRITE, address, data, ALL if exact else 0, exact=exact)
+        self.add(WRITE, address, data, ALL if exact else 0, exact=exact, hidden=hidden)
 
     def settle(self):
         # a command acts at a frame start after it reaches the core
@@ -138,6 +138,7 @@ class Record:
     data: int | None
     mask: int
     exact: bool = False
+    hidden: bool = False
 
 
 @dataclass
@@ -338,7 +339,8 @@ def frame_of(cycles, cycle):
 
 def check_arrivals(case, starts):
     # a write while samples flow starts at its time and arrives inside one whole frame, clear of
-    # its first and last slot, so the model takes it at the next frame start
+    # its first and last slot, so the model takes it at the next frame start; a hidden write may
+    # also arrive in a cut frame
     for record, start in zip(case.script.records, starts):
         if not record.exact:
             continue
@@ -350,14 +352,15 @@ def check_arrivals(case, starts):
         first = record.time + em.ARRIVAL_FIRST
         last = record.time + em.ARRIVAL_LAST
         frame = frame_of(case.traffic.cycles, first)
-        if frame.cut or first < frame.start + 1 or last > frame.start + FRAME - 2:
+        if frame.cut and not record.hidden or first < frame.start + 1 or last > frame.start + frame.length - 2:
             raise StimulusError(f"{name} may arrive in slots {first - frame.start} to {last - frame.start} "
                                 f"of frame {frame.index}, which is {frame.length} cycles long")
 
 
 def check_write_frames(case, num_clusters):
     # every write while samples flow must change a residual or a read when it acts a frame early
-    # or a frame late
+    # or a frame late, while a hidden write, which is placed for the design's timing alone, must
+    # change neither
     times = [record.time for record in case.script.records]
     for position, record in enumerate(case.script.records):
         if not record.exact:
@@ -366,9 +369,13 @@ def check_write_frames(case, num_clusters):
             moved = list(times)
             moved[position] += shift
             other, replies = run_model(case, num_clusters, moved)
-            if other.residuals == case.residuals and expected_reads(case, replies) == case.expected:
+            same = other.residuals == case.residuals and expected_reads(case, replies) == case.expected
+            if same and not record.hidden:
                 raise CheckFailed(f"{case.name}: the write to {record.address:#05x} at {record.time} "
                                   f"changes nothing when it acts a frame {label}")
+            if record.hidden and not same:
+                raise CheckFailed(f"{case.name}: the hidden write to {record.address:#05x} at {record.time} "
+                                  f"changes the outputs when it acts a frame {label}")
 
 
 def check_live_status(case, model, starts):
@@ -1412,10 +1419,10 @@ SLOT_ORDER = [slot for slot in (5 * n % FRAME for n in range(FRAME)) if arrival_
 WRITE_SPACING = 4
 
 
-def write_in_frame(script, traffic, slot, address, data):
+def write_in_frame(script, traffic, slot, address, data, hidden=False):
     # starts at the slot of the frame that the last sample opened; the traffic must go on past it
     script.at(traffic.last + 1 + slot)
-    script.write(address, data, exact=True)
+    script.write(address, data, exact=True, hidden=hidden)
 
 
 def arrival_slots(case):
@@ -1861,6 +1868,171 @@ def case_strobe_burst(num_clusters, faults):
     return case
 
 
+# main cluster return
+
+class LoggedTracker(em.DelayTracker):
+    def __init__(self):
+        super().__init__()
+        self.updates = {}
+
+    def update(self, frame_index, early, late, kp, ki):
+        before = self.phase
+        count = super().update(frame_index, early, late, kp, ki)
+        error = saturate(late - early, 16)
+        step = saturate(self.integrator + ((error * 256) >> kp), 24)
+        self.updates[frame_index] = (early, late, error, step, before, self.phase)
+        return count
+
+
+class LoggedCanceller(EchoCanceller):
+    def __init__(self, num_clusters):
+        super().__init__(num_clusters)
+        self.tracker = LoggedTracker()
+
+
+MAIN_RETURN = {
+    "offsets": (5, 9),
+    "tap": 12,
+    "step": 24000,
+    "threshold": 1000,
+    "settle": 72,
+    "first_cut": 220,
+    "lead": 8,
+    "hold": 10,
+    "run": 24,
+    # MAIN_CLUSTER away, the cuts before it takes effect, the cuts before the return, KP and KI
+    "episodes": (
+        (7, (10,), (), (4, 15)),
+        (2, (5,), (), (4, 15)),
+        (3, (7,), (), (4, 15)),
+        (4, (8,), (), (4, 15)),
+        (5, (12,), (), (4, 15)),
+        (6, (13,), (), (4, 15)),
+        (7, (15,), (), (4, 15)),
+        (7, (10, 3), (), (4, 15)),
+        (7, (10,), (3,), (4, 15)),
+        (7, (9,), (6, 6), (4, 15)),
+        (1, (10,), (12,), (4, 15)),
+        (7, (10,), (), (10, 1)),
+    ),
+}
+
+
+def case_main_return(num_clusters, faults):
+    rng = random.Random(161)
+    settings = MAIN_RETURN
+    offsets = settings["offsets"]
+    episodes = settings["episodes"]
+
+    def track(main, gains):
+        kp, ki = gains
+        return 1 | main << 4 | kp << 8 | ki << 12
+
+    script = Script()
+    script.write(STEP, settings["step"])
+    script.write(PNLMS_THRESHOLD, settings["threshold"])
+    setup_clusters(script, list(enumerate(offsets)))
+
+    traffic = Traffic(max(FIRST_RX, script.time + 256))
+    traffic.samples(settings["settle"] - 1)
+
+    # a cut of 8 cycles or more holds the whole arrival window, so the change takes effect in the
+    # frame after it, and a shorter cut frame takes the change itself; either way the pass of the
+    # cut frame still streams, and the outputs do not show which frame took it, so the writes are
+    # hidden
+    def change_at_cuts(cuts, value):
+        write_in_frame(script, traffic, 11 if cuts[0] >= 8 else 0, TRACK_CONTROL, value, hidden=True)
+        traffic.samples(1)
+        for length in cuts:
+            traffic.overrun(length)
+
+    gains = None
+    slots = iter(SLOT_ORDER * len(episodes))
+    spans = []
+    for number, (away, cuts, comeback, episode_gains) in enumerate(episodes):
+        script.at(traffic.last + 6 * FRAME)
+        if number:
+            script.read(PHASE)
+            script.read(WINDOW_BASE)
+        if episode_gains != gains:
+            gains = episode_gains
+            script.write(TRACK_CONTROL, track(0, gains))
+        traffic.resume_after(after_writes(script))
+        first = traffic.count - 1
+
+        lead = settings["lead"]
+        if number == 0:
+            lead = settings["first_cut"] - 1 - frame_indices(traffic.cycles)[-1]
+        traffic.samples(lead)
+        change_at_cuts(cuts, track(away, gains))
+        traffic.samples(settings["hold"])
+        run = settings["run"]
+        if comeback:
+            change_at_cuts(comeback, track(0, gains))
+            if "main-return" in faults:
+                run = 0
+        else:
+            write_in_frame(script, traffic, next(slots), TRACK_CONTROL, track(0, gains))
+        traffic.samples(run)
+        spans.append((first, traffic.count - 1))
+
+    script.at(traffic.last + 6 * FRAME)
+    script.read(PHASE)
+    script.read(WINDOW_BASE)
+    script.read(STATUS)
+    read_taps(script, range(len(offsets)))
+
+    frames = reference_length(traffic, script) + 200
+    reference = reference_words(qpsk(rng, 1000) for _ in range(frames))
+    paths = [(offsets[0] + settings["tap"], polar(0.5, 30))]
+    link = WhiteLink(reference, paths, 3, 162)
+    case = Case("main_return", traffic, script, reference, link, latency=em.ARRIVAL_LAST,
+                model_class=LoggedCanceller)
+
+    # per frame: the TRACK_CONTROL of its update, and whether it is cut and runs a pass
+    controls = {}
+    cut_passes = set()
+
+    def observe(model, frame):
+        controls[frame.index] = model.track_controls[0]
+        if frame.cut and model.pass_busy_until == frame.start + 4 + em.TAPS - 1:
+            cut_passes.add(frame.index)
+
+    case.observer = observe
+
+    def returned(case):
+        model = case.model
+        updates = model.tracker.updates
+        indices = frame_indices(case.traffic.cycles)
+        figures = []
+        for number, ((away, _, _, _), (first, last)) in enumerate(zip(episodes, spans)):
+            name = f"main_return: episode {number + 1}"
+            span = range(indices[first] + 1, indices[last] + 3)
+            main = {f: controls[f] >> 4 & 7 for f in range(span[0] - 1, span[-1] + 1)}
+            leaving = [f for f in span if main[f] == away and main[f - 1] == 0]
+            require(leaving, f"{name}: MAIN_CLUSTER {away} never takes effect")
+            taking = leaving[0] - 2
+            require(taking - 1 in cut_passes or taking in cut_passes,
+                    f"{name}: MAIN_CLUSTER {away} takes effect away from a cut frame that runs a pass")
+            back = [f for f in span if f > leaving[0] and main[f] == 0 and main[f - 1] == away]
+            require(back, f"{name}: MAIN_CLUSTER 0 never takes effect again")
+            after = [f for f in span if f >= back[0] and f in updates]
+            require(after, f"{name}: the loop does not update after the return")
+            early, late, error, step, before, phase = updates[after[0]]
+            if number == 0:
+                report(case, f"the first update after the first return, that of frame {after[0]}, reads "
+                             f"early {early:,} and late {late:,}, so err {error:,}, and steps PHASE by {step:,} "
+                             f"from {before:#08x} to {phase:#08x}")
+            figures.append(f"{error:,} and {step:,}")
+        report(case, f"err and step of the first update after each return: {', '.join(figures)}")
+        report(case, f"window base {model.tracker.window_base} at the end")
+        require(not model.sticky & em.REF_UNDERFLOW, "main_return: the reference FIFO ran dry")
+        report_arrivals(case)
+
+    case.checks.append(returned)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "adapt": case_adapt,
@@ -1877,6 +2049,7 @@ CASES = {
     "cut_chains": case_cut_chains,
     "cut_runs": case_cut_runs,
     "strobe_burst": case_strobe_burst,
+    "main_return": case_main_return,
 }
 
 BREAKS = {
@@ -1893,6 +2066,7 @@ BREAKS = {
     "straddle": ("threshold_change", StimulusError),
     "idle-write": ("threshold_change", CheckFailed),
     "chains": ("cut_chains", CheckFailed),
+    "main-return": ("main_return", CheckFailed),
 }
 
 
