@@ -113,17 +113,39 @@ module delay_tracker #(
   logic        beat_updating;
   logic [31:0] beat_data;
 
+  // pass position
+  //
+  // Every cluster streams its pass at the same cycles, so the beats are
+  // counted on cluster 0's stream whatever the selection. A pass that streams
+  // late behind a cut frame can still be under way when the selection is
+  // loaded in slot 8, and a count taken on the selected stream alone would
+  // stop there when the new main cluster is absent.
+  logic pass_valid;
+  logic pass_last;
+  logic control_loaded;
+  logic beat_control_changed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid    <= 1'b0;
-      beat_last     <= 1'b0;
-      beat_updating <= 1'b0;
-      beat_data     <= 32'd0;
+      beat_valid           <= 1'b0;
+      beat_last            <= 1'b0;
+      beat_updating        <= 1'b0;
+      beat_data            <= 32'd0;
+      pass_valid           <= 1'b0;
+      pass_last            <= 1'b0;
+      control_loaded       <= 1'b0;
+      beat_control_changed <= 1'b0;
     end else begin
-      beat_valid    <= main_valid;
-      beat_last     <= main_last;
-      beat_updating <= main_updating;
-      beat_data     <= main_data;
+      beat_valid           <= main_valid;
+      beat_last            <= main_last;
+      beat_updating        <= main_updating;
+      beat_data            <= main_data;
+      pass_valid           <= tap_stream_valid[0];
+      pass_last            <= tap_stream_last[0];
+      control_loaded       <= frame_slot == 4'd8 &&
+                              {frame_enable, frame_main, frame_kp, frame_ki} !=
+                              {stream_enable, stream_main, stream_kp, stream_ki};
+      beat_control_changed <= control_loaded;
     end
   end
 
@@ -147,26 +169,44 @@ module delay_tracker #(
   logic        magnitude_updating;
   logic        magnitude_late;
   logic        magnitude_first;
+  logic        magnitude_whole;
   logic [17:0] magnitude;
+
+  // whole pass
+  //
+  // A pass whose beats straddle a change of the track control mixes two
+  // selections, so it never completes an update.
+  logic beat_first;
+  logic beat_whole;
+  logic pass_whole;
+
+  assign beat_first = beat_index == 4'd0;
+  assign beat_whole = beat_first || (pass_whole && !beat_control_changed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index         <= 4'd0;
+      pass_whole         <= 1'b0;
       magnitude_valid    <= 1'b0;
       magnitude_last     <= 1'b0;
       magnitude_updating <= 1'b0;
       magnitude_late     <= 1'b0;
       magnitude_first    <= 1'b0;
+      magnitude_whole    <= 1'b0;
       magnitude          <= 18'd0;
     end else begin
-      if (beat_valid) begin
-        beat_index <= beat_last ? 4'd0 : beat_index + 4'd1;
+      if (pass_valid) begin
+        beat_index <= pass_last ? 4'd0 : beat_index + 4'd1;
+        pass_whole <= beat_whole;
+      end else if (beat_control_changed) begin
+        pass_whole <= 1'b0;
       end
       magnitude_valid    <= beat_valid;
       magnitude_last     <= beat_last;
       magnitude_updating <= beat_updating;
       magnitude_late     <= !beat_index[3];
-      magnitude_first    <= beat_index == 4'd0;
+      magnitude_first    <= beat_first;
+      magnitude_whole    <= beat_whole;
       magnitude          <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
     end
   end
@@ -188,7 +228,7 @@ module delay_tracker #(
       if (magnitude_valid) begin
         balance <= balance_base + balance_term;
       end
-      balance_done <= magnitude_valid && magnitude_last && magnitude_updating;
+      balance_done <= magnitude_valid && magnitude_last && magnitude_updating && magnitude_whole;
     end
   end
 
