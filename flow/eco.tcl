@@ -384,6 +384,9 @@ restore_ties
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 
 # new and resized cells
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 proc changed_cells {} {
   set changed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -431,27 +434,70 @@ proc clock_wire_blockages {} {
 # around the placement and then given back its own status. A cell that an
 # earlier round moved and a later one sized back to its start cell was once
 # locked where it overlapped a clock buffer (DPL-0033), so it moves too.
-proc place_changed_cells {} {
-  set changed [changed_cells]
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $changed $name] && [dict exists $::start_cells $name]
-        && [lrange [dict get $::start_cells $name] 1 2] ne [$inst getLocation]} {
-      dict set changed $name moved
+#
+# In the routed rounds a cell is compared with its place at the round's start
+# instead, so that what earlier rounds placed stays put. A resize that the
+# legalizer can fit only farther than max_resize_move from the cell's site is
+# taken back: on one base such moves, up to 50 um in a full region, made the
+# rerouted nets five to fifteen times longer, and each round lost more on
+# the path than the sizes had gained.
+set max_resize_move 10.0
+proc place_changed_cells {{previous ""}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  for {set pass 1} {1} {incr pass} {
+    set changed [changed_cells]
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$previous ne ""} {
+        set moving [expr {![dict exists $previous $name] || [dict get $previous $name] ne [cell_place $inst]}]
+      } else {
+        if {![dict exists $changed $name] && [dict exists $::start_cells $name]
+            && [lrange [dict get $::start_cells $name] 1 2] ne [$inst getLocation]} {
+          dict set changed $name moved
+        }
+        set moving [dict exists $changed $name]
+      }
+      if {!$moving && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-    if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    set blockages [clock_wire_blockages]
+    detailed_placement
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
     }
-  }
-  set blockages [clock_wire_blockages]
-  detailed_placement
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {$previous eq ""} {
+      break
+    }
+
+    set reverted 0
+    dict for {name place} $previous {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lassign $place master x y orient
+      if {[[$inst getMaster] getName] eq $master} {
+        continue
+      }
+      lassign [$inst getLocation] new_x new_y
+      if {(abs($new_x - $x) + abs($new_y - $y)) / double($units) > $::max_resize_move} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr reverted
+      }
+    }
+    puts "placement of the changes, pass $pass: $reverted resizes placed over $::max_resize_move um away taken back"
+    if {!$reverted} {
+      break
+    }
   }
   check_placement -verbose
 }
@@ -1010,7 +1056,7 @@ proc read_routed_parasitics {} {
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set places [$inst getName] [cell_place $inst]
   }
   return $places
 }
@@ -1199,11 +1245,11 @@ for {set round 1} {1} {incr round} {
     size_losing_paths $losing_ends
   }
   restore_ties
-  place_changed_cells
+  place_changed_cells $before
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_place $inst]} {
       continue
     }
     incr resized

@@ -92,11 +92,11 @@ figure = "instances_touched"
 value = "cells_added + cells_resized + cells_moved"
 max = 3000
 
-# no setup loss in either mode, against the base revision's sign-off (run 024)
+# no setup loss in either mode, against the base revision's sign-off (run 026)
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.712238
+min = 0.728781
 
 [[goal]]
 figure = "setup_slack_scan_shift_ss_100C_1v60_ns"
-min = 1.423231
+min = 1.422842
