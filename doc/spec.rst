@@ -622,7 +622,7 @@ The RTL is frozen at commit 2d3bf61, with ``NUM_CLUSTERS`` = 2 and the outline a
 1,283.84 um, 6.15 mm2). A later change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
 
-Four changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
+Five changes followed the freeze. Sign-off's comparison of the final netlist with the RTL (run 004) paired
 the registers of the correlators' one-bit control stages and of the interpolator's part selects with the
 wrong bits, because its reader numbers the elements of an unpacked array of single bits in the opposite
 order to synthesis. Those arrays became packed vectors. The function is unchanged, and synthesis now maps
@@ -659,3 +659,15 @@ read finds the queue full. The reasons are failing runs of the realignment bench
 Runs of the frame rules), each of which failed on the earlier RTL and passes now. The locked testbench's
 ten runs pass with the same figures (16 cycles a sample, residual latency 2 cycles, adaptation delay 1
 sample), and synthesis maps 85,416 cells in place of 85,313 (sign-off's count in runs 025 and 023).
+
+The fifth, for release 1.5, mends the delay tracker's count of the main cluster's tap beats. The count
+followed the selected cluster's stream, and the pass of a cut frame streams late, so it is still under way
+when the selection is loaded in slot 8 of the next frame. Where MAIN_CLUSTER turned absent there, the count
+stopped in mid-pass, and the first pass after a present cluster was selected again was counted on from that
+point. Early taps were then summed as late, and one wrong update was committed. The beats are now counted on
+cluster 0's stream, whose pass timing every cluster shares, and a pass whose beats straddle a change of
+TRACK_CONTROL completes no update, so no count or partial sum carries over from one selection to the next.
+The reason is a fault report of one wrong update after MAIN_CLUSTER returned from an absent cluster, and a
+run of the realignment bench that reproduces it (``main-return``, testbench README, section Runs of the frame
+rules), which failed on release 1.4's RTL and passes now. The locked testbench's ten runs pass with the
+same figures, and synthesis maps 86,681 cells in place of 85,416 (sign-off's count in runs 027 and 025).
