@@ -44,4 +44,9 @@ No.  Date        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overfl
 024  2026-12-26  62373f3   ECO (part)       +0.792    -         +0.002    -         -      -
 025  2026-12-26  691886d   sign-off (PASS)  +0.712    0         +0.084    48 adj.   0      1.222 mm2
 025  2026-12-26  691886d   ECO (PASS)       +0.792    0         +0.002    -         0      1.226 mm2
+026  2026-12-26  d14793c   sign-off (part)  +0.729    0         +0.084    138 adj.  -      -
+026  2026-12-26  d14793c   ECO (flow FAIL)  +0.187    -         +0.068    -         -      -
+026  2026-12-26  0cef88b   ECO (part)       +0.742    -         +0.065    -         -      -
+027  2026-12-26  12042da   sign-off (PASS)  +0.729    0         +0.084    138 adj.  0      1.232 mm2
+027  2026-12-26  12042da   ECO (PASS)       +0.742    0         +0.065    -         0      1.236 mm2
 ===  ==========  ========  ===============  ========  ========  ========  ========  =====  ============
