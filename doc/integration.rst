@@ -4,12 +4,14 @@ Integration notes
 These notes are for the chip team that places ``echo_canceller`` in the modem. Ports and registers are
 specified in the Interface specification.
 
-The figures below are those of release 1.4 (commit 691886d, ``runs/025_release_1_4.rst``), whose hand-off
-views a chip team takes. Release 1.4 takes configuration at frame starts in every unit and keeps the tap
+The figures below are those of release 1.5 (commit 12042da, ``runs/027_release_1_5.rst``), whose hand-off
+views a chip team takes. Release 1.5 mends the delay tracker's first update after MAIN_CLUSTER returns from
+an absent cluster, and like release 1.4 takes configuration at frame starts in every unit and keeps the tap
 clusters' delay lines exact through runs of cut frames (specification, section RTL freeze). Its ports and
 registers are those of release 1.3, which carries islands of spare cells for metal-only fixes (specification,
 section Spare cells) and clocks 21 groups of rarely loading registers through clock gates of their own.
-Release 1.3's figures (commit 04cf1fa) are in ``runs/023_release_1_3.rst``, release 1.2's (commit cfcd0c8)
+Release 1.4's figures (commit 691886d) are in ``runs/025_release_1_4.rst``, release 1.3's (commit 04cf1fa) in
+``runs/023_release_1_3.rst``, release 1.2's (commit cfcd0c8)
 in ``runs/020_release_1_2.rst``, release 1.1's (commit d045961) in ``runs/016_release_1_1.rst`` and release
 1.0's (commit ff89f5b) in ``runs/013_release_1_0.rst``.
 
@@ -73,24 +75,25 @@ Clock insertion delay
 The chip must take the block's clock pins as the start of two built trees. The table gives the insertion
 delay from each clock pin to every register and SRAM clock pin, on the routed extraction of each corner
 (maximum RC at ss, nominal at tt, minimum at ff). Figures are from ``make clock-report`` and
-``make eco-clock-report`` in the release 1.4 run, on the clock structure that the specification describes.
+``make eco-clock-report`` in the release 1.5 run, on the clock structure that the specification describes.
 
 ============  ========  ============================  ============================  =========  =========
 Corner        Clock     Base, min to max (mean)       ECO, min to max (mean)        Base skew  ECO skew
 ============  ========  ============================  ============================  =========  =========
-ss_100C_1v60  core_clk  4.700 to 5.184 ns (4.954)     4.698 to 5.179 ns (4.952)     0.485 ns   0.481 ns
-ss_100C_1v60  apb_clk   0.905 to 0.916 ns (0.911)     0.905 to 0.916 ns (0.911)     0.011 ns   0.011 ns
-tt_025C_1v80  core_clk  2.584 to 2.870 ns (2.721)     2.582 to 2.865 ns (2.720)     0.286 ns   0.283 ns
-tt_025C_1v80  apb_clk   0.511 to 0.518 ns (0.516)     0.511 to 0.518 ns (0.516)     0.007 ns   0.007 ns
-ff_n40C_1v95  core_clk  1.673 to 1.881 ns (1.779)     1.672 to 1.879 ns (1.779)     0.208 ns   0.207 ns
-ff_n40C_1v95  apb_clk   0.346 to 0.351 ns (0.349)     0.346 to 0.351 ns (0.349)     0.006 ns   0.006 ns
+ss_100C_1v60  core_clk  4.832 to 5.281 ns (5.061)     4.826 to 5.271 ns (5.055)     0.450 ns   0.445 ns
+ss_100C_1v60  apb_clk   0.895 to 0.909 ns (0.902)     0.895 to 0.909 ns (0.902)     0.014 ns   0.014 ns
+tt_025C_1v80  core_clk  2.621 to 2.920 ns (2.777)     2.619 to 2.911 ns (2.773)     0.299 ns   0.292 ns
+tt_025C_1v80  apb_clk   0.516 to 0.524 ns (0.519)     0.516 to 0.524 ns (0.519)     0.008 ns   0.008 ns
+ff_n40C_1v95  core_clk  1.708 to 1.921 ns (1.815)     1.706 to 1.917 ns (1.813)     0.214 ns   0.211 ns
+ff_n40C_1v95  apb_clk   0.356 to 0.361 ns (0.358)     0.356 to 0.361 ns (0.358)     0.006 ns   0.006 ns
 ============  ========  ============================  ============================  =========  =========
 
 Both revisions have the same clock buffers, clock gates, clock wires and clock pins. The ECO's ``core_clk``
-tree's least, greatest and mean insertion lie within 5 ps of the base's at every corner, since the ECO keeps
-the tracks beside the clock wires free while it routes (see Extended-temperature revision). Against release
-1.3 the latest pin at ss is 0.015 ns later (5.169 ns then), and against release 1.1 0.06 ns later (5.123
-ns). Sign-off's mean ``core_clk`` arrival at ss is 4.744 ns on the base layout and 4.751 ns on the ECO's.
+tree's least, greatest and mean insertion lie within 10 ps of the base's at every corner, since the ECO
+keeps the tracks beside the clock wires free while it routes (see Extended-temperature revision). Against
+release 1.4 the latest pin at ss is 0.097 ns later (5.184 ns then), and against release 1.1 0.158 ns later
+(5.123 ns). Sign-off's mean ``core_clk`` arrival at ss is 4.860 ns on the base layout and 4.863 ns on the
+ECO's.
 
 The registers behind the 22 clock gates (13,360 register and SRAM clock pins, 11,895 of them behind the
 search gate) are balanced with the others, and the skew above counts them. Every gate's test enable is
@@ -123,14 +126,14 @@ In func the reset inputs have no budget against a clock but a largest delay from
 synchronizer (``max``). In scan_shift they drive the flops directly and count from the mean arrival like
 the other inputs.
 
-The reference registers of the flat SDC at ss differ between the revisions, since the ECO's arrivals moved
-(hand-off SDCs of the release 1.4 run):
+The ``core_clk`` reference register of the flat SDC at ss differs between the revisions, since the ECO's
+arrivals moved, and the ``apb_clk`` one is the same (hand-off SDCs of the release 1.5 run):
 
 ==========  =============================================================  =============================================================
 Clock       Base                                                           ECO
 ==========  =============================================================  =============================================================
-core_clk    ``gen_correlator[0].u_correlator.ring_stage[2][32]``           ``gen_correlator[7].u_correlator.scaled_q[14]``
-apb_clk     ``u_apb_regs.prdata_q[16]``                                    ``u_apb_regs.prdata_q[23]``
+core_clk    ``gen_correlator[2].u_correlator.partial_carry_i[18]``         ``gen_correlator[2].u_correlator.ring_stage[11][42]``
+apb_clk     ``u_response_cdc.captured_q[13]``                              ``u_response_cdc.captured_q[13]``
 ==========  =============================================================  =============================================================
 
 Firmware sequence
@@ -162,16 +165,16 @@ nine chains, eight on ``core_clk`` and one on ``apb_clk``. The SRAMs are not in 
 =======  ==========  ========  ==================  =====================
 Chain    Clock       Flops     In, out             Shift period
 =======  ==========  ========  ==================  =====================
-0 to 7   core_clk    2,704     ``scan_in[n]``,     40 ns
+0 to 7   core_clk    <= 2,705  ``scan_in[n]``,     40 ns
                                ``scan_out[n]``
 8        apb_clk     112       ``scan_in[8]``,     40 ns
                                ``scan_out[8]``
 =======  ==========  ========  ==================  =====================
 
-Each of chains 0 to 7 holds 2,704 flops (``scan_chains.txt`` of the release 1.4 build). Registers behind a
-clock gate shift like the others, since every gate is open while ``scan_en`` is 1. The ECO keeps every
-register and the chain order, since its netlist is proved equal to the base netlist register by register,
-and all nine of its chains shifted in the release 1.4 run (``make eco-scan-shift-sim``).
+Chains 0 and 5 hold 2,704 flops and chains 1 to 4, 6 and 7 hold 2,705 (``make eco-scan-shift-sim`` in the
+release 1.5 run). Registers behind a clock gate shift like the others, since every gate is open while
+``scan_en`` is 1. The ECO keeps every register and the chain order, since its netlist is proved equal to the
+base netlist register by register, and all nine of its chains shifted in the release 1.5 run.
 
 Supplies and power
 ------------------
@@ -190,30 +193,30 @@ met5     1.6    27.2    7.0        46 VDD,     supply pins ``VDD`` and ``VSS``, 
 
 Widths, pitches and offsets are in um. The chip's met5 must land on the block's met5 straps. The static
 IR-drop budget of the block is 2% of the supply on each rail, with 8 mW charged to every SRAM. In the release
-1.4 run sign-off read 0.06% (1.13 mV) at 290.66 mW on the base layout and 0.06% (1.13 mV) at 290.82 mW on the
-ECO's, within the specification's power goal of at most 295 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
+1.5 run sign-off read 0.06% (1.13 mV) at 293.85 mW on the base layout and 0.06% (1.13 mV) at 294.04 mW on the
+ECO's, within the specification's power goal of at most 295 mW by 1.15 and 0.96 mW. Sign-off's limits charge 8 mW to each of the twelve banks, on
 top of the macro's own Liberty power, where the specification counts 8 mW per window bank and 3 mW per map
 bank, so both figures hold 20 mW more SRAM power than the specification's count.
 
 Power by unit on the base layout in the sustained workload at tt comes from sign-off's per-instance table in
-the release run, broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_release_1_4.txt``).
+the release run, broken down by ``scripts/power_breakdown.py`` (``runs/data/power_breakdown_release_1_5.txt``).
 The clock tree, its gates and delay buffers included, stands apart from the units, and the SRAMs carry their
-Liberty power and sign-off's 8 mW each. The rows add up to 290.67 mW, 0.01 mW over the total by rounding.
+Liberty power and sign-off's 8 mW each. The rows add up to 293.90 mW, 0.05 mW over the total by rounding.
 The spare and tie cells draw under 0.01 mW.
 
 ==========================================  =========
 Part                                        mW
 ==========================================  =========
-SRAMs (12)                                  147.06
-Clock tree (1,995 cells, 22 clock gates)    45.88
-Tap clusters (2)                            42.18
-Correlators (8)                             33.72
-Window control                              3.76
-Power estimate                              2.80
-Delay tracker                               2.18
-Interpolator                                2.10
-Other units                                 5.22
-Buffers and tie cells of the layout         5.77
+SRAMs (12)                                  147.11
+Clock tree (2,715 cells, 22 clock gates)    47.93
+Tap clusters (2)                            42.77
+Correlators (8)                             33.78
+Window control                              3.81
+Power estimate                              2.81
+Delay tracker                               2.26
+Interpolator                                2.48
+Other units                                 5.26
+Buffers and tie cells of the layout         5.69
 ==========================================  =========
 
 Hand-off views
@@ -356,13 +359,13 @@ therefore takes every path group within 0.3 ns of a mode's worst slack on its ow
 of the group's worst are repaired to that worst plus 0.1 ns with every other cell and net held, and a cell
 on the paths of two groups is repaired for the group with the lower target only. The change report gives
 the worst slack of each guarded group before and after, as the flow reads it on its own extractions (ECO
-of the release 1.4 run):
+of the release 1.5 run):
 
 ==================================  ==========  ==========
 Figure (``eco_changes.txt``)        Start       ECO
 ==================================  ==========  ==========
-``guard_func_core_clk``             +0.2214 ns  +0.5893 ns
-``guard_scan_shift_path_delay``     +1.4242 ns  +1.4245 ns
+``guard_func_core_clk``             +0.0957 ns  +0.5704 ns
+``guard_scan_shift_path_delay``     +1.4583 ns  +1.5679 ns
 ==================================  ==========  ==========
 
 Chain bypass
@@ -376,7 +379,7 @@ and feeds it from the net ahead of the chain through a buffer of its own, of the
 place. Only a buffer is added, and both equivalence runs prove the function unchanged. Since release 1.1 the
 reset distribution is built as trees whose nets keep a dont_touch mark, and the bypass leaves a tree's net
 alone. Since release 1.2 the synchronizer's first stage hangs on the root net of its reset, outside the
-tree, and in the ECOs of releases 1.2 to 1.4 no bypass was added.
+tree, and in the ECOs of releases 1.2 to 1.5 no bypass was added.
 
 Clock wires during routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +401,11 @@ fillers back in place, since the flow's extraction reads func setup up to 91 ps 
 without; while a mode's worst setup at ss lies below its start, it sizes the cells of the short paths,
 legalizes them and routes their nets again, for at most eight rounds, since the rerouting of one round can
 cost a path 0.2 ns through a detour (run 022), or 0.4 ns where the slew repair buffers a long net again (run
-024). On the base of release 1.4 the rounds read func setup at +0.070, +0.628, +0.201, +0.228, +0.189, +0.628,
-+0.612, +0.615 and +0.589 ns against a start of +0.474 ns. Transition is counted from 95% of the stepping's
+024). Each round locks every cell at the place where the round found it, and a resize that the legalizer can
+fit only more than 10 um from its site is given back its old cell and site, since resized cells moved up to
+50 um in a full region and their rerouted nets cost the path more than the size gained (run 026). On the base
+of release 1.5 the rounds read func setup at +0.235, +0.465, +0.497, +0.534 and then +0.570 ns against a
+start of +0.546 ns. Transition is counted from 95% of the stepping's
 limit, and the ECO's copy of the SRAM view holds the address and mask pins to 0.75 ns, since sign-off read
 the long net into one such pin at 1.05 ns where the flow read 0.85 ns.
 
@@ -419,27 +425,27 @@ and with no loss allowed anywhere 269 endpoints were sized in one round and the 
 Figures
 ~~~~~~~
 
-Figures are from the whole sign-off of both revisions in the release 1.4 run. Earlier ECO figures are in
+Figures are from the whole sign-off of both revisions in the release 1.5 run. Earlier ECO figures are in
 runs 008, 010, 012, 013 (release 1.0), 014, 015, 016 (release 1.1), 019, 020 (release 1.2), 022, 023
-(release 1.3) and 024.
+(release 1.3), 024, 025 (release 1.4) and 026.
 
 =======================================  ===============  ===============
 Figure                                   Base             ECO
 =======================================  ===============  ===============
 hold uncertainty in the constraints      40 ps            60 ps
-setup, func at ss_100C_1v60              +0.712 ns        +0.792 ns
-setup, scan_shift at ss_100C_1v60        +1.423 ns        +1.438 ns
-hold at ff_n40C_1v95                     +0.084 ns        +0.002 ns
-cells added, resized, moved (ECO)        -                652, 920, 7
-instances touched (sign-off)             -                1,806
-hold buffers, share of cell area         -                797, 0.307%
+setup, func at ss_100C_1v60              +0.729 ns        +0.742 ns
+setup, scan_shift at ss_100C_1v60        +1.423 ns        +1.537 ns
+hold at ff_n40C_1v95                     +0.084 ns        +0.065 ns
+cells added, resized, moved (ECO)        -                754, 750, 4
+instances touched (sign-off)             -                1,687
+hold buffers, share of cell area         -                722, 0.270%
 =======================================  ===============  ===============
 
 Hold buffers are the cells that hold repair named ``hold``, counted by the ECO report. The ECO keeps setup in
-both modes at ss against the base (func +0.792 against +0.712 ns, scan_shift +1.438 against +1.423 ns), and
-its whole sign-off ended SIGNOFF PASS with 30 checks passed. Its hold at ff is met by 2 ps on one path,
-``u_frac_interp.interp_sample[7]`` to ``u_power_est.square_sum[1][20]``, which the ECO's own timing read at
-+0.043 ns. The next path has +0.064 ns.
+both modes at ss against the base (func +0.742 against +0.729 ns, scan_shift +1.537 against +1.423 ns), and
+its whole sign-off ended SIGNOFF PASS with 30 checks passed. Its hold at ff is met by 65 ps, on
+``gen_correlator[4].u_correlator.ring_stage[3][37]`` to ``ring_stage[4][37]``, which the ECO's own timing
+read at +0.068 ns.
 ``make eco-frozen-check`` kept VDD's 60,275 and VSS's 60,474 segments of special wiring, both special pins,
 the 12 SRAMs' places and the 1,632 spares and 96 tie cells with their places and tie nets, and ``make eco-base-equivalence`` proved the ECO netlist equal to the frozen base
 netlist (exit 0).
@@ -447,15 +453,15 @@ netlist (exit 0).
 Differences between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  ====================================================  =================================================
-Item                                Base                                                  ECO
-==================================  ====================================================  =================================================
-hold uncertainty, both clocks       40 ps                                                 60 ps
-transition limit                    1.5 ns                                                1.0 ns
-pins, outline, grid, macros         as built                                              the base's
-clock tree and clock wires          as built                                              the base's
-core_clk insertion at ss (mean)     4.954 ns                                              4.952 ns
-reference register, core_clk        ``gen_correlator[0].u_correlator.ring_stage[2][32]``  ``gen_correlator[7].u_correlator.scaled_q[14]``
-data-path cells                     as built                                              652 added, 920 resized, 7 moved
-hand-off views                      ``make views``                                        ``make eco-views``
-==================================  ====================================================  =================================================
+===============================  ======================================================  =====================================================
+Item                             Base                                                    ECO
+===============================  ======================================================  =====================================================
+hold uncertainty, both clocks    40 ps                                                   60 ps
+transition limit                 1.5 ns                                                  1.0 ns
+pins, outline, grid, macros      as built                                                the base's
+clock tree and clock wires       as built                                                the base's
+core_clk insertion at ss (mean)  5.061 ns                                                5.055 ns
+reference register, core_clk     ``gen_correlator[2].u_correlator.partial_carry_i[18]``  ``gen_correlator[2].u_correlator.ring_stage[11][42]``
+data-path cells                  as built                                                754 added, 750 resized, 4 moved
+hand-off views                   ``make views``                                          ``make eco-views``
+===============================  ======================================================  =====================================================
