@@ -359,4 +359,5 @@ FORCE:
 -include checks.mk
 -include eco.mk
 -include tb/realign.mk
+-include tb/apb_reset.mk
 -include tb/random_start.mk

@@ -78,7 +78,7 @@ early: $(BUILD_DIR)/3_place.odb
 # Its log goes to build/checks/test, and the last line tells how many failed.
 
 TEST_STEPS := function realign realign-selftest threshold-change gain-change track-change cluster-change cut-chains \
-  cut-runs strobe-burst main-return cut-chains-selftest random-starts $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan \
+  cut-runs strobe-burst main-return apb-reset apb-reset-selftest cut-chains-selftest random-starts $(FLOW_LAST_STAGE) check-flow-results equivalence early check-floorplan \
   check-floorplan-selftest final spare-report spare-report-selftest clock-report clock-report-selftest scan-shift-sim \
   scan-shift-sim-selftest views views-check
 
@@ -110,6 +110,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift-sim clock-report reset-report check-floorplan spare-report views views-check
 	$(MAKE) --no-print-directory -f tb/bench.mk xcheck
 	$(MAKE) --no-print-directory realign realign-four-state $(REALIGN_CASE_RUNS) cut-chains-selftest
+	$(MAKE) --no-print-directory apb-reset apb-reset-four-state apb-reset-selftest
 	$(MAKE) --no-print-directory random-starts
 	$(MAKE) --no-print-directory eco eco-gds eco-equivalence eco-base-equivalence eco-base-equivalence-selftest \
 	  eco-frozen-check eco-frozen-check-selftest eco-scan-shift-sim eco-clock-report eco-spare-report eco-views eco-views-check
